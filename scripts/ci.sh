@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Sign-off subset, placement and early checks for CI
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name: $*"
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: step $name FAILED, last lines of $out/$name.log:"
+  fi
+  tail -n 25 "$out/$name.log"
+}
+
+# Function checks per level, side by side
+for level in cmp_lane cmp_decoder vicosa_cmp; do
+  (
+    signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants \
+      --out "$out/signoff-$level" >"$out/function-$level.log" 2>&1
+    echo $? >"$out/function-$level.rc"
+  ) &
+done
+wait
+for level in cmp_lane cmp_decoder vicosa_cmp; do
+  step "verdict-$level" test "$(cat "$out/function-$level.rc")" = 0
+  tail -n 25 "$out/function-$level.log"
+done
+
+# Lane through global placement, then the placed-design checks
+step place-cmp_lane make place-cmp_lane
+step placed-cmp_lane make check-placed-cmp_lane
+step floorplan-cmp_lane make check-floorplan-cmp_lane
+
+# Early constraint checks on every level
+step early-cmp_lane signoff run signoff/cmp_lane.toml --early "$(make -s placed-odb-cmp_lane)" \
+  --out "$out/early-cmp_lane"
+step synth-cmp_decoder make synth-cmp_decoder
+step early-cmp_decoder signoff run signoff/cmp_decoder.toml --early "$(make -s synth-netlist-cmp_decoder)" \
+  --out "$out/early-cmp_decoder"
+step synth-vicosa_cmp make synth-vicosa_cmp
+step early-vicosa_cmp signoff run signoff/vicosa_cmp.toml --early "$(make -s synth-netlist-vicosa_cmp)" \
+  --out "$out/early-vicosa_cmp"
+
+echo "ci:${failures:- no} failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,46 @@
+# ============================================================================
+# cmp_decoder.toml  Sign-off configuration of the cmp_decoder partition
+# ============================================================================
+
+include = "signoff/cmp_decoder.limits.toml"
+design  = "designs/cmp_decoder.json"
+
+[files]
+synth = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/1_2_yosys.v"
+odb   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/6_final.odb"
+gds   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cmp_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cmp_decoder_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, functional mode
+# ----------------------------------------------------------------------------
+
+# 60% of the period outside; the shortest top-side path sets the minimum
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.050, 0.533]
+output_ns = [0.0, 0.533]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into chains after synthesis"
