@@ -5,7 +5,7 @@
 package cmp_pkg;
 
   // Lane sizing
-  localparam int CANDIDATES = 8;
+  localparam int CANDIDATES = 6;
   localparam int BASES      = 4;
   localparam int SLOTS      = 16;
 

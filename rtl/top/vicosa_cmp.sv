@@ -1,0 +1,375 @@
+// ============================================================================
+// vicosa_cmp.sv  Vicosa-CMP top level
+// ============================================================================
+
+module vicosa_cmp (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [8:0]   scan_out,
+
+  // Write lines
+  input  logic         wr_valid,
+  output logic         wr_ready,
+  input  logic [511:0] wr_data,
+  input  logic [39:0]  wr_addr,
+  input  logic [7:0]   wr_tag,
+
+  // Compressed write beats
+  output logic         cw_valid,
+  input  logic         cw_ready,
+  output logic [511:0] cw_data,
+  output logic [6:0]   cw_bytes,
+  output logic [1:0]   cw_beat,
+  output logic         cw_last,
+  output logic         cw_raw,
+  output logic [3:0]   cw_mask,
+  output logic [31:0]  cw_addr,
+  output logic [31:0]  cw_tags,
+
+  // Compressed read beats
+  input  logic         rb_valid,
+  output logic         rb_ready,
+  input  logic [703:0] rb_data,
+  input  logic [7:0]   rb_tag,
+
+  // Decoded lines
+  output logic         dl_valid,
+  input  logic         dl_ready,
+  output logic [511:0] dl_data,
+  output logic [7:0]   dl_tag,
+
+  // APB
+  input  logic [11:0]  paddr,
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [31:0]  pwdata,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr
+);
+
+  localparam int DECODER = 4;
+
+  // Resets
+  logic             core_port_reset;
+  logic             core_reset;
+  logic [4:0]       partition_rst_n;
+  logic             core_reset_apb;
+  logic             apb_port_reset;
+  logic             apb_reset;
+  logic             apb_reset_core;
+
+  // Control crossings
+  logic             ctrl_request;
+  logic [10:0]      ctrl_data;
+  logic             ctrl_acknowledge;
+  logic             ctrl_received;
+  logic             cfg_force_raw;
+  logic [9:0]       cfg_close_idle;
+  logic             snap_request;
+  logic             snap_acknowledge;
+  logic [5:0][31:0] snapshot;
+  logic [5:0]       count_event;
+
+  // Lane inputs
+  logic [3:0]       lane_in_valid;
+  logic [3:0]       lane_in_ready;
+  logic [511:0]     lane_in_data;
+  logic [33:0]      lane_in_addr;
+  logic [7:0]       lane_in_tag;
+
+  // Lane outputs
+  logic [3:0]        lane_out_valid;
+  logic [3:0]        lane_out_ready;
+  logic [3:0][511:0] lane_out_data;
+  logic [3:0][6:0]   lane_out_bytes;
+  logic [3:0][1:0]   lane_out_beat;
+  logic [3:0]        lane_out_last;
+  logic [3:0]        lane_out_raw;
+  logic [3:0][3:0]   lane_out_mask;
+  logic [3:0][31:0]  lane_out_addr;
+  logic [3:0][31:0]  lane_out_tags;
+
+  // Decoder
+  logic             decoder_in_valid;
+  logic             decoder_in_ready;
+  logic [703:0]     decoder_in_data;
+  logic [7:0]       decoder_in_tag;
+  logic             decoder_out_valid;
+  logic             decoder_out_ready;
+  logic [511:0]     decoder_out_data;
+  logic [7:0]       decoder_out_tag;
+
+  // Scan chains, west to east
+  logic [7:0]       scan_lane0;
+  logic [7:0]       scan_lane1;
+  logic [7:0]       scan_decoder;
+  logic [7:0]       scan_lane2;
+  logic [7:0]       scan_lane3;
+
+  // ==================================================================
+  // Resets
+  // ==================================================================
+  top_reset #(
+    .PARTITIONS (5)
+  ) u_reset (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .core_port_reset (core_port_reset),
+    .core_reset      (core_reset),
+    .partition_rst_n (partition_rst_n),
+    .core_reset_apb  (core_reset_apb),
+    .apb_port_reset  (apb_port_reset),
+    .apb_reset       (apb_reset),
+    .apb_reset_core  (apb_reset_core)
+  );
+
+  // ==================================================================
+  // APB registers and core-side receivers
+  // ==================================================================
+  top_regs u_regs (
+    .pclk             (pclk),
+    .port_reset       (apb_port_reset),
+    .reset            (apb_reset),
+    .core_reset_apb   (core_reset_apb),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .ctrl_request     (ctrl_request),
+    .ctrl_data        (ctrl_data),
+    .ctrl_acknowledge (ctrl_acknowledge),
+    .snap_request     (snap_request),
+    .snap_acknowledge (snap_acknowledge),
+    .snapshot         (snapshot)
+  );
+
+  top_config u_config (
+    .clk              (clk),
+    .reset            (core_reset),
+    .apb_reset_core   (apb_reset_core),
+    .ctrl_request     (ctrl_request),
+    .ctrl_data        (ctrl_data),
+    .ctrl_acknowledge (ctrl_acknowledge),
+    .cfg_force_raw    (cfg_force_raw),
+    .cfg_close_idle   (cfg_close_idle),
+    .ctrl_received    (ctrl_received)
+  );
+
+  top_counters u_counters (
+    .clk              (clk),
+    .reset            (core_reset),
+    .count_event      (count_event),
+    .snap_request     (snap_request),
+    .snap_acknowledge (snap_acknowledge),
+    .snapshot         (snapshot)
+  );
+
+  // ==================================================================
+  // Write path
+  // ==================================================================
+  top_ingress u_ingress (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .port_reset   (core_port_reset),
+    .reset        (core_reset),
+    .write_enable (ctrl_received),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_data      (wr_data),
+    .wr_addr      (wr_addr),
+    .wr_tag       (wr_tag),
+    .lane_valid   (lane_in_valid),
+    .lane_ready   (lane_in_ready),
+    .lane_data    (lane_in_data),
+    .lane_addr    (lane_in_addr),
+    .lane_tag     (lane_in_tag)
+  );
+
+  cmp_lane u_lane0 (
+    .clk            (clk),
+    .rst_n          (partition_rst_n[0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7:0]),
+    .scan_out       (scan_lane0),
+    .cfg_force_raw  (cfg_force_raw),
+    .cfg_close_idle (cfg_close_idle),
+    .in_valid       (lane_in_valid[0]),
+    .in_ready       (lane_in_ready[0]),
+    .in_data        (lane_in_data),
+    .in_addr        (lane_in_addr),
+    .in_tag         (lane_in_tag),
+    .out_valid      (lane_out_valid[0]),
+    .out_ready      (lane_out_ready[0]),
+    .out_data       (lane_out_data[0]),
+    .out_bytes      (lane_out_bytes[0]),
+    .out_beat       (lane_out_beat[0]),
+    .out_last       (lane_out_last[0]),
+    .out_raw        (lane_out_raw[0]),
+    .out_mask       (lane_out_mask[0]),
+    .out_addr       (lane_out_addr[0]),
+    .out_tags       (lane_out_tags[0])
+  );
+
+  cmp_lane u_lane1 (
+    .clk            (clk),
+    .rst_n          (partition_rst_n[1]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_lane0),
+    .scan_out       (scan_lane1),
+    .cfg_force_raw  (cfg_force_raw),
+    .cfg_close_idle (cfg_close_idle),
+    .in_valid       (lane_in_valid[1]),
+    .in_ready       (lane_in_ready[1]),
+    .in_data        (lane_in_data),
+    .in_addr        (lane_in_addr),
+    .in_tag         (lane_in_tag),
+    .out_valid      (lane_out_valid[1]),
+    .out_ready      (lane_out_ready[1]),
+    .out_data       (lane_out_data[1]),
+    .out_bytes      (lane_out_bytes[1]),
+    .out_beat       (lane_out_beat[1]),
+    .out_last       (lane_out_last[1]),
+    .out_raw        (lane_out_raw[1]),
+    .out_mask       (lane_out_mask[1]),
+    .out_addr       (lane_out_addr[1]),
+    .out_tags       (lane_out_tags[1])
+  );
+
+  cmp_lane u_lane2 (
+    .clk            (clk),
+    .rst_n          (partition_rst_n[2]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_decoder),
+    .scan_out       (scan_lane2),
+    .cfg_force_raw  (cfg_force_raw),
+    .cfg_close_idle (cfg_close_idle),
+    .in_valid       (lane_in_valid[2]),
+    .in_ready       (lane_in_ready[2]),
+    .in_data        (lane_in_data),
+    .in_addr        (lane_in_addr),
+    .in_tag         (lane_in_tag),
+    .out_valid      (lane_out_valid[2]),
+    .out_ready      (lane_out_ready[2]),
+    .out_data       (lane_out_data[2]),
+    .out_bytes      (lane_out_bytes[2]),
+    .out_beat       (lane_out_beat[2]),
+    .out_last       (lane_out_last[2]),
+    .out_raw        (lane_out_raw[2]),
+    .out_mask       (lane_out_mask[2]),
+    .out_addr       (lane_out_addr[2]),
+    .out_tags       (lane_out_tags[2])
+  );
+
+  cmp_lane u_lane3 (
+    .clk            (clk),
+    .rst_n          (partition_rst_n[3]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_lane2),
+    .scan_out       (scan_lane3),
+    .cfg_force_raw  (cfg_force_raw),
+    .cfg_close_idle (cfg_close_idle),
+    .in_valid       (lane_in_valid[3]),
+    .in_ready       (lane_in_ready[3]),
+    .in_data        (lane_in_data),
+    .in_addr        (lane_in_addr),
+    .in_tag         (lane_in_tag),
+    .out_valid      (lane_out_valid[3]),
+    .out_ready      (lane_out_ready[3]),
+    .out_data       (lane_out_data[3]),
+    .out_bytes      (lane_out_bytes[3]),
+    .out_beat       (lane_out_beat[3]),
+    .out_last       (lane_out_last[3]),
+    .out_raw        (lane_out_raw[3]),
+    .out_mask       (lane_out_mask[3]),
+    .out_addr       (lane_out_addr[3]),
+    .out_tags       (lane_out_tags[3])
+  );
+
+  top_merge u_merge (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .port_reset  (core_port_reset),
+    .reset       (core_reset),
+    .lane_valid  (lane_out_valid),
+    .lane_ready  (lane_out_ready),
+    .lane_data   (lane_out_data),
+    .lane_bytes  (lane_out_bytes),
+    .lane_beat   (lane_out_beat),
+    .lane_last   (lane_out_last),
+    .lane_raw    (lane_out_raw),
+    .lane_mask   (lane_out_mask),
+    .lane_addr   (lane_out_addr),
+    .lane_tags   (lane_out_tags),
+    .cw_valid    (cw_valid),
+    .cw_ready    (cw_ready),
+    .cw_data     (cw_data),
+    .cw_bytes    (cw_bytes),
+    .cw_beat     (cw_beat),
+    .cw_last     (cw_last),
+    .cw_raw      (cw_raw),
+    .cw_mask     (cw_mask),
+    .cw_addr     (cw_addr),
+    .cw_tags     (cw_tags),
+    .count_event (count_event)
+  );
+
+  // ==================================================================
+  // Read path
+  // ==================================================================
+  top_read u_read (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .port_reset        (core_port_reset),
+    .reset             (core_reset),
+    .rb_valid          (rb_valid),
+    .rb_ready          (rb_ready),
+    .rb_data           (rb_data),
+    .rb_tag            (rb_tag),
+    .decoder_in_valid  (decoder_in_valid),
+    .decoder_in_ready  (decoder_in_ready),
+    .decoder_in_data   (decoder_in_data),
+    .decoder_in_tag    (decoder_in_tag),
+    .decoder_out_valid (decoder_out_valid),
+    .decoder_out_ready (decoder_out_ready),
+    .decoder_out_data  (decoder_out_data),
+    .decoder_out_tag   (decoder_out_tag),
+    .dl_valid          (dl_valid),
+    .dl_ready          (dl_ready),
+    .dl_data           (dl_data),
+    .dl_tag            (dl_tag)
+  );
+
+  cmp_decoder u_decoder (
+    .clk       (clk),
+    .rst_n     (partition_rst_n[DECODER]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_lane1),
+    .scan_out  (scan_decoder),
+    .in_valid  (decoder_in_valid),
+    .in_ready  (decoder_in_ready),
+    .in_data   (decoder_in_data),
+    .in_tag    (decoder_in_tag),
+    .out_valid (decoder_out_valid),
+    .out_ready (decoder_out_ready),
+    .out_data  (decoder_out_data),
+    .out_tag   (decoder_out_tag)
+  );
+
+  // The APB chain is stitched in by the flow
+  assign scan_out = {1'b0, scan_lane3};
+
+endmodule

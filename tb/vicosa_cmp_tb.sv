@@ -1,0 +1,1575 @@
+// ============================================================================
+// vicosa_cmp_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+module vicosa_cmp_tb;
+
+  import cmp_pkg::*;
+  import cmp_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real    PCLK_PERIOD_NS    = 10.0;
+  localparam real    RESET_MIN_NS      = 80.0;
+  localparam real    APB_RESET_SEEN_NS = 50.0;
+  localparam int     RESET_LAG_EDGES   = 3;
+  localparam int     APB_TIMEOUT       = 400;
+  localparam int     DRAIN_TIMEOUT     = 3000;
+  localparam int     MAX_ERRORS        = 20;
+  localparam int     TIMER_EARLY       = 4;
+  localparam int     TIMER_LATE        = 8;
+  localparam longint WATCHDOG_CYCLES   = 60000;
+
+  localparam logic [11:0] ADDR_ID     = 12'h000;
+  localparam logic [11:0] ADDR_CTRL   = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_SNAP   = 12'h00C;
+  localparam logic [11:0] ADDR_COUNT0 = 12'h010;
+
+  localparam logic [31:0] ID_VALUE          = 32'h5643_4D50;
+  localparam logic [9:0]  CLOSE_IDLE_RESET  = 10'd64;
+
+  // Join rules of a line against the previous line of its lane
+  localparam logic [1:0] RULE_JOIN   = 2'd0;
+  localparam logic [1:0] RULE_SPLIT  = 2'd1;
+  localparam logic [1:0] RULE_EITHER = 2'd2;
+
+  // Data kinds of a generated SB
+  localparam int KIND_EQUAL  = 0;
+  localparam int KIND_BYTE   = 1;
+  localparam int KIND_HALF   = 2;
+  localparam int KIND_WIDE   = 3;
+  localparam int KIND_RANDOM = 4;
+  localparam int KIND_MIXED  = 5;
+
+  // Ready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // ==========================================================================
+  // Clocks, resets and DUT
+  // ==========================================================================
+
+  real clk_period_ns = 0.888;
+
+  logic         clk      = 1'b0;
+  logic         pclk     = 1'b0;
+  logic         rst_n    = 1'b0;
+  logic         presetn  = 1'b0;
+  logic         scan_en  = 1'b0;
+  logic [8:0]   scan_in  = '0;
+  logic [8:0]   scan_out;
+
+  logic         wr_valid = 1'b0;
+  logic         wr_ready;
+  logic [511:0] wr_data  = '0;
+  logic [39:0]  wr_addr  = '0;
+  logic [7:0]   wr_tag   = '0;
+
+  logic         cw_valid;
+  logic         cw_ready = 1'b0;
+  logic [511:0] cw_data;
+  logic [6:0]   cw_bytes;
+  logic [1:0]   cw_beat;
+  logic         cw_last;
+  logic         cw_raw;
+  logic [3:0]   cw_mask;
+  logic [31:0]  cw_addr;
+  logic [31:0]  cw_tags;
+
+  logic         rb_valid = 1'b0;
+  logic         rb_ready;
+  logic [703:0] rb_data  = '0;
+  logic [7:0]   rb_tag   = '0;
+
+  logic         dl_valid;
+  logic         dl_ready = 1'b0;
+  logic [511:0] dl_data;
+  logic [7:0]   dl_tag;
+
+  logic [11:0]  paddr    = '0;
+  logic         psel     = 1'b0;
+  logic         penable  = 1'b0;
+  logic         pwrite   = 1'b0;
+  logic [31:0]  pwdata   = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.888;
+    end
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The pclk phase is chosen so that its edges never meet clk edges at 888 ps
+  initial begin
+    #3.001;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  vicosa_cmp dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pclk     (pclk),
+    .presetn  (presetn),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out),
+    .wr_valid (wr_valid),
+    .wr_ready (wr_ready),
+    .wr_data  (wr_data),
+    .wr_addr  (wr_addr),
+    .wr_tag   (wr_tag),
+    .cw_valid (cw_valid),
+    .cw_ready (cw_ready),
+    .cw_data  (cw_data),
+    .cw_bytes (cw_bytes),
+    .cw_beat  (cw_beat),
+    .cw_last  (cw_last),
+    .cw_raw   (cw_raw),
+    .cw_mask  (cw_mask),
+    .cw_addr  (cw_addr),
+    .cw_tags  (cw_tags),
+    .rb_valid (rb_valid),
+    .rb_ready (rb_ready),
+    .rb_data  (rb_data),
+    .rb_tag   (rb_tag),
+    .dl_valid (dl_valid),
+    .dl_ready (dl_ready),
+    .dl_data  (dl_data),
+    .dl_tag   (dl_tag),
+    .paddr    (paddr),
+    .psel     (psel),
+    .penable  (penable),
+    .pwrite   (pwrite),
+    .pwdata   (pwdata),
+    .prdata   (prdata),
+    .pready   (pready),
+    .pslverr  (pslverr)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [39:0]  addr;
+    logic [7:0]   tag;
+    logic [15:0]  gap;
+  } write_item_t;
+
+  typedef struct packed {
+    logic [703:0] data;
+    logic [511:0] expected;
+    logic [7:0]   tag;
+    logic [15:0]  gap;
+  } read_item_t;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [31:0]  addr;
+    logic [1:0]   index;
+    logic [7:0]   tag;
+    logic [1:0]   rule;
+    logic         timer_join;
+    logic         force_raw;
+    logic         force_either;
+    logic [31:0]  stall_mark;
+  } line_entry_t;
+
+  typedef struct packed {
+    logic [511:0] expected;
+    logic [7:0]   tag;
+    logic [31:0]  cycle;
+  } read_entry_t;
+
+  typedef struct packed {
+    cmp_record_t  record;
+    logic [31:0]  addr;
+    logic [31:0]  tags;
+    logic [2:0]   next_beat;
+    logic         bogus;
+  } open_record_t;
+
+  typedef struct packed {
+    logic         open;
+    logic [31:0]  addr;
+    logic [3:0]   certain_mask;
+    logic [3:0]   possible_mask;
+    logic [31:0]  last_cycle;
+    logic [31:0]  stall_mark;
+  } lane_track_t;
+
+  int           errors = 0;
+  longint       cycle = 0;
+  string        test_name;
+
+  write_item_t  write_queue [$];
+  read_item_t   read_queue [$];
+  line_entry_t  pending_lines [$];
+  read_entry_t  read_expected [$];
+  open_record_t open_records [$];
+  lane_track_t  lanes [4];
+
+  int           cw_ready_mode = READY_HIGH;
+  int           dl_ready_mode = READY_HIGH;
+  int           cw_hold = 0;
+  int           dl_hold = 0;
+
+  logic         checks_enabled = 1'b0;
+  logic         cw_held = 1'b0;
+  logic         dl_held = 1'b0;
+  logic [621:0] cw_payload = '0;
+  logic [519:0] dl_payload = '0;
+  int           core_reset_edges = 0;
+
+  // CTRL as the APB register holds it and as the core applies it
+  logic         ctrl_force_raw = 1'b0;
+  logic [9:0]   ctrl_close_idle = CLOSE_IDLE_RESET;
+  logic         core_force_raw = 1'b0;
+  logic         core_force_either = 1'b0;
+  logic [9:0]   core_close_idle = CLOSE_IDLE_RESET;
+
+  // Counts and figures
+  int           records_by_class [6];
+  int           lines_written = 0;
+  int           lines_read = 0;
+  int           stall_count = 0;
+  int           max_read_latency = 0;
+  logic         window_open = 1'b0;
+  int           window_cycles = 0;
+  int           window_write_lines = 0;
+  int           window_read_lines = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR [%0t] cycle %0d: %s", $time, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: %0d errors, stopped", test_name, errors);
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Data generation
+  // ==========================================================================
+
+  // Generators carry no_inline_task, to keep the C++ of the run sequence small
+  function automatic logic [31:0] small_delta(input int limit);
+    /*verilator no_inline_task*/
+    int value;
+    value = $urandom_range(0, 2 * limit - 1) - limit;
+    return 32'(value);
+  endfunction
+
+  function automatic logic [2047:0] make_sb(input int kind);
+    /*verilator no_inline_task*/
+    logic [2047:0] words;
+    logic [31:0]   base;
+    logic [31:0]   centres [4];
+    base = $urandom;
+    for (int j = 0; j < 4; j++) begin
+      centres[j] = $urandom;
+    end
+    for (int i = 0; i < 64; i++) begin
+      case (kind)
+        KIND_EQUAL:  words[32*i +: 32] = base;
+        KIND_BYTE:   words[32*i +: 32] = base + small_delta(64);
+        KIND_HALF:   words[32*i +: 32] = base + small_delta(16384);
+        KIND_WIDE:   words[32*i +: 32] = (i < 32) ? base + small_delta(64)
+                                                  : base + 32'h0100_0000 * (i - 31) + small_delta(4096);
+        KIND_RANDOM: words[32*i +: 32] = $urandom;
+        default: begin
+          case ($urandom_range(0, 7))
+            0, 1:    words[32*i +: 32] = centres[$urandom_range(0, 3)];
+            2, 3:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(128);
+            4, 5:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(32768);
+            default: words[32*i +: 32] = $urandom;
+          endcase
+        end
+      endcase
+    end
+    return words;
+  endfunction
+
+  function automatic int compressible_kind();
+    /*verilator no_inline_task*/
+    int kinds [5] = '{KIND_EQUAL, KIND_BYTE, KIND_HALF, KIND_WIDE, KIND_MIXED};
+    return kinds[$urandom_range(0, 4)];
+  endfunction
+
+  function automatic logic [39:0] line_address(input logic [31:0] sb_addr, input int index);
+    /*verilator no_inline_task*/
+    return {sb_addr, 2'(index), 6'($urandom)};
+  endfunction
+
+  task automatic queue_line(input logic [31:0] sb_addr, input int index, input logic [511:0] data,
+                            input int gap);
+    write_item_t item;
+    item.data = data;
+    item.addr = line_address(sb_addr, index);
+    item.tag  = 8'($urandom);
+    item.gap  = 16'(gap);
+    write_queue.push_back(item);
+  endtask
+
+  // Lines of one SB in the order given by the low bits of order (two bits a line)
+  task automatic queue_sb(input logic [31:0] sb_addr, input logic [2047:0] words, input int count,
+                          input logic [7:0] order, input int gap);
+    for (int n = 0; n < count; n++) begin
+      int index;
+      index = int'(order[2*n +: 2]);
+      queue_line(sb_addr, index, words[512*index +: 512], (n == 0) ? gap : 0);
+    end
+  endtask
+
+  task automatic queue_full_sb(input logic [31:0] sb_addr, input int kind, input int gap);
+    queue_sb(sb_addr, make_sb(kind), 4, 8'b11_10_01_00, gap);
+  endtask
+
+  // Read beat of a random line of a random SB, with its expected line
+  function automatic read_item_t make_read_item(input int kind, input int gap);
+    /*verilator no_inline_task*/
+    read_item_t    item;
+    logic [2047:0] words;
+    logic [3:0]    mask;
+    cmp_record_t   record;
+    int            line;
+    words  = make_sb(kind);
+    mask   = ($urandom_range(0, 5) == 0) ? 4'($urandom_range(1, 14)) : 4'hF;
+    record = cmp_compress(words, mask, $urandom_range(0, 7) == 0);
+    do begin
+      line = $urandom_range(0, 3);
+    end while (!mask[line]);
+    item.data     = cmp_read_beat(record, line);
+    item.expected = words[512*line +: 512];
+    item.tag      = 8'($urandom);
+    item.gap      = 16'(gap);
+    return item;
+  endfunction
+
+  task automatic queue_reads(input int count, input int max_gap);
+    read_item_t pool [16];
+    int         pool_size;
+    pool_size = (count < 16) ? count : 16;
+    for (int n = 0; n < pool_size; n++) begin
+      pool[n] = make_read_item((n % 4 == 3) ? KIND_RANDOM : compressible_kind(), 0);
+      if (cmp_decode(pool[n].data) != pool[n].expected) begin
+        fail("model decode of a read beat differs from its line");
+      end
+    end
+    for (int n = 0; n < count; n++) begin
+      read_item_t item;
+      item     = pool[$urandom_range(0, pool_size - 1)];
+      item.tag = 8'($urandom);
+      item.gap = 16'((max_gap == 0) ? 0 : $urandom_range(0, max_gap));
+      read_queue.push_back(item);
+    end
+  endtask
+
+  // ==========================================================================
+  // Write-side scoreboard
+  // ==========================================================================
+
+  function automatic logic [1:0] join_rule(input int lane, input logic [31:0] sb_addr, input int index,
+                                           output logic timer_join);
+    lane_track_t track;
+    logic [31:0] gap;
+    track      = lanes[lane];
+    timer_join = 1'b0;
+    if (!track.open || track.addr != sb_addr || track.certain_mask[index]) begin
+      return RULE_SPLIT;
+    end
+    if (track.possible_mask[index]) begin
+      return RULE_EITHER;
+    end
+    if (core_close_idle == 0) begin
+      return RULE_JOIN;
+    end
+    gap = 32'(cycle) - track.last_cycle;
+    if (32'(stall_count) != track.stall_mark) begin
+      return RULE_EITHER;
+    end
+    if (gap >= 32'(core_close_idle) + TIMER_LATE) begin
+      return RULE_SPLIT;
+    end
+    if (gap + TIMER_EARLY > 32'(core_close_idle)) begin
+      return RULE_EITHER;
+    end
+    timer_join = 1'b1;
+    return RULE_JOIN;
+  endfunction
+
+  task automatic accept_line();
+    line_entry_t entry;
+    int          lane;
+    logic        timer_join;
+    entry.data         = wr_data;
+    entry.addr         = wr_addr[39:8];
+    entry.index        = wr_addr[7:6];
+    entry.tag          = wr_tag;
+    lane               = int'(wr_addr[9:8]);
+    entry.rule         = join_rule(lane, entry.addr, int'(entry.index), timer_join);
+    entry.timer_join   = timer_join;
+    entry.force_raw    = core_force_raw;
+    entry.force_either = core_force_either;
+    entry.stall_mark   = 32'(stall_count);
+    pending_lines.push_back(entry);
+    lines_written++;
+
+    // Lane tracking
+    if (entry.rule == RULE_SPLIT) begin
+      lanes[lane].certain_mask  = '0;
+      lanes[lane].possible_mask = '0;
+    end else if (entry.rule == RULE_EITHER) begin
+      lanes[lane].certain_mask  = '0;
+    end
+    lanes[lane].open          = 1'b1;
+    lanes[lane].addr          = entry.addr;
+    lanes[lane].certain_mask[entry.index]  = 1'b1;
+    lanes[lane].possible_mask[entry.index] = 1'b1;
+    lanes[lane].last_cycle    = 32'(cycle);
+    lanes[lane].stall_mark    = 32'(stall_count);
+  endtask
+
+  // First beat of a record: collect its lines and the expected record
+  task automatic start_record(output open_record_t opened);
+    logic [2047:0] words;
+    logic [3:0]    seen;
+    int            needed;
+    int            position;
+    logic          force_raw;
+    logic          either;
+    cmp_record_t   primary;
+    cmp_record_t   alternate;
+
+    opened      = '0;
+    opened.addr = cw_addr;
+    words       = '0;
+    seen        = '0;
+    needed      = $countones(cw_mask);
+    force_raw   = 1'b0;
+    either      = 1'b0;
+    position    = 0;
+
+    for (int n = 0; n < needed; n++) begin
+      line_entry_t entry;
+      logic [1:0]  rule;
+      while (position < pending_lines.size() && pending_lines[position].addr != cw_addr) begin
+        position++;
+      end
+      if (position >= pending_lines.size()) begin
+        fail($sformatf("record of SB %h mask %b has %0d lines that were never written", cw_addr, cw_mask,
+                       needed - n));
+        opened.bogus = 1'b1;
+        return;
+      end
+      entry = pending_lines[position];
+      pending_lines.delete(position);
+      rule = entry.rule;
+
+      // A join decided by the idle timer is open again once writes have stalled
+      if (rule == RULE_JOIN && entry.timer_join && 32'(stall_count) != entry.stall_mark) begin
+        rule = RULE_EITHER;
+      end
+      if (n == 0 && rule == RULE_JOIN) begin
+        fail($sformatf("SB %h closed before line %0d (tag %h) that belongs to it", cw_addr, entry.index,
+                       entry.tag));
+      end
+      if (n != 0 && rule == RULE_SPLIT) begin
+        fail($sformatf("SB %h record holds line %0d (tag %h) that must start a new SB", cw_addr,
+                       entry.index, entry.tag));
+      end
+      if (seen[entry.index] || !cw_mask[entry.index]) begin
+        fail($sformatf("SB %h record mask %b does not match line %0d written in order", cw_addr, cw_mask,
+                       entry.index));
+      end
+      seen[entry.index] = 1'b1;
+      words[512*entry.index +: 512] = entry.data;
+      opened.tags[8*entry.index +: 8] = entry.tag;
+      if (n == 0) begin
+        force_raw = entry.force_raw;
+      end else if (entry.force_raw != force_raw) begin
+        either = 1'b1;
+      end
+      either |= entry.force_either;
+    end
+
+    // Either raw decision is accepted for SBs taken while force_raw was changing
+    primary = cmp_compress(words, cw_mask, force_raw);
+    opened.record = primary;
+    if (either) begin
+      alternate = cmp_compress(words, cw_mask, !force_raw);
+      if (cw_raw == alternate.raw) begin
+        opened.record = alternate;
+      end
+    end
+  endtask
+
+  task automatic check_cw_beat();
+    int            found;
+    open_record_t  current;
+    cmp_record_t   record;
+    int            beat;
+    logic          last;
+
+    found = -1;
+    for (int n = 0; n < open_records.size(); n++) begin
+      if (open_records[n].addr == cw_addr) begin
+        found = n;
+        break;
+      end
+    end
+    if (found < 0) begin
+      foreach (open_records[n]) begin
+        if (open_records[n].addr[1:0] == cw_addr[1:0]) begin
+          fail($sformatf("record of SB %h starts inside the record of SB %h from the same lane", cw_addr,
+                         open_records[n].addr));
+        end
+      end
+      start_record(current);
+      open_records.push_back(current);
+      found = open_records.size() - 1;
+    end
+    current = open_records[found];
+    record  = current.record;
+    beat    = int'(current.next_beat);
+    last    = (beat == int'(record.beats) - 1);
+
+    if (!current.bogus) begin
+      if (cw_raw != record.raw) begin
+        fail($sformatf("SB %h beat %0d raw %b, expected %b", cw_addr, beat, cw_raw, record.raw));
+      end
+      if (cw_mask != record.mask) begin
+        fail($sformatf("SB %h beat %0d mask %b, expected %b", cw_addr, beat, cw_mask, record.mask));
+      end
+      if (cw_tags != current.tags) begin
+        fail($sformatf("SB %h beat %0d tags %h, expected %h", cw_addr, beat, cw_tags, current.tags));
+      end
+      if (cw_beat != cmp_beat_index(record, beat)) begin
+        fail($sformatf("SB %h beat %0d index %0d, expected %0d", cw_addr, beat, cw_beat,
+                       cmp_beat_index(record, beat)));
+      end
+      if (cw_bytes != cmp_beat_bytes(record, beat)) begin
+        fail($sformatf("SB %h beat %0d bytes %0d, expected %0d", cw_addr, beat, cw_bytes,
+                       cmp_beat_bytes(record, beat)));
+      end
+      if (cw_last != last) begin
+        fail($sformatf("SB %h beat %0d last %b, expected %b", cw_addr, beat, cw_last, last));
+      end
+      if (cw_data != cmp_beat_data(record, beat)) begin
+        fail($sformatf("SB %h beat %0d data differs\n  got      %h\n  expected %h", cw_addr, beat, cw_data,
+                       cmp_beat_data(record, beat)));
+      end
+    end
+
+    if (last || current.bogus && cw_last) begin
+      open_records.delete(found);
+      if (!current.bogus) begin
+        records_by_class[cmp_size_class(record)]++;
+      end
+    end else begin
+      open_records[found].next_beat = current.next_beat + 1;
+    end
+  endtask
+
+  task automatic check_dl_line();
+    read_entry_t entry;
+    int          latency;
+    if (read_expected.size() == 0) begin
+      fail($sformatf("dl line with tag %h that was never requested", dl_tag));
+      return;
+    end
+    entry = read_expected.pop_front();
+    if (dl_tag != entry.tag) begin
+      fail($sformatf("dl tag %h, expected %h", dl_tag, entry.tag));
+    end
+    if (dl_data != entry.expected) begin
+      fail($sformatf("dl data for tag %h differs\n  got      %h\n  expected %h", dl_tag, dl_data,
+                     entry.expected));
+    end
+    latency = int'(32'(cycle) - entry.cycle);
+    if (latency > max_read_latency) begin
+      max_read_latency = latency;
+    end
+    lines_read++;
+  endtask
+
+  task automatic clear_scoreboard();
+    pending_lines.delete();
+    read_expected.delete();
+    open_records.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = '0;
+    end
+    for (int n = 0; n < 6; n++) begin
+      records_by_class[n] = 0;
+    end
+  endtask
+
+  // Retroactive: SBs already in the DUT may be taken after the change
+  task automatic force_raw_changing();
+    core_force_either = 1'b1;
+    for (int n = 0; n < pending_lines.size(); n++) begin
+      pending_lines[n].force_either = 1'b1;
+    end
+  endtask
+
+  function automatic logic next_ready(input int mode, inout int hold);
+    /*verilator no_inline_task*/
+    int draw;
+    if (mode == READY_HIGH) begin
+      return 1'b1;
+    end
+    if (mode == READY_LOW) begin
+      return 1'b0;
+    end
+    if (hold > 0) begin
+      hold--;
+      return 1'b0;
+    end
+    draw = $urandom_range(0, 99);
+    if (draw < 15) begin
+      return 1'b0;
+    end
+    if (draw < 18) begin
+      hold = $urandom_range(8, 120);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Core clock: monitors and drivers
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    logic wr_fire;
+    logic rb_fire;
+    logic cw_fire;
+    logic dl_fire;
+    cycle++;
+
+    // Reset tracking
+    if (!rst_n) begin
+      core_reset_edges++;
+    end else if (core_reset_edges != 0) begin
+      core_reset_edges = 0;
+      clear_scoreboard();
+      core_force_raw    = ctrl_force_raw;
+      core_close_idle   = ctrl_close_idle;
+      core_force_either = 1'b0;
+      checks_enabled    = 1'b1;
+    end
+    if (core_reset_edges > RESET_LAG_EDGES && (wr_ready || rb_ready || cw_valid || dl_valid)) begin
+      fail($sformatf("port open in core reset: wr_ready %b rb_ready %b cw_valid %b dl_valid %b",
+                     wr_ready, rb_ready, cw_valid, dl_valid));
+    end
+
+    // Outputs held until taken
+    if (checks_enabled && core_reset_edges == 0) begin
+      if (cw_held && (!cw_valid || {cw_data, cw_bytes, cw_beat, cw_last, cw_raw, cw_mask, cw_addr, cw_tags}
+                      != cw_payload)) begin
+        fail("cw beat changed or withdrawn before its transfer");
+      end
+      if (dl_held && (!dl_valid || {dl_data, dl_tag} != dl_payload)) begin
+        fail("dl line changed or withdrawn before its transfer");
+      end
+    end
+    cw_held    = cw_valid && !cw_ready;
+    dl_held    = dl_valid && !dl_ready;
+    cw_payload = {cw_data, cw_bytes, cw_beat, cw_last, cw_raw, cw_mask, cw_addr, cw_tags};
+    dl_payload = {dl_data, dl_tag};
+
+    // Transfers
+    wr_fire = wr_valid && wr_ready;
+    rb_fire = rb_valid && rb_ready;
+    cw_fire = cw_valid && cw_ready;
+    dl_fire = dl_valid && dl_ready;
+    if (wr_valid && !wr_ready) begin
+      stall_count++;
+    end
+    if (checks_enabled) begin
+      if (wr_fire) begin
+        accept_line();
+      end
+      if (rb_fire) begin
+        read_entry_t entry;
+        entry.expected = read_queue[0].expected;
+        entry.tag      = rb_tag;
+        entry.cycle    = 32'(cycle);
+        read_expected.push_back(entry);
+      end
+      if (cw_fire) begin
+        check_cw_beat();
+      end
+      if (dl_fire) begin
+        check_dl_line();
+      end
+    end
+    if (window_open) begin
+      window_cycles++;
+      window_write_lines += int'(wr_fire);
+      window_read_lines  += int'(rb_fire);
+    end
+
+    // Write driver
+    if (wr_fire) begin
+      void'(write_queue.pop_front());
+    end
+    if (write_queue.size() != 0 && write_queue[0].gap != 0 && !(wr_valid && !wr_fire)) begin
+      write_queue[0].gap = write_queue[0].gap - 1;
+      wr_valid <= 1'b0;
+    end else if (write_queue.size() != 0) begin
+      wr_valid <= 1'b1;
+      wr_data  <= write_queue[0].data;
+      wr_addr  <= write_queue[0].addr;
+      wr_tag   <= write_queue[0].tag;
+    end else begin
+      wr_valid <= 1'b0;
+    end
+
+    // Read driver
+    if (rb_fire) begin
+      void'(read_queue.pop_front());
+    end
+    if (read_queue.size() != 0 && read_queue[0].gap != 0 && !(rb_valid && !rb_fire)) begin
+      read_queue[0].gap = read_queue[0].gap - 1;
+      rb_valid <= 1'b0;
+    end else if (read_queue.size() != 0) begin
+      rb_valid <= 1'b1;
+      rb_data  <= read_queue[0].data;
+      rb_tag   <= read_queue[0].tag;
+    end else begin
+      rb_valid <= 1'b0;
+    end
+
+    // Output stalls
+    cw_ready <= next_ready(cw_ready_mode, cw_hold);
+    dl_ready <= next_ready(dl_ready_mode, dl_hold);
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waited;
+    @(posedge pclk);
+    psel    <= 1'b1;
+    penable <= 1'b0;
+    pwrite  <= write;
+    paddr   <= address;
+    pwdata  <= data;
+    @(posedge pclk);
+    penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!pready && waited < APB_TIMEOUT);
+    if (!pready) begin
+      fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+    end
+    read_data = prdata;
+    error     = pslverr;
+    psel    <= 1'b0;
+    penable <= 1'b0;
+    pwrite  <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    apb_access(1'b0, address, '0, data, error);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, error);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic        error;
+    apb_read(address, data, error);
+    if (error || data !== expected) begin
+      fail($sformatf("%s: read %h pslverr %b, expected %h", what, data, error, expected));
+    end
+  endtask
+
+  task automatic expect_slverr(input logic write, input logic [11:0] address, input string what);
+    logic [31:0] data;
+    logic        error;
+    apb_access(write, address, 32'h1, data, error);
+    if (!error) begin
+      fail($sformatf("%s: %s of %h ended without pslverr", what, write ? "write" : "read", address));
+    end
+  endtask
+
+  function automatic logic [31:0] ctrl_value(input logic force_raw, input logic [9:0] close_idle);
+    /*verilator no_inline_task*/
+    return {6'd0, close_idle, 15'd0, force_raw};
+  endfunction
+
+  // STATUS until the core is out of reset and CTRL has crossed
+  task automatic wait_ctrl_settled(input string what);
+    logic [31:0] status;
+    logic        error;
+    int          tries;
+    tries = 0;
+    do begin
+      apb_read(ADDR_STATUS, status, error);
+      tries++;
+    end while ((error || status[0] || status[2]) && tries < 100);
+    if (error || status[0] || status[2]) begin
+      fail($sformatf("%s: STATUS %h pslverr %b, CTRL never settled", what, status, error));
+    end
+  endtask
+
+  // Changed only with no line in flight, so every SB sees one value
+  task automatic set_ctrl(input logic force_raw, input logic [9:0] close_idle);
+    logic error;
+    apb_write(ADDR_CTRL, ctrl_value(force_raw, close_idle), error);
+    if (error) begin
+      fail("CTRL write ended with pslverr");
+    end
+    ctrl_force_raw  = force_raw;
+    ctrl_close_idle = close_idle;
+    wait_ctrl_settled("CTRL write");
+    core_force_raw  = force_raw;
+    core_close_idle = close_idle;
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  function automatic logic [31:0] random_sb_addr(input int lane);
+    /*verilator no_inline_task*/
+    return {$urandom_range(0, 32'h3FFF_FFFF), 2'(lane)};
+  endfunction
+
+  task automatic wait_drain(input string what);
+    int waited;
+    waited = 0;
+    while ((write_queue.size() != 0 || read_queue.size() != 0 || pending_lines.size() != 0 ||
+            read_expected.size() != 0 || open_records.size() != 0) && waited < DRAIN_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= DRAIN_TIMEOUT) begin
+      fail($sformatf("%s: not drained, %0d lines to write, %0d lines and %0d records unseen, %0d reads unseen",
+                     what, write_queue.size(), pending_lines.size(), open_records.size(),
+                     read_expected.size() + read_queue.size()));
+      for (int n = 0; n < pending_lines.size() && n < 4; n++) begin
+        $display("  unseen line: SB %h line %0d tag %h rule %0d", pending_lines[n].addr, pending_lines[n].index,
+                 pending_lines[n].tag, pending_lines[n].rule);
+      end
+    end
+  endtask
+
+  // Both resets from a random start, then CTRL in force
+  task automatic start_up();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN_NS + PCLK_PERIOD_NS);
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    cw_ready_mode = READY_HIGH;
+    dl_ready_mode = READY_HIGH;
+    wait_ctrl_settled("start-up");
+  endtask
+
+  // A full compressible SB is queued once the ports have closed, so it is offered from the first
+  // cycle after the reset and its record shows the force_raw value that the core applied
+  task automatic core_reset(input real length_ns);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_clk(RESET_LAG_EDGES + 2);
+    queue_full_sb(random_sb_addr($urandom_range(0, 3)), KIND_BYTE, 0);
+    #(length_ns - (RESET_LAG_EDGES + 2) * clk_period_ns);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Lanes are empty after a core reset, so only the CTRL transfer holds wr_ready low
+  task automatic expect_write_ready(input string what);
+    realtime released;
+    released = $realtime;
+    while (!wr_ready && $realtime - released < RESET_MIN_NS + 2 * clk_period_ns) begin
+      @(posedge clk);
+    end
+    if (!wr_ready) begin
+      fail($sformatf("%s: wr_ready still low %0.1f ns after the reset ended", what, $realtime - released));
+    end
+  endtask
+
+  task automatic apb_reset(input real length_ns);
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b0;
+    ctrl_force_raw  = 1'b0;
+    ctrl_close_idle = CLOSE_IDLE_RESET;
+    force_raw_changing();
+
+    // wr_ready is low once the core has seen the APB reset, and later lines wait for the resent CTRL
+    #(APB_RESET_SEEN_NS);
+    core_force_raw    = 1'b0;
+    core_close_idle   = CLOSE_IDLE_RESET;
+    core_force_either = 1'b0;
+    queue_full_sb(random_sb_addr($urandom_range(0, 3)), KIND_BYTE, 0);
+    #(length_ns - APB_RESET_SEEN_NS);
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+  endtask
+
+  // One full compressible SB and a few reads; the record shows which force_raw the core applies
+  task automatic probe_traffic(input int lane);
+    queue_full_sb(random_sb_addr(lane), KIND_BYTE, 0);
+    queue_reads(4, 1);
+  endtask
+
+  task automatic random_traffic(input int lines, input int sb_per_lane, input int max_gap, input int reads);
+    logic [31:0] addresses [4][4];
+    logic [2047:0] words [4][4];
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n < sb_per_lane; n++) begin
+        addresses[lane][n] = random_sb_addr(lane);
+        words[lane][n]     = make_sb(KIND_MIXED);
+      end
+    end
+    for (int n = 0; n < lines; n++) begin
+      int lane;
+      int which;
+      int index;
+      int gap;
+      lane  = $urandom_range(0, 3);
+      which = $urandom_range(0, sb_per_lane - 1);
+      index = $urandom_range(0, 3);
+      gap   = ($urandom_range(0, 3) == 0) ? $urandom_range(0, max_gap) : 0;
+      if ($urandom_range(0, 15) == 0) begin
+        words[lane][which] = make_sb($urandom_range(0, 5));
+      end
+      queue_line(addresses[lane][which], index, words[lane][which][512*index +: 512], gap);
+    end
+    queue_reads(reads, max_gap);
+  endtask
+
+  // Closes every open SB by the idle timer and waits for everything to leave
+  task automatic drain_all(input string what);
+    wait_clk(8);
+    if (core_close_idle == 0) begin
+      set_ctrl(ctrl_force_raw, 10'd16);
+    end
+    wait_drain(what);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    int          sb_count;
+    logic [31:0] sb_addr;
+    int          write_rate;
+    int          read_rate;
+    start_up();
+
+    sb_count = 360;
+    sb_addr  = random_sb_addr(0);
+    for (int n = 0; n < sb_count; n++) begin
+      queue_full_sb(sb_addr + 32'(n), (n % 8 == 5) ? KIND_RANDOM : compressible_kind(), 0);
+    end
+    queue_reads(4 * sb_count, 0);
+
+    // Steady window after the pipelines have filled
+    wait_clk(200);
+    window_open = 1'b1;
+    wait_clk(1000);
+    window_open = 1'b0;
+    wait_drain("workload");
+
+    write_rate = (1000 * window_write_lines) / window_cycles;
+    read_rate  = (1000 * window_read_lines) / window_cycles;
+    $display("FIGURE write_lines_per_kcycle %0d", write_rate);
+    $display("FIGURE read_lines_per_kcycle %0d", read_rate);
+    $display("FIGURE read_latency_cycles %0d", max_read_latency);
+    if (write_rate < 990) begin
+      fail($sformatf("write rate %0d lines per 1000 cycles, below 990", write_rate));
+    end
+    if (read_rate < 990) begin
+      fail($sformatf("read rate %0d lines per 1000 cycles, below 990", read_rate));
+    end
+    if (max_read_latency > 8) begin
+      fail($sformatf("read latency %0d cycles, above 8", max_read_latency));
+    end
+    if (records_by_class[5] != 0) begin
+      fail($sformatf("%0d partial records in a stream of full SBs", records_by_class[5]));
+    end
+  endtask
+
+  task automatic test_stalls();
+    start_up();
+    set_ctrl(1'b0, 10'd0);
+    cw_ready_mode = READY_RANDOM;
+    dl_ready_mode = READY_RANDOM;
+    random_traffic(1200, 3, 3, 1000);
+    for (int n = 0; n < 10; n++) begin
+      queue_full_sb(random_sb_addr($urandom_range(0, 3)), compressible_kind(), 0);
+    end
+    while (write_queue.size() != 0) begin
+      wait_clk(1);
+    end
+    wait_clk(200);
+    cw_ready_mode = READY_HIGH;
+    dl_ready_mode = READY_HIGH;
+    drain_all("stalls");
+  endtask
+
+  task automatic test_random_lines();
+    int rate;
+    start_up();
+    for (int n = 0; n < 1200; n++) begin
+      int          index;
+      logic [31:0] sb_addr;
+      sb_addr = {20'($urandom), 10'(n), 2'($urandom)};
+      index   = $urandom_range(0, 3);
+      queue_line(sb_addr, index, make_sb(KIND_MIXED) >> (512 * index), 0);
+    end
+    wait_clk(100);
+    window_open = 1'b1;
+    wait_clk(1000);
+    window_open = 1'b0;
+    rate = (1000 * window_write_lines) / window_cycles;
+    $display("FIGURE random_line_rate %0d", rate);
+    if (rate < 900) begin
+      fail($sformatf("random line rate %0d lines per 1000 cycles, below 900", rate));
+    end
+    wait_drain("random_lines");
+  endtask
+
+  task automatic test_raw_partial();
+    logic [31:0] sb_addr;
+    int          compressed_before;
+    start_up();
+
+    // Incompressible full SBs
+    for (int n = 0; n < 12; n++) begin
+      queue_full_sb(random_sb_addr(n % 4), KIND_RANDOM, 0);
+    end
+    wait_drain("raw full");
+
+    // Partial SBs closed by the idle timer
+    for (int n = 0; n < 16; n++) begin
+      int count;
+      count = $urandom_range(1, 3);
+      queue_sb(random_sb_addr(n % 4), make_sb(compressible_kind()), count, 8'($urandom), 0);
+    end
+    wait_drain("timer close");
+
+    // SBs left open with the timer off must close once it is set again
+    set_ctrl(1'b0, 10'd0);
+    for (int n = 0; n < 4; n++) begin
+      queue_sb(random_sb_addr(n), make_sb(compressible_kind()), n % 3 + 1, 8'b11_10_01_00, 0);
+    end
+    wait_clk(300);
+
+    // Shorter timer, lines just inside and far outside it
+    set_ctrl(1'b0, 10'd24);
+    wait_drain("timer enabled late");
+    for (int n = 0; n < 8; n++) begin
+      logic [2047:0] words;
+      sb_addr = random_sb_addr(n % 4);
+      words   = make_sb(compressible_kind());
+      queue_line(sb_addr, 0, words[511:0], 0);
+      queue_line(sb_addr, 1, words[1023:512], 8);
+      queue_line(sb_addr, 2, words[1535:1024], (n % 2 == 0) ? 24 - TIMER_EARLY - 2 : 24 + TIMER_LATE + 1);
+      queue_line(sb_addr, 3, words[2047:1536], 2);
+      wait_drain("short timer");
+    end
+    set_ctrl(1'b0, CLOSE_IDLE_RESET);
+
+    // Partial SBs closed by a line of another SB in the same lane
+    for (int n = 0; n < 12; n++) begin
+      int lane;
+      lane = n % 4;
+      queue_sb(random_sb_addr(lane), make_sb(compressible_kind()), $urandom_range(1, 3), 8'($urandom), 0);
+      queue_sb(random_sb_addr(lane), make_sb(compressible_kind()), $urandom_range(1, 4), 8'b11_10_01_00, 1);
+    end
+    wait_drain("other SB close");
+
+    // Forced raw, then compressed again
+    compressed_before = records_by_class[0] + records_by_class[1] + records_by_class[2] + records_by_class[3];
+    set_ctrl(1'b1, CLOSE_IDLE_RESET);
+    for (int n = 0; n < 8; n++) begin
+      queue_full_sb(random_sb_addr(n % 4), compressible_kind(), 0);
+    end
+    queue_sb(random_sb_addr(1), make_sb(KIND_EQUAL), 2, 8'b11_00, 0);
+    wait_drain("force_raw");
+    if (records_by_class[0] + records_by_class[1] + records_by_class[2] + records_by_class[3] !=
+        compressed_before) begin
+      fail("compressed record while CTRL.force_raw was set");
+    end
+    set_ctrl(1'b0, CLOSE_IDLE_RESET);
+    compressed_before = records_by_class[0];
+    for (int n = 0; n < 4; n++) begin
+      queue_full_sb(random_sb_addr(n), KIND_EQUAL, 0);
+    end
+    wait_drain("force_raw cleared");
+    if (records_by_class[0] != compressed_before + 4) begin
+      fail($sformatf("%0d one-beat records after clearing force_raw, expected 4",
+                     records_by_class[0] - compressed_before));
+    end
+  endtask
+
+  task automatic test_same_address();
+    logic [31:0]   sb_addr;
+    logic [2047:0] words;
+    logic [7:0]    order;
+    int            count;
+    int            raw_before;
+    start_up();
+
+    // The same line twice in an open SB
+    for (int n = 0; n < 8; n++) begin
+      sb_addr = random_sb_addr(n % 4);
+      words   = make_sb(compressible_kind());
+      queue_line(sb_addr, 0, words[511:0], 0);
+      queue_line(sb_addr, n % 2, make_sb(KIND_MIXED) >> (512 * (n % 2)), 0);
+      queue_line(sb_addr, 2, words[1535:1024], 0);
+      queue_line(sb_addr, 3, words[2047:1536], 0);
+    end
+    wait_drain("repeated line");
+
+    // The same SB address in consecutive records
+    sb_addr = random_sb_addr(2);
+    for (int n = 0; n < 6; n++) begin
+      queue_full_sb(sb_addr, (n == 3) ? KIND_RANDOM : compressible_kind(), 0);
+    end
+    queue_sb(sb_addr, make_sb(KIND_BYTE), 2, 8'b10_01, 0);
+    queue_full_sb(sb_addr, KIND_HALF, 0);
+    wait_drain("same SB address");
+
+    // Every order of the four lines, the lanes in turn
+    raw_before = records_by_class[4] + records_by_class[5];
+    count = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (a != b && a != c && b != c) begin
+            order = {2'(6 - a - b - c), 2'(c), 2'(b), 2'(a)};
+            queue_sb(random_sb_addr(count % 4), make_sb(compressible_kind()), 4, order, 0);
+            count++;
+          end
+        end
+      end
+    end
+    wait_drain("line orders");
+    if (records_by_class[4] + records_by_class[5] != raw_before) begin
+      fail("raw record among full SBs written in every line order");
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset tests
+  // ==========================================================================
+
+  // Random traffic, outputs held low, then the reset with transfers offered throughout
+  task automatic reset_in_traffic(input logic core, input logic apb);
+    random_traffic(160, 2, 2, 120);
+    wait_clk($urandom_range(10, 120));
+    cw_ready_mode = READY_LOW;
+    dl_ready_mode = READY_LOW;
+    wait_clk($urandom_range(1, 12));
+    fork
+      if (core) core_reset(RESET_MIN_NS);
+      if (apb) apb_reset(RESET_MIN_NS);
+    join
+    wait_clk($urandom_range(0, 3));
+    cw_ready_mode = READY_RANDOM;
+    dl_ready_mode = READY_RANDOM;
+    wait_clk(40);
+    cw_ready_mode = READY_HIGH;
+    dl_ready_mode = READY_HIGH;
+  endtask
+
+  // The record of a compressible SB tells the force_raw value applied by the core
+  task automatic check_core_ctrl(input string what);
+    wait_ctrl_settled(what);
+    expect_read(ADDR_CTRL, ctrl_value(ctrl_force_raw, ctrl_close_idle), {what, " CTRL"});
+    wait_drain(what);
+    core_force_raw    = ctrl_force_raw;
+    core_close_idle   = ctrl_close_idle;
+    core_force_either = 1'b0;
+    probe_traffic($urandom_range(0, 3));
+    wait_drain(what);
+  endtask
+
+  task automatic test_core_reset();
+    logic        error;
+    logic [31:0] data;
+    start_up();
+
+    // Mid-traffic from random states
+    for (int n = 0; n < 3; n++) begin
+      if (n == 1) begin
+        set_ctrl(1'b1, CLOSE_IDLE_RESET);
+      end
+      reset_in_traffic(1'b1, 1'b0);
+      check_core_ctrl($sformatf("traffic reset %0d", n));
+    end
+
+    // Every cycle of a CTRL transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      logic force_raw;
+      force_raw = (offset % 3 != 2);
+      fork
+        begin
+          apb_write(ADDR_CTRL, ctrl_value(force_raw, CLOSE_IDLE_RESET - 10'(8 * (offset % 2))), error);
+          if (error) begin
+            fail("CTRL write ended with pslverr during a core reset");
+          end
+          ctrl_force_raw  = force_raw;
+          ctrl_close_idle = CLOSE_IDLE_RESET - 10'(8 * (offset % 2));
+        end
+        begin
+          wait_pclk(offset);
+          wait_clk($urandom_range(0, 10));
+          core_reset(RESET_MIN_NS);
+          expect_write_ready($sformatf("CTRL offset %0d", offset));
+        end
+        begin
+          queue_line(random_sb_addr(1), 0, make_sb(KIND_MIXED) >> 0, 0);
+          queue_reads(2, 0);
+        end
+      join
+      check_core_ctrl($sformatf("CTRL offset %0d", offset));
+    end
+
+    // Every cycle of a SNAP transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        begin
+          apb_write(ADDR_SNAP, 32'h1, error);
+        end
+        begin
+          wait_pclk(offset);
+          wait_clk($urandom_range(0, 10));
+          core_reset(RESET_MIN_NS);
+          expect_write_ready($sformatf("SNAP offset %0d", offset));
+        end
+      join
+      wait_ctrl_settled($sformatf("SNAP offset %0d", offset));
+      apb_read(ADDR_STATUS, data, error);
+      if (data[1]) begin
+        fail($sformatf("SNAP offset %0d: snap_valid survived a core reset", offset));
+      end
+      expect_slverr(1'b0, ADDR_COUNT0 + 12'(4 * (offset % 6)), "COUNT after core reset");
+      check_core_ctrl($sformatf("SNAP offset %0d", offset));
+      apb_write(ADDR_SNAP, 32'h1, error);
+      if (error) begin
+        fail("SNAP after a core reset ended with pslverr");
+      end
+      expect_read(ADDR_COUNT0 + 12'(4 * (offset % 6)), 32'(records_by_class[offset % 6]), "COUNT after SNAP");
+    end
+
+    // Core-domain registers while the core is held in reset
+    fork
+      core_reset(RESET_MIN_NS * 4);
+      begin
+        wait_pclk(12);
+        expect_slverr(1'b1, ADDR_SNAP, "SNAP in core reset");
+        expect_slverr(1'b0, ADDR_COUNT0, "COUNT in core reset");
+        apb_read(ADDR_STATUS, data, error);
+        if (error || !data[0]) begin
+          fail($sformatf("STATUS %h pslverr %b in core reset, core_in_reset expected", data, error));
+        end
+      end
+    join
+    check_core_ctrl("long reset");
+  endtask
+
+  task automatic test_apb_reset();
+    logic        error;
+    logic [31:0] data;
+    start_up();
+
+    // Mid-traffic, CTRL back at its reset value afterwards
+    for (int n = 0; n < 3; n++) begin
+      set_ctrl(1'b1, 10'd40);
+      reset_in_traffic(1'b0, 1'b1);
+      check_core_ctrl($sformatf("traffic APB reset %0d", n));
+    end
+
+    // Every cycle of a CTRL transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_drain("before APB reset");
+      set_ctrl(1'b0, CLOSE_IDLE_RESET);
+      fork
+        begin
+          apb_write(ADDR_CTRL, ctrl_value(1'b1, 10'd48), error);
+        end
+        begin
+          wait_pclk(offset);
+          apb_reset(RESET_MIN_NS);
+          expect_write_ready($sformatf("APB reset offset %0d", offset));
+        end
+      join
+
+      // Accesses in the reset and in the first cycle after it
+      check_core_ctrl($sformatf("APB reset offset %0d", offset));
+    end
+
+    // Accesses while presetn is held, and right after it
+    fork
+      apb_reset(RESET_MIN_NS * 3);
+      begin
+        wait_pclk(6);
+        expect_slverr(1'b0, ADDR_ID, "ID in APB reset");
+        expect_slverr(1'b1, ADDR_CTRL, "CTRL in APB reset");
+        expect_slverr(1'b0, ADDR_STATUS, "STATUS in APB reset");
+      end
+      begin
+        queue_full_sb(random_sb_addr(3), KIND_HALF, 0);
+        queue_reads(8, 2);
+      end
+    join
+    apb_read(ADDR_ID, data, error);
+    if (!error && data != ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after APB reset gave %h", data));
+    end
+    check_core_ctrl("APB reset held");
+
+    // SNAP across an APB reset
+    fork
+      apb_write(ADDR_SNAP, 32'h1, error);
+      begin
+        wait_pclk(2);
+        apb_reset(RESET_MIN_NS);
+      end
+    join
+    wait_ctrl_settled("SNAP and APB reset");
+    apb_write(ADDR_SNAP, 32'h1, error);
+    if (error) begin
+      fail("SNAP after APB reset ended with pslverr");
+    end
+    for (int n = 0; n < 6; n++) begin
+      expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), "COUNT after APB reset");
+    end
+  endtask
+
+  task automatic test_both_resets();
+    logic        error;
+    logic [31:0] data;
+    start_up();
+    for (int n = 0; n < 6; n++) begin
+      set_ctrl(1'b1, 10'd32);
+      random_traffic(120, 2, 2, 80);
+      wait_clk($urandom_range(10, 100));
+      cw_ready_mode = READY_LOW;
+      dl_ready_mode = READY_LOW;
+      fork
+        begin
+          if (n % 3 == 1) wait_pclk(4);
+          core_reset(RESET_MIN_NS);
+        end
+        begin
+          if (n % 3 == 2) wait_pclk(4);
+          apb_reset(RESET_MIN_NS);
+        end
+        begin
+          if (n >= 3) begin
+            apb_write(ADDR_CTRL, ctrl_value(1'b1, 10'd20), error);
+          end
+        end
+      join
+      expect_write_ready($sformatf("both resets %0d", n));
+      ctrl_force_raw  = 1'b0;
+      ctrl_close_idle = CLOSE_IDLE_RESET;
+      core_force_raw  = 1'b0;
+      core_close_idle = CLOSE_IDLE_RESET;
+      cw_ready_mode = READY_HIGH;
+      dl_ready_mode = READY_HIGH;
+      check_core_ctrl($sformatf("both resets %0d", n));
+      apb_read(ADDR_STATUS, data, error);
+      if (error || data[1]) begin
+        fail($sformatf("STATUS %h pslverr %b after both resets", data, error));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic        error;
+    logic [31:0] data;
+    int          expected [6];
+    start_up();
+
+    // Identity, CTRL and STATUS
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_CTRL, ctrl_value(1'b0, CLOSE_IDLE_RESET), "CTRL reset value");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after reset");
+    set_ctrl(1'b1, 10'd1000);
+    expect_read(ADDR_CTRL, ctrl_value(1'b1, 10'd1000), "CTRL read-back");
+    set_ctrl(1'b0, 10'd333);
+    expect_read(ADDR_CTRL, ctrl_value(1'b0, 10'd333), "CTRL read-back");
+    set_ctrl(1'b0, CLOSE_IDLE_RESET);
+
+    // Unmapped offsets
+    expect_slverr(1'b0, 12'h028, "unmapped");
+    expect_slverr(1'b1, 12'h02C, "unmapped");
+    expect_slverr(1'b0, 12'h400, "unmapped");
+    expect_slverr(1'b1, 12'hFFC, "unmapped");
+    expect_slverr(1'b0, ADDR_CTRL + 12'd2, "unaligned");
+    expect_slverr(1'b1, ADDR_ID, "write to ID");
+    expect_slverr(1'b1, ADDR_STATUS, "write to STATUS");
+    expect_slverr(1'b1, ADDR_COUNT0 + 12'd4, "write to COUNT1");
+    expect_slverr(1'b0, ADDR_SNAP, "read of SNAP");
+    expect_read(ADDR_ID, ID_VALUE, "ID after refused writes");
+    expect_slverr(1'b0, ADDR_COUNT0 + 12'd8, "COUNT before any SNAP");
+
+    // Records of every size class, a different number of each
+    for (int size = 0; size < 6; size++) begin
+      for (int n = 0; n <= size; n++) begin
+        int kind;
+        int lane;
+        lane = (size + n) % 4;
+        case (size)
+          0:       kind = KIND_EQUAL;
+          1:       kind = KIND_BYTE;
+          2:       kind = KIND_HALF;
+          3:       kind = KIND_WIDE;
+          default: kind = KIND_RANDOM;
+        endcase
+        queue_sb(random_sb_addr(lane), make_sb(kind), (size == 5) ? 2 : 4, 8'b11_10_01_00, 0);
+      end
+    end
+    wait_drain("size classes");
+    for (int n = 0; n < 6; n++) begin
+      if (records_by_class[n] != n + 1) begin
+        fail($sformatf("generator gave %0d records of size class %0d, expected %0d", records_by_class[n], n,
+                       n + 1));
+      end
+    end
+    apb_write(ADDR_SNAP, 32'h1, error);
+    if (error) begin
+      fail("SNAP ended with pslverr");
+    end
+    expect_read(ADDR_STATUS, 32'h2, "STATUS after SNAP");
+    for (int n = 0; n < 6; n++) begin
+      expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), $sformatf("COUNT%0d", n));
+      expected[n] = records_by_class[n];
+    end
+
+    // Snapshot holds until the next SNAP
+    queue_full_sb(random_sb_addr(0), KIND_EQUAL, 0);
+    queue_full_sb(random_sb_addr(1), KIND_RANDOM, 0);
+    wait_drain("more records");
+    apb_write(ADDR_SNAP, 32'h0, error);
+    expect_read(ADDR_COUNT0, 32'(expected[0]), "COUNT0 without a new SNAP");
+    expect_read(ADDR_COUNT0 + 12'd16, 32'(expected[4]), "COUNT4 without a new SNAP");
+    apb_write(ADDR_SNAP, 32'h1, error);
+    for (int n = 0; n < 6; n++) begin
+      expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), $sformatf("COUNT%0d new SNAP", n));
+    end
+
+    // A COUNT read that meets a core reset gives pslverr or the right value
+    for (int offset = 0; offset < 8; offset++) begin
+      int which;
+      which = offset % 6;
+      for (int n = 0; n <= which; n++) begin
+        queue_sb(random_sb_addr(n % 4), make_sb(KIND_MIXED), $urandom_range(1, 4), 8'b11_10_01_00, 0);
+      end
+      wait_drain("COUNT reset traffic");
+      apb_write(ADDR_SNAP, 32'h1, error);
+      if (error) begin
+        fail("SNAP before a COUNT read ended with pslverr");
+      end
+      expected[which] = records_by_class[which];
+      fork
+        begin
+          apb_read(ADDR_COUNT0 + 12'(4 * which), data, error);
+          if (!error && data != 32'(expected[which])) begin
+            fail($sformatf("COUNT%0d read across a core reset gave %0d, expected %0d or pslverr", which,
+                           data, expected[which]));
+          end
+        end
+        begin
+          wait_pclk(offset / 2);
+          wait_clk((offset % 2) * 5 + $urandom_range(0, 4));
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      wait_ctrl_settled("COUNT reset");
+      expect_slverr(1'b0, ADDR_COUNT0 + 12'(4 * which), "COUNT after core reset");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes[lane] = '0;
+    end
+    for (int n = 0; n < 6; n++) begin
+      records_by_class[n] = 0;
+    end
+
+    case (test_name)
+      "workload":     test_workload();
+      "stalls":       test_stalls();
+      "random_lines": test_random_lines();
+      "raw_partial":  test_raw_partial();
+      "same_address": test_same_address();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "both_resets":  test_both_resets();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain_all("end of run");
+
+    $display("lines written %0d, lines read %0d, cycles %0d", lines_written, lines_read, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
