@@ -12,7 +12,7 @@ module cmp_decoder_tb;
   // ==========================================================================
 
   localparam int LATENCY         = 5;
-  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int WATCHDOG_CYCLES = 30000;
   localparam int READY_HIGH      = 0;
   localparam int READY_LOW       = 1;
   localparam int READY_RANDOM    = 2;
@@ -373,7 +373,8 @@ module cmp_decoder_tb;
 
     // Output lines
     if (checks_on && rst_n_d2) begin
-      if (held_valid) begin
+      // A line held when reset is asserted may be withdrawn, because it is lost anyway
+      if (held_valid && rst_n_d1) begin
         if (!out_valid) begin
           fail("out_valid dropped before the line was taken");
         end

@@ -14,7 +14,7 @@ module cmp_lane_tb;
   // The idle timer may close an SB a cycle or two either side of cfg_close_idle,
   // so the bench predicts a close only outside this margin.
   localparam int  IDLE_MARGIN     = 3;
-  localparam int  WATCHDOG_CYCLES = 200000;
+  localparam int  WATCHDOG_CYCLES = 50000;
   localparam int  READY_HIGH      = 0;
   localparam int  READY_LOW       = 1;
   localparam int  READY_RANDOM    = 2;
@@ -455,7 +455,7 @@ module cmp_lane_tb;
 
     // Output beats
     if (checks_on && rst_n_d2) begin
-      // The lane drops out_valid from the first edge that samples rst_n low
+      // A beat held when reset is asserted may be withdrawn, because it is lost anyway
       if (held_valid && rst_n_d1) begin
         if (!out_valid) begin
           fail("out_valid dropped before the beat was taken");
@@ -776,6 +776,13 @@ module cmp_lane_tb;
     send_sb(next_address(), mixed_sb(), 4'hF, 1'b0, 0);
     wait_drained(8000);
     ready_mode = READY_HIGH;
+
+    // Timer enabled while an SB has long been open
+    set_config(1'b0, 0);
+    send_line(next_address(), 2, random_line(), 0);
+    idle(100);
+    cfg_close_idle <= 10'd24;
+    wait_drained(200);
   endtask
 
   // ==========================================================================

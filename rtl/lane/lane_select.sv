@@ -187,7 +187,11 @@ module lane_select #(
     if (start) begin
       bases <= '0;
     end else if (take) begin
-      bases[pick_index*32 +: 32] <= picked_value;
+      for (int base = 0; base < 4; base++) begin
+        if (pick_index == 2'(base)) begin
+          bases[base*32 +: 32] <= picked_value;
+        end
+      end
     end
   end
 
