@@ -768,14 +768,20 @@ segment and chain i of ``u_lane0``, ``u_lane1``, ``u_decoder``, ``u_lane2`` and
 14. Cell counts
 ===============
 
-The plan estimates are listed below with C = 8. The counts measured by the
-first synthesis replace them.
+The plan estimates (with C = 8) and the counts of the first synthesis in the
+project flow (ORFS Yosys, ASAP7 LVT with SLVT allowed, before placement and
+scan) are listed below. At C = 8 the lane came to 57,517 cells, so
+``CANDIDATES`` is set to 6, the setting nearest the planned size. Even so, every
+level is larger than planned. The lane is about 2.4 times its estimate, mostly
+in the class units of pass 1 (about 14,700 cells), the packer (9,200) and the
+flops of the ingress, slots and egress. The corrected planned sizes are the
+measured counts, and the outlines are derived from them (section 12).
 
 =====================  ==================  ===================
 Level                  Plan estimate       First synthesis
 =====================  ==================  ===================
-``cmp_lane``, each     22,000 to 24,000    to be measured
-``cmp_decoder``        14,000 to 20,000    to be measured
-``vicosa_cmp`` alone   about 12,000        to be measured
-Whole design           about 120,000       to be measured
+``cmp_lane``, each     22,000 to 24,000    53,038 (C = 6)
+``cmp_decoder``        14,000 to 20,000    33,398
+``vicosa_cmp`` alone   about 12,000        26,026
+Whole design           about 120,000       271,576
 =====================  ==================  ===================

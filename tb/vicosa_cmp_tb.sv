@@ -2,10 +2,158 @@
 // vicosa_cmp_tb.sv  Self-checking top-level testbench
 // ============================================================================
 
+// ----------------------------------------------------------------------------
+// Stimulus generators
+// ----------------------------------------------------------------------------
+
+// The generators are kept in a package and carry no_inline_task to keep the C++ of the run
+// process small. Inside the module the pragma makes them class members, which the sign-off
+// build cannot compile once it moves the long run process into a file of its own.
+package vicosa_cmp_tb_pkg;
+
+  import cmp_model_pkg::*;
+
+  // Data kinds of a generated SB
+  localparam int KIND_EQUAL  = 0;
+  localparam int KIND_BYTE   = 1;
+  localparam int KIND_HALF   = 2;
+  localparam int KIND_WIDE   = 3;
+  localparam int KIND_RANDOM = 4;
+  localparam int KIND_MIXED  = 5;
+
+  // Ready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [39:0]  addr;
+    logic [7:0]   tag;
+    logic [15:0]  gap;
+  } write_item_t;
+
+  typedef struct packed {
+    logic [703:0] data;
+    logic [511:0] expected;
+    logic [7:0]   tag;
+    logic [15:0]  gap;
+  } read_item_t;
+
+  function automatic logic [31:0] small_delta(input int limit);
+    /*verilator no_inline_task*/
+    int value;
+    value = $urandom_range(0, 2 * limit - 1) - limit;
+    return 32'(value);
+  endfunction
+
+  function automatic logic [2047:0] make_sb(input int kind);
+    /*verilator no_inline_task*/
+    logic [2047:0] words;
+    logic [31:0]   base;
+    logic [31:0]   centres [4];
+    base = $urandom;
+    for (int j = 0; j < 4; j++) begin
+      centres[j] = $urandom;
+    end
+    for (int i = 0; i < 64; i++) begin
+      case (kind)
+        KIND_EQUAL:  words[32*i +: 32] = base;
+        KIND_BYTE:   words[32*i +: 32] = base + small_delta(64);
+        KIND_HALF:   words[32*i +: 32] = base + small_delta(16384);
+        KIND_WIDE:   words[32*i +: 32] = (i < 32) ? base + small_delta(64)
+                                                  : base + 32'h0100_0000 * (i - 31) + small_delta(4096);
+        KIND_RANDOM: words[32*i +: 32] = $urandom;
+        default: begin
+          case ($urandom_range(0, 7))
+            0, 1:    words[32*i +: 32] = centres[$urandom_range(0, 3)];
+            2, 3:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(128);
+            4, 5:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(32768);
+            default: words[32*i +: 32] = $urandom;
+          endcase
+        end
+      endcase
+    end
+    return words;
+  endfunction
+
+  function automatic int compressible_kind();
+    /*verilator no_inline_task*/
+    int kinds [5] = '{KIND_EQUAL, KIND_BYTE, KIND_HALF, KIND_WIDE, KIND_MIXED};
+    return kinds[$urandom_range(0, 4)];
+  endfunction
+
+  function automatic logic [39:0] line_address(input logic [31:0] sb_addr, input int index);
+    /*verilator no_inline_task*/
+    return {sb_addr, 2'(index), 6'($urandom)};
+  endfunction
+
+  // Read beat of a random line of a random SB, with its expected line
+  function automatic read_item_t make_read_item(input int kind, input int gap);
+    /*verilator no_inline_task*/
+    read_item_t    item;
+    logic [2047:0] words;
+    logic [3:0]    mask;
+    cmp_record_t   record;
+    int            line;
+    words  = make_sb(kind);
+    mask   = ($urandom_range(0, 5) == 0) ? 4'($urandom_range(1, 14)) : 4'hF;
+    record = cmp_compress(words, mask, $urandom_range(0, 7) == 0);
+    do begin
+      line = $urandom_range(0, 3);
+    end while (!mask[line]);
+    item.data     = cmp_read_beat(record, line);
+    item.expected = words[512*line +: 512];
+    item.tag      = 8'($urandom);
+    item.gap      = 16'(gap);
+    return item;
+  endfunction
+
+  function automatic logic next_ready(input int mode, inout int hold);
+    /*verilator no_inline_task*/
+    int draw;
+    if (mode == READY_HIGH) begin
+      return 1'b1;
+    end
+    if (mode == READY_LOW) begin
+      return 1'b0;
+    end
+    if (hold > 0) begin
+      hold--;
+      return 1'b0;
+    end
+    draw = $urandom_range(0, 99);
+    if (draw < 15) begin
+      return 1'b0;
+    end
+    if (draw < 18) begin
+      hold = $urandom_range(8, 120);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] ctrl_value(input logic force_raw, input logic [9:0] close_idle);
+    /*verilator no_inline_task*/
+    return {6'd0, close_idle, 15'd0, force_raw};
+  endfunction
+
+  function automatic logic [31:0] random_sb_addr(input int lane);
+    /*verilator no_inline_task*/
+    return {$urandom_range(0, 32'h3FFF_FFFF), 2'(lane)};
+  endfunction
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Testbench
+// ----------------------------------------------------------------------------
+
 module vicosa_cmp_tb;
 
   import cmp_pkg::*;
   import cmp_model_pkg::*;
+  import vicosa_cmp_tb_pkg::*;
 
   // ==========================================================================
   // Settings
@@ -35,19 +183,6 @@ module vicosa_cmp_tb;
   localparam logic [1:0] RULE_JOIN   = 2'd0;
   localparam logic [1:0] RULE_SPLIT  = 2'd1;
   localparam logic [1:0] RULE_EITHER = 2'd2;
-
-  // Data kinds of a generated SB
-  localparam int KIND_EQUAL  = 0;
-  localparam int KIND_BYTE   = 1;
-  localparam int KIND_HALF   = 2;
-  localparam int KIND_WIDE   = 3;
-  localparam int KIND_RANDOM = 4;
-  localparam int KIND_MIXED  = 5;
-
-  // Ready patterns
-  localparam int READY_HIGH   = 0;
-  localparam int READY_RANDOM = 1;
-  localparam int READY_LOW    = 2;
 
   // ==========================================================================
   // Clocks, resets and DUT
@@ -159,20 +294,6 @@ module vicosa_cmp_tb;
 
   typedef struct packed {
     logic [511:0] data;
-    logic [39:0]  addr;
-    logic [7:0]   tag;
-    logic [15:0]  gap;
-  } write_item_t;
-
-  typedef struct packed {
-    logic [703:0] data;
-    logic [511:0] expected;
-    logic [7:0]   tag;
-    logic [15:0]  gap;
-  } read_item_t;
-
-  typedef struct packed {
-    logic [511:0] data;
     logic [31:0]  addr;
     logic [1:0]   index;
     logic [7:0]   tag;
@@ -257,57 +378,8 @@ module vicosa_cmp_tb;
   endtask
 
   // ==========================================================================
-  // Data generation
+  // Traffic queues
   // ==========================================================================
-
-  // Generators carry no_inline_task, to keep the C++ of the run sequence small
-  function automatic logic [31:0] small_delta(input int limit);
-    /*verilator no_inline_task*/
-    int value;
-    value = $urandom_range(0, 2 * limit - 1) - limit;
-    return 32'(value);
-  endfunction
-
-  function automatic logic [2047:0] make_sb(input int kind);
-    /*verilator no_inline_task*/
-    logic [2047:0] words;
-    logic [31:0]   base;
-    logic [31:0]   centres [4];
-    base = $urandom;
-    for (int j = 0; j < 4; j++) begin
-      centres[j] = $urandom;
-    end
-    for (int i = 0; i < 64; i++) begin
-      case (kind)
-        KIND_EQUAL:  words[32*i +: 32] = base;
-        KIND_BYTE:   words[32*i +: 32] = base + small_delta(64);
-        KIND_HALF:   words[32*i +: 32] = base + small_delta(16384);
-        KIND_WIDE:   words[32*i +: 32] = (i < 32) ? base + small_delta(64)
-                                                  : base + 32'h0100_0000 * (i - 31) + small_delta(4096);
-        KIND_RANDOM: words[32*i +: 32] = $urandom;
-        default: begin
-          case ($urandom_range(0, 7))
-            0, 1:    words[32*i +: 32] = centres[$urandom_range(0, 3)];
-            2, 3:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(128);
-            4, 5:    words[32*i +: 32] = centres[$urandom_range(0, 3)] + small_delta(32768);
-            default: words[32*i +: 32] = $urandom;
-          endcase
-        end
-      endcase
-    end
-    return words;
-  endfunction
-
-  function automatic int compressible_kind();
-    /*verilator no_inline_task*/
-    int kinds [5] = '{KIND_EQUAL, KIND_BYTE, KIND_HALF, KIND_WIDE, KIND_MIXED};
-    return kinds[$urandom_range(0, 4)];
-  endfunction
-
-  function automatic logic [39:0] line_address(input logic [31:0] sb_addr, input int index);
-    /*verilator no_inline_task*/
-    return {sb_addr, 2'(index), 6'($urandom)};
-  endfunction
 
   task automatic queue_line(input logic [31:0] sb_addr, input int index, input logic [511:0] data,
                             input int gap);
@@ -332,27 +404,6 @@ module vicosa_cmp_tb;
   task automatic queue_full_sb(input logic [31:0] sb_addr, input int kind, input int gap);
     queue_sb(sb_addr, make_sb(kind), 4, 8'b11_10_01_00, gap);
   endtask
-
-  // Read beat of a random line of a random SB, with its expected line
-  function automatic read_item_t make_read_item(input int kind, input int gap);
-    /*verilator no_inline_task*/
-    read_item_t    item;
-    logic [2047:0] words;
-    logic [3:0]    mask;
-    cmp_record_t   record;
-    int            line;
-    words  = make_sb(kind);
-    mask   = ($urandom_range(0, 5) == 0) ? 4'($urandom_range(1, 14)) : 4'hF;
-    record = cmp_compress(words, mask, $urandom_range(0, 7) == 0);
-    do begin
-      line = $urandom_range(0, 3);
-    end while (!mask[line]);
-    item.data     = cmp_read_beat(record, line);
-    item.expected = words[512*line +: 512];
-    item.tag      = 8'($urandom);
-    item.gap      = 16'(gap);
-    return item;
-  endfunction
 
   task automatic queue_reads(input int count, input int max_gap);
     read_item_t pool [16];
@@ -621,30 +672,6 @@ module vicosa_cmp_tb;
     end
   endtask
 
-  function automatic logic next_ready(input int mode, inout int hold);
-    /*verilator no_inline_task*/
-    int draw;
-    if (mode == READY_HIGH) begin
-      return 1'b1;
-    end
-    if (mode == READY_LOW) begin
-      return 1'b0;
-    end
-    if (hold > 0) begin
-      hold--;
-      return 1'b0;
-    end
-    draw = $urandom_range(0, 99);
-    if (draw < 15) begin
-      return 1'b0;
-    end
-    if (draw < 18) begin
-      hold = $urandom_range(8, 120);
-      return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   // ==========================================================================
   // Core clock: monitors and drivers
   // ==========================================================================
@@ -817,11 +844,6 @@ module vicosa_cmp_tb;
     end
   endtask
 
-  function automatic logic [31:0] ctrl_value(input logic force_raw, input logic [9:0] close_idle);
-    /*verilator no_inline_task*/
-    return {6'd0, close_idle, 15'd0, force_raw};
-  endfunction
-
   // STATUS until the core is out of reset and CTRL has crossed
   task automatic wait_ctrl_settled(input string what);
     logic [31:0] status;
@@ -862,11 +884,6 @@ module vicosa_cmp_tb;
   task automatic wait_pclk(input int count);
     repeat (count) @(posedge pclk);
   endtask
-
-  function automatic logic [31:0] random_sb_addr(input int lane);
-    /*verilator no_inline_task*/
-    return {$urandom_range(0, 32'h3FFF_FFFF), 2'(lane)};
-  endfunction
 
   task automatic wait_drain(input string what);
     int waited;
