@@ -40,20 +40,21 @@ for level in cmp_lane cmp_decoder vicosa_cmp; do
   tail -n 25 "$out/function-$level.log"
 done
 
-# Lane through global placement, then the placed-design checks
+# Lane through placement, then the placed-design checks
+lane=build/flow/cmp_lane/results/asap7/cmp_lane/base
 step place-cmp_lane make place-cmp_lane
 step placed-cmp_lane make check-placed-cmp_lane
 step floorplan-cmp_lane make check-floorplan-cmp_lane
 
 # Early constraint checks on every level
-step early-cmp_lane signoff run signoff/cmp_lane.toml --early "$(make -s placed-odb-cmp_lane)" \
+step early-cmp_lane signoff run signoff/cmp_lane.toml -j 4 --early "$lane/3_3_place_gp.odb" \
   --out "$out/early-cmp_lane"
 step synth-cmp_decoder make synth-cmp_decoder
-step early-cmp_decoder signoff run signoff/cmp_decoder.toml --early "$(make -s synth-netlist-cmp_decoder)" \
-  --out "$out/early-cmp_decoder"
+step early-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4 \
+  --early build/flow/cmp_decoder/results/asap7/cmp_decoder/base/1_2_yosys.v --out "$out/early-cmp_decoder"
 step synth-vicosa_cmp make synth-vicosa_cmp
-step early-vicosa_cmp signoff run signoff/vicosa_cmp.toml --early "$(make -s synth-netlist-vicosa_cmp)" \
-  --out "$out/early-vicosa_cmp"
+step early-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 4 \
+  --early build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v --out "$out/early-vicosa_cmp"
 
 echo "ci:${failures:- no} failures"
 echo "$passed passed, $failed failed"

@@ -35,6 +35,15 @@ output_ns = [0.0, 0.533]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 2
 
+# Drivers and loads in scan shift; the budgets are the locked ones
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

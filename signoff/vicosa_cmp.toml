@@ -7,13 +7,20 @@ design   = "designs/vicosa_cmp.json"
 patience = 4
 
 [files]
-synth = "build/flow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v"
-odb   = "build/flow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.odb"
-gds   = "build/flow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.gds"
+synth = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v"
+odb   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.odb"
+gds   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+
+# Hardened partitions, simulated as their RTL
+[[macro]]
+name = "cmp_lane"
+
+[[macro]]
+name = "cmp_decoder"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -26,6 +33,23 @@ sdc  = ["constraints/vicosa_cmp_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vicosa_cmp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan ports in functional mode, where the chains are idle
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # ----------------------------------------------------------------------------
 # Crossings

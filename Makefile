@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile  Synthesis and placement of the partitions
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+LEVELS    := cmp_lane cmp_decoder
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line.
+# DFFHQx4 has no scan twin. SDFH stays usable so that repair can size the scan
+# flops that replace DFFHQN after synthesis.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+LANE_RTL_DIR    ?= rtl/lane
+DECODER_RTL_DIR ?= rtl/decoder
+rtl_dir_cmp_lane    := $(LANE_RTL_DIR)
+rtl_dir_cmp_decoder := $(DECODER_RTL_DIR)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/flow/$(1) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+       LANE_RTL_DIR=$(LANE_RTL_DIR) DECODER_RTL_DIR=$(DECODER_RTL_DIR)
+
+results = build/flow/$(1)/results/asap7/$(1)/base
+stamp   = build/flow/$(1)/stamps/$(2)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+synth_inputs     = $(sort $(wildcard rtl/common/*.sv $(rtl_dir_$(1))/*.sv)) \
+                   flow/$(1)/config.mk flow/$(1)/constraint.sdc \
+                   constraints/$(1)_func.sdc constraints/port_drivers.sdc
+floorplan_inputs = $(call stamp,$(1),synth) \
+                   flow/common/floorplan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl \
+                   flow/common/pdn.tcl $(wildcard flow/$(1)/macros.tcl doc/interface.rst)
+gplace_inputs    = $(call stamp,$(1),floorplan) flow/common/scan_stitch.tcl
+place_inputs     = $(call stamp,$(1),gplace) flow/common/place_report.tcl
+
+# A stage runs again only when the content of its inputs changes. The hash
+# covers file names and contents, never dates, so a restored build folder is
+# trusted as it stands.
+define run_stage
+	@mkdir -p build/flow/$(1)/stamps
+	@hash=$$({ sha256sum $(call $(2)_inputs,$(1)); echo '$(DONT_USE)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,$(1),$(2)) ] && [ "$$(cat $(call stamp,$(1),$(2)))" = "$$hash" ]; then \
+	  echo "$(2)-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,$(1),$(2)) && \
+	  $(call orfs,$(1)) $(3) && \
+	  echo $$hash > $(call stamp,$(1),$(2)); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages per level
+# ----------------------------------------------------------------------------
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) gplace-$(1) place-$(1) check-placed-$(1) check-floorplan-$(1) image-$(1)
+
+synth-$(1):
+	$$(call run_stage,$(1),synth,clean_synth synth)
+
+floorplan-$(1): synth-$(1)
+	$$(call run_stage,$(1),floorplan,do-floorplan)
+
+gplace-$(1): floorplan-$(1)
+	$$(call run_stage,$(1),gplace,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-$(1): gplace-$(1)
+	$$(call run_stage,$(1),place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+check-placed-$(1): gplace-$(1)
+	LEVEL=$(1) ODB=$$(call results,$(1))/3_3_place_gp.odb \
+	  openroad -exit -no_init -no_splash -threads $$(NUM_CORES) scripts/check_placed.tcl
+
+check-floorplan-$(1): place-$(1)
+	LEVEL=$(1) ODB=$$(call results,$(1))/3_place.odb \
+	  openroad -exit -no_init -no_splash -threads $$(NUM_CORES) scripts/check_floorplan.tcl
+
+image-$(1): place-$(1)
+	echo "read_db $$(call results,$(1))/3_place.odb; write_def build/flow/$(1)/3_place.def" | openroad -exit -no_init -no_splash
+	DEF=build/flow/$(1)/3_place.def PNG=build/flow/$(1)/$(1)_placed.png klayout -b -r flow/common/layout_image.py
+	rm -f build/flow/$(1)/3_place.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-place ci
+ci-place: check-placed-cmp_lane
+
+# The test command: sign-off function checks, lane placement and early checks
+ci:
+	bash scripts/ci.sh
+
+# ============================================================================
+# Top level (vicosa_cmp) on the partitions' views
+# ============================================================================
+
+TOP          := vicosa_cmp
+TOP_WORK     := build/topflow
+TOP_VIEWS    := $(TOP_WORK)/views
+TOP_RESULTS  := $(TOP_WORK)/$(TOP)/results/asap7/$(TOP)/base
+TOP_STAMPS   := $(TOP_WORK)/stamps
+PARTITIONS   := cmp_lane cmp_decoder
+
+# Latest partition database first
+VIEW_STAGES  := 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan
+
+top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/$(TOP)/config.mk WORK_HOME=$(TOP_WORK)/$(TOP) \
+           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEW_DIR=$(TOP_VIEWS)
+
+top_synth_inputs     = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
+                       rtl/lane/cmp_lane.sv rtl/decoder/cmp_decoder.sv \
+                       flow/$(TOP)/config.mk flow/$(TOP)/constraint.sdc \
+                       constraints/$(TOP)_func.sdc constraints/port_drivers.sdc
+top_floorplan_inputs = $(TOP_STAMPS)/synth $(wildcard $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib) \
+                       flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pin_table.tcl flow/$(TOP)/pdn.tcl \
+                       flow/common/scan_swap.tcl doc/interface.rst
+top_place_inputs     = $(TOP_STAMPS)/floorplan flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/place_repair.tcl \
+                       flow/common/place_report.tcl
+
+# Same content-hash rule as the partitions, with the top's own stamps
+define top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$(sha256sum $(top_$(1)_inputs) | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/$(1) ] && [ "$$(cat $(TOP_STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1)-$(TOP): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1) && \
+	  $(top_orfs) $(2) && \
+	  echo $$hash > $(TOP_STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, because with both loaded
+# the fast Liberty gets the slow clock-to-output. The SDC has no driving
+# cell, which write_timing_model would add to every arc.
+define view_rules
+.PHONY: view-$(1)
+view-$(1):
+	@mkdir -p $(TOP_STAMPS)
+	@source=""; \
+	for stage in $(VIEW_STAGES); do \
+	  if [ -f $$(call results,$(1))/$$$$stage.odb ]; then source=$$$$stage; break; fi; \
+	done; \
+	if [ -z "$$$$source" ]; then echo "view-$(1): no partition database yet"; exit 1; fi; \
+	hash=$$$$(sha256sum $$(call results,$(1))/$$$$source.odb flow/$(TOP)/view.sdc \
+	  constraints/$(1)_func.sdc | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/view-$(1) ] && [ "$$$$(cat $(TOP_STAMPS)/view-$(1))" = "$$$$source $$$$hash" ]; then \
+	  echo "view-$(1): $$$$source unchanged"; exit 0; \
+	fi; \
+	work=$(TOP_VIEWS)/$(1); \
+	results=$$$$work/results/asap7/$(1)/base; \
+	rm -rf $$$$work && mkdir -p $$$$results && \
+	cp $$(call results,$(1))/$$$$source.odb $$$$results/ && \
+	cp flow/$(TOP)/view.sdc $$$$results/$$$$source.sdc && \
+	for corner in slow fast; do \
+	  $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	    WORK_HOME=$$$$work NUM_CORES=$$(NUM_CORES) CORNERS=$$$$corner ABSTRACT_SOURCE=$$$$source \
+	    do-generate_abstract > $$$$work/abstract_$$$$corner.log 2>&1 || exit 1; \
+	  cp $$$$results/$(1)_$$$$corner.lib $(TOP_VIEWS)/ || exit 1; \
+	done && \
+	cp $$$$results/$(1).lef $(TOP_VIEWS)/ && \
+	echo "$$$$source $$$$hash" > $(TOP_STAMPS)/view-$(1) && \
+	echo "view-$(1): written from $$$$source"
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+.PHONY: views-$(TOP)
+views-$(TOP): $(addprefix view-,$(PARTITIONS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-$(TOP) synth-netlist-$(TOP) floorplan-$(TOP) place-$(TOP) check-floorplan-$(TOP)
+
+# Yosys only: the netlist holds the partitions as black boxes and needs no view
+synth-$(TOP):
+	$(call top_stage,synth,do-yosys-canonicalize do-yosys)
+
+synth-netlist-$(TOP): synth-$(TOP)
+	@echo $(TOP_RESULTS)/1_2_yosys.v
+
+floorplan-$(TOP): synth-$(TOP) views-$(TOP)
+	$(call top_stage,floorplan,do-1_synth do-floorplan)
+
+place-$(TOP): floorplan-$(TOP)
+	$(call top_stage,place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+check-floorplan-$(TOP): place-$(TOP)
+	LEVEL=$(TOP) ODB=$(TOP_RESULTS)/3_place.odb \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: picture-$(TOP)
+picture-$(TOP): place-$(TOP)
+	openroad -python -exit flow/$(TOP)/picture.py $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/$(TOP)_placed.png

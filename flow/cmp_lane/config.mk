@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk  ORFS settings for the compress lane
+# ============================================================================
+
+export DESIGN_NAME      = cmp_lane
+export DESIGN_NICKNAME  = cmp_lane
+export PLATFORM         = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+LANE_RTL_DIR ?= rtl/lane
+
+export VERILOG_FILES    = rtl/common/cmp_pkg.sv \
+                          rtl/common/cmp_clock_gate.sv \
+                          rtl/common/cmp_sram_128x64.sv \
+                          $(sort $(wildcard $(LANE_RTL_DIR)/*.sv))
+export SDC_FILE         = flow/cmp_lane/constraint.sdc
+export SIGNOFF_SDC      = constraints/cmp_lane_func.sdc
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 888
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION = 54
+export CORE_MARGIN      = 1.08
+export PLACE_SITE       = asap7sc7p5t
+export POST_FLOORPLAN_TCL = flow/common/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/cmp_lane/macros.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = flow/common/pdn.tcl
+
+# South pins follow the top's write and compressed-beat groups
+export PIN_TABLE        = doc/interface.rst
+export PIN_GROUP_MAP    = wr:in cw:out
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export PLACE_DENSITY         = 0.60
+export HOLD_SLACK_MARGIN     = 20
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_report.tcl
+export SKIP_REPORT_METRICS   = 0
