@@ -18,10 +18,11 @@ Run  Level        Stage        WNS (ps)  TNS (ps)    Hold  Overflow  DRC  Cells 
 6    cmp_lane     detail place +11.0     0           .     .         .    52,806    core 126.7 x 128.5 um, 53.7%
 7    cmp_decoder  global place +26.5     0           .     .         .    32,876    scan_en budget fixed
 8    cmp_decoder  detail place +34.2     0           .     .         .    32,881    core 120.9 x 72.4 um, 50.6%
-9    vicosa_cmp   detail place -74.0     -4,860      .     .         .    .         first views, from 3_place
-10   vicosa_cmp   detail place +11.6     0           .     .         .    .         die 688.6 x 228.4 um
+9    vicosa_cmp   detail place -74.0     -4,860      .     .         .    34,958        first views, from 3_place
+10   vicosa_cmp   detail place +11.6     0           .     .         .    34,436    die 688.6 x 228.4 um
+11   vicosa_cmp   detail place -25.7     -108        .     .         .    34,435    newer lane view, GP overflow 925
 ===  ===========  ===========  ========  ==========  ====  ========  ===  ========  ===============================
 
 Records of the runs that changed the design or the flow are kept beside this
 table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
-4 to 6) and top placement (runs 9 and 10).
+4 to 6) and top placement (runs 9 to 11).

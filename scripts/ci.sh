@@ -26,18 +26,13 @@ step() {
   tail -n 25 "$out/$name.log"
 }
 
-# Function checks per level, side by side
+# Function checks per level, side by side with the flow below
 for level in cmp_lane cmp_decoder vicosa_cmp; do
   (
     signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants \
       --out "$out/signoff-$level" >"$out/function-$level.log" 2>&1
     echo $? >"$out/function-$level.rc"
   ) &
-done
-wait
-for level in cmp_lane cmp_decoder vicosa_cmp; do
-  step "verdict-$level" test "$(cat "$out/function-$level.rc")" = 0
-  tail -n 25 "$out/function-$level.log"
 done
 
 # Lane through placement, then the placed-design checks
@@ -55,6 +50,13 @@ step early-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4 \
 step synth-vicosa_cmp make synth-vicosa_cmp
 step early-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 4 \
   --early build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v --out "$out/early-vicosa_cmp"
+
+# Function verdicts
+wait
+for level in cmp_lane cmp_decoder vicosa_cmp; do
+  step "verdict-$level" grep -qx 0 "$out/function-$level.rc"
+  tail -n 25 "$out/function-$level.log"
+done
 
 echo "ci:${failures:- no} failures"
 echo "$passed passed, $failed failed"
