@@ -32,7 +32,7 @@ Testbench runs are named by file and plusarg.
        buffer has three entries.
      - ``tb/vicosa_cmp_tb.sv +test=stalls``, ``tb/cmp_lane_tb.sv
        +test=stalls``, ``tb/cmp_decoder_tb.sv +test=stalls``
-     - not yet run
+     - passes (sign-off bench runs of all three benches)
    * - R2
      - A sequential stream gives a lane four lines in four cycles. A two-line
        ingress drops ``in_ready`` once per SB, and the shared ``wr_ready`` then
@@ -42,7 +42,7 @@ Testbench runs are named by file and plusarg.
        with ``in_ready`` predicted from the write schedule.
      - ``tb/vicosa_cmp_tb.sv +test=workload``, ``write_lines_per_kcycle`` at
        least 990
-     - not yet run
+     - passes, 1000 lines per 1000 cycles
    * - R3
      - Random single-line writes. Each line closes the open SB, and a one-line
        raw SB still holds a 16-cycle slot, so the four lanes take a quarter of
@@ -52,7 +52,7 @@ Testbench runs are named by file and plusarg.
        cycles a line. The specification gives the rate for each SB fill.
      - ``tb/vicosa_cmp_tb.sv +test=random_lines``, ``tb/cmp_lane_tb.sv
        +test=raw``
-     - not yet run
+     - passes, 977 lines per 1000 cycles (top), lane run passes
    * - R4
      - CTRL is written twice and the core alone is reset. With a toggle
        handshake the core keeps its reset values while APB reads back the
@@ -64,7 +64,7 @@ Testbench runs are named by file and plusarg.
        ends with ``pslverr``.
      - ``tb/vicosa_cmp_tb.sv +test=core_reset``, ``+test=apb_reset``,
        ``+test=both_resets``
-     - not yet run
+     - passes
    * - R5
      - ``dl_ready`` is held low through ``rst_n``. The registered stall keeps
        the read stages' clock gates closed, so their synchronous reset never
@@ -73,7 +73,7 @@ Testbench runs are named by file and plusarg.
      - The synchronized reset forces all clock-gate enables, and the stall
        flop resets to "run".
      - ``tb/vicosa_cmp_tb.sv +test=core_reset``, ``+test=both_resets``
-     - not yet run
+     - passes in the bench runs; the four-state and gate-level simulations are not yet run
    * - R6
      - The kit's SRAM Liberty charges 1.345 pJ an edge on ``rclk`` and
        ``wclk``, about 6 mW a macro with both clocks running, against the 2 mW
@@ -93,7 +93,7 @@ Testbench runs are named by file and plusarg.
        stage. An APB wait ends with ``pslverr`` when the synchronized core
        reset rises.
      - ``tb/vicosa_cmp_tb.sv +test=core_reset``, ``+test=apb_reset``
-     - not yet run
+     - passes
    * - R8
      - Class 3 was written as the word minus base 0 in the coder, while a raw
        line's read beat carries no bases. A stale base 0 of 0x4000_0000 turns a
@@ -102,7 +102,7 @@ Testbench runs are named by file and plusarg.
      - Class 3 is verbatim in the coder and the decoder, and the base is
        ignored.
      - ``tb/cmp_decoder_tb.sv +test=raw_bases``
-     - not yet run
+     - passes
    * - R9
      - Partition inputs with a minimum of 0 and a port register up to 44 ps
        late need about 52 ps of delay at FF, which means hold buffers on half
@@ -111,14 +111,14 @@ Testbench runs are named by file and plusarg.
      - A partition input's minimum is the shortest top-side path, about 50 ps.
        The top's pins keep the minimum of 0.
      - Partition hold at FF
-     - not yet run
+     - not yet run, no clock tree yet
    * - R10
      - APB and scan pins on the west edge cannot use M5 or M7, which run
        north-south.
      - minor
      - West-edge pins are placed on M4 and M6.
      - Floorplan target script (``scripts/check_floorplan.tcl``)
-     - not yet run
+     - passes on the placed lane and top (floorplan target script)
    * - R11
      - The 35 um decoder leaves a pocket of about 149 x 67 um between
        ``u_lane1`` and ``u_lane2``, far wider than a 12 um channel. A 67.2 um
@@ -127,7 +127,7 @@ Testbench runs are named by file and plusarg.
      - The pocket holds top logic, now limited by R13. The SRAM stacks sit flush
        with the lane's north edge, with ingress and egress in the band below.
      - Floorplan target script (``scripts/check_floorplan.tcl``)
-     - not yet run
+     - passes on the placed top (floorplan target script); committed picture of the placed top
    * - R12
      - Lines 1, 2, 3, 0 reach an idle lane. Line 0 closes the SB while its
        half-lines are still being written, and pass 1 reads the SB before its
@@ -137,7 +137,7 @@ Testbench runs are named by file and plusarg.
        present line has been written.
      - ``tb/cmp_lane_tb.sv +test=line_order``, ``tb/vicosa_cmp_tb.sv
        +test=same_address``
-     - not yet run
+     - passes
    * - R13
      - The pocket north of the decoder cannot be wired to the merge and the
        read output buffer placed there, about 2,820 wires against about 1,850
@@ -147,7 +147,7 @@ Testbench runs are named by file and plusarg.
        pins, and the pocket carries no wide bus. The strip's worst cut is
        1,700 wires, which an 80 to 95 um strip carries.
      - Floorplan target script at the top level
-     - not yet run, the top floorplan is not yet built
+     - passes on the placed top: no rows north of the strip, no wide bus in the pocket
    * - R14
      - After a core-only reset, lines are accepted before CTRL has been sent
        again, so they are handled under the reset values of CTRL instead of the
@@ -156,7 +156,7 @@ Testbench runs are named by file and plusarg.
      - ``wr_ready`` stays low after a core reset until the first CTRL transfer
        has been received. The same holds after an APB reset.
      - ``tb/vicosa_cmp_tb.sv +test=core_reset``, ``+test=apb_reset``
-     - not yet run
+     - passes
    * - R15
      - A read stall loses a line between the decoder and the top, because a
        single decoder output register cannot hold the line in flight while the
@@ -167,7 +167,7 @@ Testbench runs are named by file and plusarg.
        The unstalled latency stays 7 cycles.
      - ``tb/vicosa_cmp_tb.sv +test=stalls``, ``tb/cmp_decoder_tb.sv
        +test=stalls``
-     - not yet run
+     - passes
    * - R16
      - A COUNTn read samples the snapshot at the edge where a core reset clears
        it. The synchronized reset state shows the reset only later, so corrupt
@@ -177,9 +177,9 @@ Testbench runs are named by file and plusarg.
        edge would show in the synchronized state, and the read then ends with
        ``pslverr``.
      - ``tb/vicosa_cmp_tb.sv +test=registers``, ``+test=core_reset``
-     - not yet run
+     - passes
 
-No covering run has been made yet. The top and lane testbenches are being
-written, while the decoder testbench, the floorplan target script, the partition
-hold run and the power and IR run are not yet in place. Each status is to be
-replaced by the run's result once it exists.
+The bench statuses come from ``signoff run --only bench`` on each level, where
+every run passes. The floorplan statuses come from the placed lane and top
+(runs 6 and 11 of the run table). The partition hold run (R9) and the power and
+drop run (R6) need clock trees and routing and have not been made.

@@ -38,6 +38,7 @@ module top_merge (
 
   localparam int BEAT_BITS = 512 + 7 + 2 + 1 + 1 + 4 + 32 + 32;
   localparam int DEPTH     = 3;
+  localparam int SLICES    = (BEAT_BITS + 63) / 64;
 
   logic [3:0][BEAT_BITS-1:0] lane_beat_bits;
   logic [BEAT_BITS-1:0]      merged_beat;
@@ -49,6 +50,7 @@ module top_merge (
   logic [1:0]                pointer;
   logic [3:0]                pick;
   logic [5:0]                head_class;
+  logic [SLICES-1:0][3:0]    slice_select;
 
   // ------------------------------------------------------------------
   // Beat mux
@@ -58,11 +60,15 @@ module top_merge (
                                 lane_last[l], lane_beat[l], lane_bytes[l], lane_data[l]};
   end
 
-  // The grant is one-hot, so an AND-OR keeps the mux two gates deep
+  // The grant is one-hot, so an AND-OR keeps the mux two gates deep. Each
+  // 64-bit slice has its own copy of the grant, because the buffer flops stand
+  // by their pins along the whole strip.
   always_comb begin
     merged_beat = '0;
-    for (int l = 0; l < 4; l++) begin
-      merged_beat |= lane_beat_bits[l] & {BEAT_BITS{lane_ready[l]}};
+    for (int bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin
+      for (int l = 0; l < 4; l++) begin
+        merged_beat[bit_index] |= lane_beat_bits[l][bit_index] & slice_select[bit_index / 64][l];
+      end
     end
   end
 
@@ -141,6 +147,17 @@ module top_merge (
       lane_ready <= pick;
     end else begin
       lane_ready <= '0;
+    end
+  end
+
+  // Grant copies for the beat mux, kept apart from lane_ready by synthesis
+  (* keep *) always_ff @(posedge clk) begin
+    if (port_reset || reset) begin
+      slice_select <= '0;
+    end else if (level_ahead <= 2'(DEPTH - 1)) begin
+      slice_select <= {SLICES{pick}};
+    end else begin
+      slice_select <= '0;
     end
   end
 
