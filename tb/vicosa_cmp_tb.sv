@@ -77,6 +77,61 @@ package vicosa_cmp_tb_pkg;
     return words;
   endfunction
 
+  // Two clusters 2^step apart. Bit (pattern % 6) of the word index picks the
+  // upper one, inverted from pattern 6, so over twelve patterns each word is
+  // once in the other cluster from each candidate. Offsets of 0..31 and 32..95
+  // leave a single difference bit above bit 6.
+  function automatic logic [2047:0] make_step_sb(input int step, input int pattern);
+    /*verilator no_inline_task*/
+    logic [2047:0] words;
+    logic [31:0]   base;
+    logic [4:0]    low_mix;
+    int            low_rank;
+    int            high_rank;
+    base      = $urandom;
+    low_mix   = 5'($urandom);
+    low_rank  = 0;
+    high_rank = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (((i >> (pattern % 6)) & 1) != int'(pattern >= 6)) begin
+        words[32*i +: 32] = base + (32'd1 << step) + 32'(32 + 2 * high_rank + $urandom_range(0, 1));
+        high_rank++;
+      end else begin
+        words[32*i +: 32] = base + 32'(5'(low_rank) ^ low_mix);
+        low_rank++;
+      end
+    end
+    return words;
+  endfunction
+
+  // One base and all deltas in the leading rows. A length of 64 + 32n ends
+  // exactly on a row boundary, and the rows after it are empty.
+  function automatic logic [2047:0] make_block_sb(input int length);
+    /*verilator no_inline_task*/
+    logic [2047:0] words;
+    logic [31:0]   base;
+    int            remaining;
+    base      = $urandom;
+    remaining = length - 48;
+    for (int i = 0; i < 64; i++) begin
+      words[32*i +: 32] = base;
+      if (i == 0 || remaining == 0) begin
+        continue;
+      end
+      if (i >= 6 && remaining >= 6) begin
+        words[32*i +: 32] = base + 32'h4000_0000 + ($urandom & 32'h0FFF_FFFF);
+        remaining -= 4;
+      end else if (remaining >= 2) begin
+        words[32*i +: 32] = base + 32'($urandom_range(128, 16383));
+        remaining -= 2;
+      end else begin
+        words[32*i +: 32] = base + 32'($urandom_range(1, 127));
+        remaining -= 1;
+      end
+    end
+    return words;
+  endfunction
+
   function automatic int compressible_kind();
     /*verilator no_inline_task*/
     int kinds [5] = '{KIND_EQUAL, KIND_BYTE, KIND_HALF, KIND_WIDE, KIND_MIXED};
@@ -178,6 +233,7 @@ module vicosa_cmp_tb;
 
   localparam logic [31:0] ID_VALUE          = 32'h5643_4D50;
   localparam logic [9:0]  CLOSE_IDLE_RESET  = 10'd64;
+  localparam logic [9:0]  LONG_IDLE [2]     = '{10'd200, 10'd824};
 
   // Join rules of a line against the previous line of its lane
   localparam logic [1:0] RULE_JOIN   = 2'd0;
@@ -342,6 +398,11 @@ module vicosa_cmp_tb;
   int           dl_ready_mode = READY_HIGH;
   int           cw_hold = 0;
   int           dl_hold = 0;
+
+  // With apb_keep_selected set, psel stays high after a transfer and the next
+  // call drives its setup phase at once, with no idle cycle between them
+  logic         apb_keep_selected = 1'b0;
+  logic         apb_selected = 1'b0;
 
   logic         checks_enabled = 1'b0;
   logic         cw_held = 1'b0;
@@ -794,7 +855,9 @@ module vicosa_cmp_tb;
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
     int waited;
-    @(posedge pclk);
+    if (!apb_selected) begin
+      @(posedge pclk);
+    end
     psel    <= 1'b1;
     penable <= 1'b0;
     pwrite  <= write;
@@ -812,9 +875,23 @@ module vicosa_cmp_tb;
     end
     read_data = prdata;
     error     = pslverr;
-    psel    <= 1'b0;
-    penable <= 1'b0;
-    pwrite  <= 1'b0;
+    apb_selected = apb_keep_selected;
+    if (!apb_selected) begin
+      psel    <= 1'b0;
+      penable <= 1'b0;
+      pwrite  <= 1'b0;
+    end
+  endtask
+
+  // Ends a run of back-to-back transfers in the cycle after the last one
+  task automatic apb_release();
+    apb_keep_selected = 1'b0;
+    if (apb_selected) begin
+      apb_selected = 1'b0;
+      psel    <= 1'b0;
+      penable <= 1'b0;
+      pwrite  <= 1'b0;
+    end
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
@@ -1016,6 +1093,7 @@ module vicosa_cmp_tb;
     logic [31:0] sb_addr;
     int          write_rate;
     int          read_rate;
+    int          raw_before;
     start_up();
 
     sb_count = 360;
@@ -1049,11 +1127,52 @@ module vicosa_cmp_tb;
     if (records_by_class[5] != 0) begin
       fail($sformatf("%0d partial records in a stream of full SBs", records_by_class[5]));
     end
+
+    // Two clusters at every distance bit
+    raw_before = records_by_class[4] + records_by_class[5];
+    for (int step = 7; step < 32; step++) begin
+      for (int pattern = 0; pattern < 12; pattern++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          queue_sb(random_sb_addr(lane), make_step_sb(step, pattern), 4, 8'b11_10_01_00, 0);
+        end
+      end
+      wait_drain($sformatf("clusters 2^%0d apart", step));
+    end
+    if (records_by_class[4] + records_by_class[5] != raw_before) begin
+      fail("raw record among SBs of two clusters");
+    end
   endtask
 
   task automatic test_stalls();
     start_up();
     set_ctrl(1'b0, 10'd0);
+
+    // Records ending on a beat boundary
+    // cw_ready is held low until each egress is full, so a record is built
+    // while the pack block of the one before it still waits to be pushed. The
+    // empty rows after an exact 64-byte boundary then address that block.
+    for (int round = 0; round < 2; round++) begin
+      cw_ready_mode = READY_LOW;
+      for (int n = 0; n < 8; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [2047:0] words;
+          cmp_record_t   record;
+          int            length;
+          length = (n % 4 == 3) ? 64 * (2 + (n + round) % 2) : 64;
+          words  = make_block_sb(length);
+          record = cmp_compress(words, 4'hF, 1'b0);
+          if (record.raw || int'(record.length) != length) begin
+            fail($sformatf("generator gave a record of %0d bytes, expected %0d", record.length, length));
+          end
+          queue_sb(random_sb_addr(lane), words, 4, 8'b11_10_01_00, 0);
+        end
+      end
+      wait_clk(400);
+      cw_ready_mode = READY_HIGH;
+      wait_drain("beat boundaries");
+    end
+
+    // Random traffic and ready patterns
     cw_ready_mode = READY_RANDOM;
     dl_ready_mode = READY_RANDOM;
     random_traffic(1200, 3, 3, 1000);
@@ -1129,6 +1248,33 @@ module vicosa_cmp_tb;
       queue_line(sb_addr, 2, words[1535:1024], (n % 2 == 0) ? 24 - TIMER_EARLY - 2 : 24 + TIMER_LATE + 1);
       queue_line(sb_addr, 3, words[2047:1536], 2);
       wait_drain("short timer");
+    end
+
+    // Long timers, lines of the four lanes in turn
+    // Between them the two settings set every bit from 3 up and clear every
+    // bit from 4 up. A lane sees the gap given here plus the three lines of
+    // the other lanes.
+    for (int setting = 0; setting < 2; setting++) begin
+      logic [31:0]   addresses [4];
+      logic [2047:0] words [4];
+      set_ctrl(1'b0, LONG_IDLE[setting]);
+      for (int lane = 0; lane < 4; lane++) begin
+        addresses[lane] = random_sb_addr(lane);
+        words[lane]     = make_sb(compressible_kind());
+      end
+      for (int index = 0; index < 4; index++) begin
+        int gap;
+        case (index)
+          1:       gap = int'(LONG_IDLE[setting]) - TIMER_EARLY - 6;
+          2:       gap = int'(LONG_IDLE[setting]) + TIMER_LATE + 1;
+          3:       gap = 2;
+          default: gap = 0;
+        endcase
+        for (int lane = 0; lane < 4; lane++) begin
+          queue_line(addresses[lane], index, words[lane][512*index +: 512], (lane == 0) ? gap : 0);
+        end
+      end
+      wait_drain("long timer");
     end
     set_ctrl(1'b0, CLOSE_IDLE_RESET);
 
@@ -1455,6 +1601,20 @@ module vicosa_cmp_tb;
     expect_read(ADDR_CTRL, ctrl_value(1'b1, 10'd1000), "CTRL read-back");
     set_ctrl(1'b0, 10'd333);
     expect_read(ADDR_CTRL, ctrl_value(1'b0, 10'd333), "CTRL read-back");
+    set_ctrl(1'b0, CLOSE_IDLE_RESET);
+
+    // Back-to-back transfers
+    apb_keep_selected = 1'b1;
+    expect_read(ADDR_ID, ID_VALUE, "ID back to back");
+    expect_read(ADDR_CTRL, ctrl_value(1'b0, CLOSE_IDLE_RESET), "CTRL back to back");
+    apb_write(ADDR_CTRL, ctrl_value(1'b1, 10'd555), error);
+    if (error) begin
+      fail("CTRL write back to back ended with pslverr");
+    end
+    expect_read(ADDR_CTRL, ctrl_value(1'b1, 10'd555), "CTRL read-back back to back");
+    expect_slverr(1'b0, 12'h030, "unmapped back to back");
+    expect_read(ADDR_ID, ID_VALUE, "ID after an error back to back");
+    apb_release();
     set_ctrl(1'b0, CLOSE_IDLE_RESET);
 
     // Unmapped offsets
