@@ -36,10 +36,10 @@ bench figures come from `signoff run --only bench`).
 | Decoder size | about 20,000 cells | 33,398 | synthesis |
 | Top size (own logic) | about 12,000 cells | 26,026 | synthesis |
 | Line and branch coverage | at least 90% | 100% lane, 100% decoder, top passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | lane and decoder pass, top 24 of 30 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 19, top 26 and 20 | `signoff --only mutants` |
 | Setup and hold with parasitics, IR drop, DRC, LVS | sign-off | not run | |
 
-Misses are listed in `signoff/pending` and `tb/pending`.
+Misses and checks not yet run are listed in `signoff/pending`, and the benches' known weaknesses in `doc/verification.rst`.
 
 ## Repository
 
