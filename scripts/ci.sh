@@ -41,6 +41,10 @@ step place-cmp_lane make place-cmp_lane
 step placed-cmp_lane make check-placed-cmp_lane
 step floorplan-cmp_lane make check-floorplan-cmp_lane
 
+# Own checks: four-state reset and scan shift through the lane's chains
+step reset-simulation bash scripts/reset_sim.sh
+step scan-shift-cmp_lane bash scripts/scan_shift.sh "$lane/3_place.odb"
+
 # Early constraint checks on every level
 step early-cmp_lane signoff run signoff/cmp_lane.toml -j 4 --early "$lane/3_3_place_gp.odb" \
   --out "$out/early-cmp_lane"

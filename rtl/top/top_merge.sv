@@ -63,13 +63,10 @@ module top_merge (
   // The grant is one-hot, so an AND-OR keeps the mux two gates deep. Each
   // 64-bit slice has its own copy of the grant, because the buffer flops stand
   // by their pins along the whole strip.
-  always_comb begin
-    merged_beat = '0;
-    for (int bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin
-      for (int l = 0; l < 4; l++) begin
-        merged_beat[bit_index] |= lane_beat_bits[l][bit_index] & slice_select[bit_index / 64][l];
-      end
-    end
+  for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_bit
+    assign merged_beat[bit_index] = |({lane_beat_bits[3][bit_index], lane_beat_bits[2][bit_index],
+                                       lane_beat_bits[1][bit_index], lane_beat_bits[0][bit_index]}
+                                      & slice_select[bit_index / 64]);
   end
 
   assign transfer = |(lane_valid & lane_ready);

@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv  Simulation model of the kit clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Transparent while CLK is low, as in the kit cell
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,181 @@
+// ============================================================================
+// scan_shift_tb.sv  Scan shift through every chain of a placed partition
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module scan_shift_tb #(
+  parameter int LEVEL = 0
+);
+
+  localparam int LANE          = 0;
+  localparam int DECODER       = 1;
+  localparam int CHAINS        = 8;
+  localparam int FIXED_BITS    = 16;
+  localparam int RANDOM_BITS   = 64;
+  localparam int PATTERN_BITS  = FIXED_BITS + RANDOM_BITS;
+  localparam int MAX_LENGTH    = 4096;
+
+  // Fixed part first, bit 0 shifted in first
+  localparam logic [FIXED_BITS-1:0] FIXED = 16'b1111_0000_1010_1100;
+
+  logic clk = 1'b0;
+
+  always #5.0 clk = ~clk;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic               scan_en = 1'b1;
+  logic [CHAINS-1:0]  scan_in = '0;
+  logic [CHAINS-1:0]  scan_out;
+
+  if (LEVEL == LANE) begin : g_lane
+    cmp_lane u_dut (
+      .clk            (clk),
+      .rst_n          (1'b1),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in),
+      .scan_out       (scan_out),
+      .cfg_force_raw  (1'b0),
+      .cfg_close_idle (10'd0),
+      .in_valid       (1'b0),
+      .in_ready       (),
+      .in_data        ('0),
+      .in_addr        ('0),
+      .in_tag         ('0),
+      .out_valid      (),
+      .out_ready      (1'b0),
+      .out_data       (),
+      .out_bytes      (),
+      .out_beat       (),
+      .out_last       (),
+      .out_raw        (),
+      .out_mask       (),
+      .out_addr       (),
+      .out_tags       ()
+    );
+  end else begin : g_decoder
+    cmp_decoder u_dut (
+      .clk       (clk),
+      .rst_n     (1'b1),
+      .scan_en   (scan_en),
+      .scan_in   (scan_in),
+      .scan_out  (scan_out),
+      .in_valid  (1'b0),
+      .in_ready  (),
+      .in_data   ('0),
+      .in_tag    ('0),
+      .out_valid (),
+      .out_ready (1'b0),
+      .out_data  (),
+      .out_tag   ()
+    );
+  end
+
+  // ==========================================================================
+  // Patterns
+  // ==========================================================================
+
+  logic [PATTERN_BITS-1:0] pattern  [CHAINS];
+  int                      arrival  [CHAINS];
+  int                      errors   [CHAINS];
+  int                      expected [CHAINS];
+  integer                  seed     = 1;
+  int                      stitched;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      pattern[chain][FIXED_BITS-1:0] = FIXED;
+      for (int i = FIXED_BITS; i < PATTERN_BITS; i++) begin
+        pattern[chain][i] = $random(seed) & 1;
+      end
+      arrival[chain]  = 0;
+      errors[chain]   = 0;
+      stitched        = 0;
+      void'($value$plusargs($sformatf("length%0d=%%d", chain), stitched));
+      expected[chain] = stitched;
+    end
+  end
+
+  // ==========================================================================
+  // Shift
+  // ==========================================================================
+
+  // Every SDFH stage inverts, so a chain of odd length returns the pattern
+  // inverted. The length is measured as the first edge at which scan_out
+  // leaves X, since every flop starts at X.
+  int    edges  = 0;
+  int    misses = 0;
+  int    done;
+  logic  ok;
+  string length_text;
+  string stitched_text;
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = pattern[chain][0];
+    end
+
+    forever begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = edges < PATTERN_BITS ? pattern[chain][edges] : 1'b0;
+
+        if (arrival[chain] == 0 && !$isunknown(scan_out[chain])) begin
+          arrival[chain] = edges;
+        end
+        if (arrival[chain] != 0 && edges - arrival[chain] < PATTERN_BITS) begin
+          if (scan_out[chain] !== (pattern[chain][edges - arrival[chain]] ^ arrival[chain][0])) begin
+            errors[chain]++;
+          end
+        end
+      end
+
+      if (edges >= MAX_LENGTH + PATTERN_BITS) begin
+        break;
+      end
+      done = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (arrival[chain] == 0 || edges - arrival[chain] < PATTERN_BITS - 1) begin
+          done = 0;
+        end
+      end
+      if (done != 0) begin
+        break;
+      end
+    end
+
+    // Report
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      ok = arrival[chain] != 0 && errors[chain] == 0 &&
+           (expected[chain] == 0 || expected[chain] == arrival[chain]);
+      if (!ok) begin
+        misses++;
+      end
+      length_text   = "none";
+      stitched_text = "-";
+      if (arrival[chain] != 0) begin
+        length_text = $sformatf("%0d", arrival[chain]);
+      end
+      if (expected[chain] != 0) begin
+        stitched_text = $sformatf("%0d", expected[chain]);
+      end
+      $display("chain %0d  length %-5s  stitched %-5s  parity %-4s  bits %0d  errors %-3d  %s",
+               chain, length_text, stitched_text, arrival[chain][0] ? "odd" : "even",
+               PATTERN_BITS, errors[chain], ok ? "ok" : "FAIL");
+    end
+    if (misses == 0) begin
+      $display("scan_shift: passed");
+    end else begin
+      $display("scan_shift: %0d chains failed", misses);
+    end
+    $finish;
+  end
+
+endmodule
