@@ -52,6 +52,10 @@ Level           Bench        Coverage              Mutants caught
   without changing any record. The last three were argued from the RTL to
   leave every output unchanged, and were not proved formally.
 - ``scan_out`` is not checked by any bench, because the chains exist only in
-  the netlist. No scan shift simulation exists yet.
-- Gate-level simulation, the four-state reset simulation and equivalence
-  have not been run.
+  the netlist. ``scripts/scan_shift.sh`` shifts patterns through every chain of
+  the placed lane and decoder at zero delay. It covers shifting only, not
+  capture, and the top's chains are not simulated yet.
+- ``scripts/reset_sim.sh`` checks the handshake outputs of each level for X
+  at two moments (end of the minimum reset, and after an idle time), not in
+  every cycle.
+- Gate-level simulation and equivalence have not been run.
