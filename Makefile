@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Synthesis and placement of the partitions
+# Makefile  Flow stages of every level and CI
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -208,3 +208,64 @@ check-floorplan-$(TOP): place-$(TOP)
 .PHONY: picture-$(TOP)
 picture-$(TOP): place-$(TOP)
 	openroad -python -exit flow/$(TOP)/picture.py $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/$(TOP)_placed.png
+
+# ============================================================================
+# Partitions after placement: clock tree, routing and final
+# ============================================================================
+
+# Settings of these stages are passed here and not in config.mk, because
+# config.mk is an input of synthesis and an edit there would start every
+# partition again from the netlist.
+late_vars = SKIP_CTS_REPAIR_TIMING=1 \
+            PRE_CTS_TCL=flow/common/cts_detach.tcl \
+            POST_CTS_TCL=flow/common/cts.tcl \
+            FLOW_SDC_FILE=flow/$(1)/constraint.sdc \
+            CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
+            HOLD_SLACK_MARGIN=10 \
+            POST_GLOBAL_ROUTE_TCL=flow/common/grt_report.tcl \
+            POST_FINAL_REPORT_TCL=flow/common/final_summary.tcl
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+cts_inputs   = $(call stamp,$(1),place) flow/common/cts_detach.tcl flow/common/cts.tcl \
+               flow/common/stage_report.tcl flow/$(1)/constraint.sdc constraints/$(1)_func.sdc
+grt_inputs   = $(call stamp,$(1),cts) flow/common/grt_report.tcl
+route_inputs = $(call stamp,$(1),grt)
+final_inputs = $(call stamp,$(1),route) flow/common/final_summary.tcl
+
+# The stamp rule of run_stage, with the stage settings in the hash as well
+define run_late_stage
+	@mkdir -p build/flow/$(1)/stamps
+	@hash=$$({ sha256sum $(call $(2)_inputs,$(1)); echo '$(DONT_USE) $(call late_vars,$(1))'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,$(1),$(2)) ] && [ "$$(cat $(call stamp,$(1),$(2)))" = "$$hash" ]; then \
+	  echo "$(2)-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,$(1),$(2)) && \
+	  $(call orfs,$(1)) $(call late_vars,$(1)) $(3) && \
+	  echo $$hash > $(call stamp,$(1),$(2)); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages per level
+# ----------------------------------------------------------------------------
+
+define late_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+
+cts-$(1): place-$(1)
+	$$(call run_late_stage,$(1),cts,do-4_1_cts do-4_cts)
+
+grt-$(1): cts-$(1)
+	$$(call run_late_stage,$(1),grt,do-5_1_grt)
+
+route-$(1): grt-$(1)
+	$$(call run_late_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-$(1): route-$(1)
+	$$(call run_late_stage,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))

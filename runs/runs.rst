@@ -4,25 +4,40 @@ Vicosa-CMP run table
 
 Every run that decided something is listed below, newest last. Slack is the
 worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-27 ps uncertainty, scan flops and ideal clocks. Hold, overflow and DRC stay
-empty until clock trees and routing exist.
+27 ps uncertainty and scan flops, with ideal clocks up to placement and
+propagated clocks from the clock tree on. Hold is then the worst hold slack
+of the slow and fast corners (8 ps uncertainty), overflow the global router's
+total and DRC the detailed router's violation count.
 
-===  ===========  ===========  ========  ==========  ====  ========  ===  ========  ===============================
-Run  Level        Stage        WNS (ps)  TNS (ps)    Hold  Overflow  DRC  Cells     Note
-===  ===========  ===========  ========  ==========  ====  ========  ===  ========  ===============================
-1    cmp_lane     synthesis    .         .           .     .         .    57,517    CANDIDATES 8, plan 22,000
-2    cmp_lane     global place -143.3    -173,486    .     .         .    58,851    CANDIDATES 8, scan_en at 533 ps
-3    cmp_lane     synthesis    .         .           .     .         .    53,038    CANDIDATES 6
-4    cmp_lane     global place -77.0     -500        .     .         .    .         chain 7 ends across the die
-5    cmp_lane     global place -59.6     -223        .     .         .    52,802    chains turned toward their pins
-6    cmp_lane     detail place +11.0     0           .     .         .    52,806    core 126.7 x 128.5 um, 53.7%
-7    cmp_decoder  global place +26.5     0           .     .         .    32,876    scan_en budget fixed
-8    cmp_decoder  detail place +34.2     0           .     .         .    32,881    core 120.9 x 72.4 um, 50.6%
-9    vicosa_cmp   detail place -74.0     -4,860      .     .         .    34,958        first views, from 3_place
-10   vicosa_cmp   detail place +11.6     0           .     .         .    34,436    die 688.6 x 228.4 um
-11   vicosa_cmp   detail place -25.7     -108        .     .         .    34,435    newer lane view, GP overflow 925
-===  ===========  ===========  ========  ==========  ====  ========  ===  ========  ===============================
+===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
+Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Cells     Note
+===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
+1    cmp_lane     synthesis     .         .           .       .         .       57,517    CANDIDATES 8, plan 22,000
+2    cmp_lane     global place  -143.3    -173,486    .       .         .       58,851    CANDIDATES 8, scan_en at 533 ps
+3    cmp_lane     synthesis     .         .           .       .         .       53,038    CANDIDATES 6
+4    cmp_lane     global place  -77.0     -500        .       .         .       .         chain 7 ends across the die
+5    cmp_lane     global place  -59.6     -223        .       .         .       52,802    chains turned toward their pins
+6    cmp_lane     detail place  +11.0     0           .       .         .       52,806    core 126.7 x 128.5 um, 53.7%
+7    cmp_decoder  global place  +26.5     0           .       .         .       32,876    scan_en budget fixed
+8    cmp_decoder  detail place  +34.2     0           .       .         .       32,881    core 120.9 x 72.4 um, 50.6%
+9    vicosa_cmp   detail place  -74.0     -4,860      .       .         .       34,958    first views, from 3_place
+10   vicosa_cmp   detail place  +11.6     0           .       .         .       34,436    die 688.6 x 228.4 um
+11   vicosa_cmp   detail place  -25.7     -108        .       .         .       34,435    newer lane view, GP overflow 925
+12   cmp_decoder  clock tree    +0.3      0           -15.0   .         .       33,775    RSZ-0060 at hold margin 20 ps
+13   cmp_decoder  clock tree    +0.1      0           +9.7    .         .       37,289    hold margin 10 ps
+14   cmp_lane     clock tree    -32.5     -733        -131.4  .         .       54,775    SRAM clocks on leaves, stopped
+15   cmp_lane     clock tree    -113.9    -22,529     -92.9   .         .       54,775    SRAM clocks on tree nets, stopped
+16   cmp_lane     clock tree    +0.6      0           +9.0    .         .       62,548    SRAM clocks by own buffers
+17   cmp_decoder  global route  +0.5      0           +9.8    0         .       37,537    34% of M2 to M6
+18   cmp_decoder  final         +15.7     0           +3.6    .         0       37,537    extracted, 6_final.gds written
+19   cmp_lane     global route  -0.3      -0.6        +9.5    0         .       63,012    33% of M2 to M6
+20   cmp_lane     detail route  .         .           .       .         11,468  .         stopped, 2nd iteration at 70%
+21   vicosa_cmp   detail place  -221.0    -1,544      .       .         .       34,023    views from 4_cts, not comparable
+22   vicosa_cmp   detail place  -26.5     -26.5       .       .         .       34,529    views from 3_place, merge grant copies
+===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
 table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
-4 to 6) and top placement (runs 9 to 11).
+4 to 6), top placement (runs 9 to 11, 21 and 22), the decoder's route to layout (runs
+12, 13, 17 and 18) and the lane's clock tree and routing (runs 14 to 16, 19
+and 20).

@@ -2,7 +2,7 @@
 Top trial placement
 =======================
 
-Runs 9 to 11 of the run table. ``make place-vicosa_cmp`` on views of the placed
+Runs 9 to 11, 21 and 22 of the run table. ``make place-vicosa_cmp`` on views of the placed
 partitions (``3_place``, ideal clocks), slow corner, 888 ps, scan flops, 5%
 derates, 27 ps uncertainty.
 
@@ -47,3 +47,38 @@ routing and IR drop. ``check_setup`` at floorplan reports two inputs without
 an input delay (the asynchronous resets, which carry a ``set_max_delay``) and
 10 unconstrained endpoints, which were not looked into. The early sign-off run
 on the synthesized top passes its ``constrained`` check.
+
+4. Grant copies and the views' clock
+====================================
+
+Each 64-bit slice of the merge now has its own copy of the grant. Run 21 took
+the partition views from the newest databases, which were the lane's and the
+decoder's clock-tree stages. Those views carry each partition's insertion
+delay (about 150 to 280 ps) in their clock-to-output, while the top's clock is
+still ideal at placement, so every path out of a partition reads that much
+late::
+
+    u_lane3/scan_out[5] (cmp_lane)                215.0
+    scan_out[5] (out)                             682.0
+    output external delay                        -400.0
+    slack (VIOLATED)                             -221.0
+
+The result is not comparable with runs 10 and 11 and is kept only as a
+warning. The top's own tree, balanced against the views' latency, must come
+before views from a clock-tree stage are used. The path also shows that chain
+ends at ``u_lane3``, the eastern partition, reach ``scan_out`` on the west
+edge across the whole die. Run 22 took the views from placement again
+(``VIEW_STAGES=3_place``).
+
+============================  ==========  ==========
+Figure                        Run 11      Run 22
+============================  ==========  ==========
+WNS after detailed placement  -25.7 ps    -26.5 ps
+TNS after detailed placement  -108 ps     -26.5 ps
+Failing endpoints             several     1
+Merge path (``head_data``)    failing     met
+============================  ==========  ==========
+
+The one failing endpoint of run 22 is ``scan_en`` into ``u_lane3/scan_en``
+(380 ps of buffered wire against the lane's 507 ps setup inside it). It only
+switches in scan shift, at 10 ns.

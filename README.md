@@ -10,9 +10,10 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Placed top level](doc/images/vicosa_cmp_placed.png)
 
-The design is **not signed off**. It has been placed at every level at 888 ps;
-clock trees, routing, GDS and the sign-off command's layout, timing and deck
-checks have not been run yet.
+The design is **not signed off**. Every level has been placed at 888 ps. The
+decoder has been taken through its clock tree and routing to a first GDS (run
+18), and the lane through its clock tree and global routing (run 19). No level
+has had a whole sign-off run yet, and the top has no clock tree or routing.
 
 ## Targets and measured results
 
@@ -26,18 +27,19 @@ bench figures come from `signoff run --only bench`).
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 977 | top bench, `test=random_lines` |
-| Placed WNS at SS, 888 ps (5% OCV, 27 ps) | no worse than -44 ps | lane +11.0, decoder +34.2, top -25.7 ps | runs 6, 8, 11 |
+| Placed WNS at SS, 888 ps (5% OCV, 27 ps) | no worse than -44 ps | lane +11.0, decoder +34.2, top -26.5 ps | runs 6, 8, 22 |
 | Lane utilization | 54% | 53.7% | run 6 |
 | Decoder utilization | 52% | 50.6% | run 8 |
 | SLVT share of cells | at most 28% | lane 15.3%, decoder 14.1% | runs 6, 8 |
-| Channels between partitions | at most 12 um | 8 um | run 11 |
-| Top aspect ratio | about 3:1 | 688.8 x 228.4 um (3.0) | run 11 |
+| Channels between partitions | at most 12 um | 8 um | run 22 |
+| Top aspect ratio | about 3:1 | 688.8 x 228.4 um (3.0) | run 22 |
 | Lane size | about 22,000 cells | 53,038 (CANDIDATES 6) | run 3 |
 | Decoder size | about 20,000 cells | 33,398 | synthesis |
 | Top size (own logic) | about 12,000 cells | 26,026 | synthesis |
 | Line and branch coverage | at least 90% | 100% lane, 100% decoder, top passes | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 19, top 26 and 20 | `signoff --only mutants` |
-| Setup and hold with parasitics, IR drop, DRC, LVS | sign-off | not run | |
+| Decoder setup and hold, extracted | sign-off | func passes at every corner; shift hold -34 ps | run 18, `signoff --only timing` |
+| Setup and hold of lane and top with parasitics, IR drop, DRC, LVS | sign-off | not run | |
 
 Misses and checks not yet run are listed in `signoff/pending`, and the benches' known weaknesses in `doc/verification.rst`.
 
