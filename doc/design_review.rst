@@ -111,7 +111,7 @@ Testbench runs are named by file and plusarg.
      - A partition input's minimum is the shortest top-side path, about 50 ps.
        The top's pins keep the minimum of 0.
      - Partition hold at FF
-     - not yet run, no clock tree yet
+     - decoder: functional hold passes at FF on the routed decoder (run 18); lane not yet routed
    * - R10
      - APB and scan pins on the west edge cannot use M5 or M7, which run
        north-south.
@@ -127,7 +127,7 @@ Testbench runs are named by file and plusarg.
      - The pocket holds top logic, now limited by R13. The SRAM stacks sit flush
        with the lane's north edge, with ingress and egress in the band below.
      - Floorplan target script (``scripts/check_floorplan.tcl``)
-     - passes on the placed top (floorplan target script); committed picture of the placed top
+     - passes on the placed top (floorplan target script), committed picture of the placed top
    * - R12
      - Lines 1, 2, 3, 0 reach an idle lane. Line 0 closes the SB while its
        half-lines are still being written, and pass 1 reads the SB before its
@@ -181,5 +181,6 @@ Testbench runs are named by file and plusarg.
 
 The bench statuses come from ``signoff run --only bench`` on each level, where
 every run passes. The floorplan statuses come from the placed lane and top
-(runs 6 and 11 of the run table). The partition hold run (R9) and the power and
-drop run (R6) need clock trees and routing and have not been made.
+(runs 6 and 22 of the run table). Partition hold (R9) has been timed on the
+routed decoder only (run 18). The power and drop run (R6) needs routed
+databases and has not been made.
