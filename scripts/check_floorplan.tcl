@@ -68,6 +68,19 @@ result utilization [expr {$utilization >= $target - 3 && $utilization <= $target
   [format "%.1f%% against %s%% (-3 to +8)" $utilization $target]
 
 # ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# Die width and height fixed at RTL freeze. CORE_UTILIZATION still sizes the
+# core in the flow, so a netlist that would move the outline fails here.
+set frozen_outline {cmp_lane {128.898 130.680} cmp_decoder {123.012 74.520}}
+lassign [dict get $frozen_outline $level] frozen_width frozen_height
+set width  [um [$die dx]]
+set height [um [$die dy]]
+result outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+  [format "%.3f x %.3f um against %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+
+# ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
 

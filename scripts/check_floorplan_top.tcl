@@ -20,6 +20,12 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result die [expr {$aspect >= 2.6 && $aspect <= 3.4}] \
   [format "%.1f x %.1f um, aspect %.2f (2.6 to 3.4)" [um [$die dx]] [um [$die dy]] $aspect]
 
+# Die fixed at RTL freeze, from the frozen partition outlines
+set frozen_width  688.824
+set frozen_height 228.420
+result outline [expr {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001}] \
+  [format "%.3f x %.3f um against %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+
 # ----------------------------------------------------------------------------
 # Partition row
 # ----------------------------------------------------------------------------
