@@ -1,0 +1,58 @@
+# ============================================================================
+# flat.mk  Flat chip timing and the partition budget table
+# ============================================================================
+
+FLAT_DIR     ?= build/flat
+FLAT_THREADS ?= 2
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# A partition is read from its eco variant once that has a final netlist
+flat_variant = $(if $(wildcard build/flow/$(1)/results/asap7/$(1)/eco/6_final.v),eco,base)
+flat_results = build/flow/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))
+flat_reports = build/flow/$(1)/reports/asap7/$(1)/$(call flat_variant,$(1))
+
+FLAT_TOP_NETLIST     ?= build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.v
+FLAT_TOP_SPEF        ?= build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.spef
+FLAT_LANE_NETLIST    ?= $(call flat_results,cmp_lane)/6_final.v
+FLAT_LANE_SPEF       ?= $(call flat_results,cmp_lane)/6_final.spef
+FLAT_LANE_SUMMARY    ?= $(call flat_reports,cmp_lane)/6_final_summary.txt
+FLAT_DECODER_NETLIST ?= $(call flat_results,cmp_decoder)/6_final.v
+FLAT_DECODER_SPEF    ?= $(call flat_results,cmp_decoder)/6_final.spef
+FLAT_DECODER_SUMMARY ?= $(call flat_reports,cmp_decoder)/6_final_summary.txt
+
+# ----------------------------------------------------------------------------
+# One sta session for each mode and corner
+# ----------------------------------------------------------------------------
+
+flat_sta = mkdir -p $(FLAT_DIR) && \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME) \
+  TOP_SDC=constraints/vicosa_cmp_$(1).sdc \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) LANE_SUMMARY=$(FLAT_LANE_SUMMARY) \
+  DECODER_NETLIST=$(FLAT_DECODER_NETLIST) DECODER_SPEF=$(FLAT_DECODER_SPEF) \
+  DECODER_SUMMARY=$(FLAT_DECODER_SUMMARY) \
+  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+    > $(FLAT_DIR)/flat_$(1)_$(2).log 2>&1 \
+  || { tail -n 20 $(FLAT_DIR)/flat_$(1)_$(2).log; exit 1; }; \
+  tail -n 1 $(FLAT_DIR)/flat_$(1)_$(2).log
+
+# The corners run one after the other to stay within the thread budget
+.PHONY: flat-timing flat-timing-shift budget-table flat-test
+
+flat-timing:
+	@$(call flat_sta,func,SS)
+	@$(call flat_sta,func,FF)
+
+flat-timing-shift:
+	@$(call flat_sta,shift,SS)
+	@$(call flat_sta,shift,FF)
+
+budget-table:
+	python3 scripts/budget_table.py --setup $(FLAT_DIR)/ports_func_SS.tsv \
+	  --hold $(FLAT_DIR)/ports_func_FF.tsv --output $(FLAT_DIR)/budget_table.rst
+
+flat-test:
+	bash tests/cases/flat_bad_input.sh
