@@ -617,17 +617,25 @@ against the one revised lane constraint set.
 12.1 Outlines
 -------------
 
-Each outline is set at RTL freeze from the utilization target, counting cells
-and macros over the core. The plan figures below are estimates until then.
+The outlines were fixed at RTL freeze from the utilization targets, counting
+cells, taps and macros over the core, and the floorplan checks hold every
+level to them. The synthesized netlists are more than twice the plan's
+estimate (section 14), so each core was sized from its own netlist at the
+target and the top follows from the partition outlines. The utilization below
+is that of the placed partitions (runs 6 and 8).
 
-===============  ============  ===========  ============  =====================
-Level            Cells and     Utilization  Core area     Outline
-                 macros
-===============  ============  ===========  ============  =====================
-``cmp_lane``     5,600 um2     54%          10,370 um2    about 102 x 102 um
-``cmp_decoder``  2,200 um2     52%          4,230 um2     about 125 x 35 um
-``vicosa_cmp``   2,000 um2     not set      115,000 um2   about 590 x 195 um
-===============  ============  ===========  ============  =====================
+===============  ===========  ===================  ===================  ===========
+Level            Utilization  Core (um)            Die (um)             Die area
+===============  ===========  ===================  ===================  ===========
+``cmp_lane``     53.7%        126.738 x 128.520    128.898 x 130.680    16,845 um2
+``cmp_decoder``  50.6%        120.852 x 72.360     123.012 x 74.520     9,167 um2
+``vicosa_cmp``   not set      686.664 x 226.260    688.824 x 228.420    157,341 um2
+===============  ===========  ===================  ===================  ===========
+
+The top's die has an aspect ratio of 3.02. Its width is four lane outlines, the
+decoder, four channels of 8 um, an 8 um gap at each end and the core inset, and
+its height is the lane outline over a south strip of 85 um and one channel
+(section 12.2).
 
 Partition pins lie on the south edge in the same west-to-east bit order as the
 top's pins, at most one pin every two M5 tracks (0.096 um). The decoder's 1,255
@@ -785,3 +793,12 @@ Level                  Plan estimate       First synthesis
 ``vicosa_cmp`` alone   about 12,000        26,026
 Whole design           about 120,000       271,576
 =====================  ==================  ===================
+
+15. RTL freeze
+==============
+
+The RTL under ``rtl/`` and the reference model under ``model/`` are frozen at
+commit 89c8b55, from which every level is built to layout. The outlines of
+section 12.1 were fixed at the same point. A later change to the RTL needs a
+reason from a sign-off report, a row of the design review or a failing test,
+and is made as an ECO on the routed databases.
