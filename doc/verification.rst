@@ -20,21 +20,176 @@ Bench                        Runs
 ``tb/cmp_decoder_tb.sv``     raw_bases, stream, stalls, random, reset
 ===========================  ==================================================
 
+CI runs the lock, design, bench, coverage and mutant checks of every level,
+one sign-off call per level, beside the lane placement and the early checks
+(``scripts/ci.sh``). On a clean clone with ``-j 2`` in place of ``-j 4`` a CI
+run took 1166 s (19.4 minutes), most of it in the top's mutant check.
+
+
 2. Results
 ==========
 
-The figures below come from ``signoff run --only bench,coverage,mutants`` on
-each level.
+The results below come from the CI run of 2026-12-23 on a clean clone, which
+called ``signoff run signoff/LEVEL.toml -j 2 --only
+lock,design,bench,coverage,mutants`` for each level. The mutant columns give
+the caught share of the 30 mutants drawn over all modules and of the 20 drawn
+in control logic, against bars of 26 and 14. The coverage bar is 90% of lines
+and of branches.
 
-==============  ===========  ====================  ============================
-Level           Bench        Coverage              Mutants caught
-==============  ===========  ====================  ============================
-``cmp_lane``    9 of 9       100% lines, branches  30 of 30, 19 of 20
-``cmp_decoder`` 8 of 8       100% lines, branches  27 of 30, 19 of 20
-``vicosa_cmp``  15 of 15     passes (90% bar)      26 of 30, 20 of 20
-==============  ===========  ====================  ============================
+================  ========  ==========  ==========  ========  ========
+Level             Runs      Lines       Branches    Mutants   Control
+================  ========  ==========  ==========  ========  ========
+``cmp_lane``      6 of 6    506 of 506  174 of 174  30 of 30  19 of 20
+``cmp_decoder``   5 of 5    107 of 107  43 of 43    27 of 30  20 of 20
+``vicosa_cmp``    11 of 11  874 of 876  335 of 337  26 of 30  20 of 20
+================  ========  ==========  ==========  ========  ========
 
-3. Known weaknesses
+The eleven top runs take 3.6 to 5.0 s of wall time together, inside the 40 s
+that the sign-off tool allows a bench.
+
+
+3. Coverage left open
+=====================
+
+The lane and the decoder reach every line and branch. The two points that
+the top leaves open are both in ``top_regs`` and are listed below.
+
+=======================  ======================================================
+Place                    Reason
+=======================  ======================================================
+``top_regs.sv:195``      A SNAP setup finds the acknowledge of the previous
+(else of the wait for    SNAP still high. The core drops the acknowledge within
+the acknowledge)         about 4 ``clk`` cycles (3.6 ns) of the request
+                         falling, so the APB synchronizer shows it low before a
+                         following SNAP leaves its setup cycle. The branch
+                         needs a ``clk`` period above about 2.5 ns, and ``clk``
+                         runs at 888 ps in ``func`` mode.
+``top_regs.sv:284``      Default item of the CTRL send state machine. Its three
+                         states leave the fourth code unused, so no input
+                         reaches it. It needs a ``[[coverage.exclude]]`` entry
+                         in ``signoff/vicosa_cmp.toml``.
+=======================  ======================================================
+
+
+4. Surviving mutants
+====================
+
+Every survivor was read in the sign-off report. One was killed by a new test.
+No bench can kill the others, for the reasons given in the table below. None
+of them was proved equivalent by the sign-off tool, so they rest on these
+arguments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Level
+     - Mutant
+     - Outcome
+   * - decoder
+     - ``decoder_output.sv:33``, ``out_valid`` stuck at 1 in the head load
+       (control)
+     - Killed by the decoder ``stalls`` run, which now sends lines with
+       ``out_ready`` held low and requires ``out_valid`` within 6 cycles.
+       The mutant loads the head only on ``out_ready``, so a sink that waits
+       for valid before raising ready would deadlock.
+   * - decoder
+     - ``cmp_clock_gate.sv:12``, clock of ``u_output.u_spare_gate`` inverted
+     - The spare then loads at the falling edge instead of the next rising
+       edge, with the same data, because its inputs change only at rising
+       edges. The spare is loaded only while empty and read only while full,
+       so no rising edge sees the difference.
+   * - decoder
+     - ``decoder_expand.sv:68``, bit 7 of the base select index inverted
+     - The index then points past the 128 bits of bases, where the RTL gives
+       no defined value. Every run decoded the same words as the RTL, and no
+       test can require a value that the RTL leaves undefined.
+   * - decoder
+     - ``decoder_offsets.sv:93``, reset term removed from the stage enable
+     - The stage stalls only while the output spare is full, and the spare's
+       valid flop clears at the first reset edge. The enable is therefore 1
+       from the second reset cycle, and the stage's valid clears. Only a
+       one-cycle reset would show the mutant, and a partition reset must
+       last at least 4 ``clk`` cycles.
+   * - lane
+     - ``lane_evaluate.sv:153``, reset term removed from the enable of
+       matrix row 1 (control)
+     - The matrix rows have no reset, so the forced enable only loads them
+       with whatever the class units show. Pass 1 writes all eight rows
+       before ``matrix_complete``, and the matrix is read only after that.
+   * - top
+     - ``top_counters.sv:22``, bit 26 of a size-class counter stuck at 0
+     - The bit first rises after 2^26 records of one class. At one record
+       every 4 cycles that is some 270 million cycles (0.24 s), and the
+       counters have no load path, so no run within the bench time limit
+       reaches it.
+   * - top
+     - ``cmp_clock_gate.sv:12``, clock of ``u_lane1.u_compress.u_code``'s code
+       buffer gate inverted
+     - The code and base buffer then loads half a cycle early with the same
+       data. Only the row-code flop samples the buffer at the first rising
+       edge after a load, and in that cycle the first header row is in the
+       code stage, which ignores the row codes. A coded pass 2 starts only
+       after two cycles without pass-2 reads, so no row of the previous SB is
+       in flight.
+   * - top
+     - ``lane_code.sv:142``, class bit 1 of word 1 stuck at 1 in ``u_lane1``
+     - Word 1 of each row is then treated as 2 or 4 bytes wide in the pack
+       network, while its offset and the row length still come from the true
+       class. Its extra bytes land where the following words are written over
+       them, or beyond the row length, where the accumulator write window
+       leaves them out.
+   * - top
+     - ``lane_ingress.sv:152``, slot compare of one write-buffer entry
+       inverted in ``u_lane2``
+     - The slot seems free while that entry holds its last half-line. Every
+       half-line ahead of the entry in the buffer keeps this SB, or an SB
+       ahead of it in the queue, from being offered, so the entry is written
+       no later than the cycle after the offer is decided. The first SRAM read
+       follows two register stages later. In the other direction the mutant
+       holds a slot busy while the entry holds another slot's half-line, which
+       delays an offer but changes no record.
+
+
+5. Scan shift
+=============
+
+``scripts/scan_shift.sh`` writes the netlist of each placed level from its
+database and shifts a 16-bit fixed pattern and 64 random bits through every
+chain at zero delay in Icarus, with ``scan_en`` high. A partition's chain
+lengths are checked against the lengths that the stitch step logged. For the
+top, each partition's netlist comes from its newest database (``eco/6_final``,
+then ``base/6_final``, else the stage written last), and chain i is expected
+to be the top segment plus chain i of the four lanes and the decoder. Flop
+outputs get 50 ps of delay in the simulation, because clock buffers and gates
+add delta cycles only and could otherwise let a later-clocked flop take the
+new value of the stage before it.
+
+The top chains measured on the placed top (``3_place``) are given below, with
+the lane at ``5_1_grt`` and the decoder at ``6_final``. The lane column is the
+length of one lane, which the chain passes four times. Every measured total
+equals the sum of the lengths that the stitch steps logged.
+
+=====  ============  ======  =======  =======
+Chain  Top segment   Lane    Decoder  Total
+=====  ============  ======  =======  =======
+0      933           1036    611      5688
+1      934           1036    612      5690
+2      934           1036    612      5690
+3      935           1036    612      5691
+4      933           1036    612      5689
+5      934           1036    612      5690
+6      934           1036    612      5690
+7      934           1037    612      5694
+8      79 (APB)      none    none     79
+=====  ============  ======  =======  =======
+
+The check fails as intended when a chain is broken. With chain 3 cut at the
+decoder's ``scan_in`` in the top netlist, chain 3 was measured at 2684 flops
+with 36 bit errors and reported as failed, and the other eight passed.
+
+
+6. Known weaknesses
 ===================
 
 - The top bench's APB, reset and driver tasks write inputs with ``<=`` right
@@ -45,16 +200,11 @@ Level           Bench        Coverage              Mutants caught
 - The idle timer is checked to within a few cycles of ``close_idle`` only,
   because the specification does not fix the count to the cycle. An
   off-by-one in the timer would pass.
-- Four mutants of the top survive: bit 26 of a 32-bit size-class counter
-  (not reached in a short run), the clock of the code buffer's gate inverted,
-  a stuck class bit that only drives bytes that are later overwritten or
-  masked, and a slot-busy compare that can offer an SB one cycle earlier
-  without changing any record. The last three were argued from the RTL to
-  leave every output unchanged, and were not proved formally.
-- ``scan_out`` is not checked by any bench, because the chains exist only in
-  the netlist. ``scripts/scan_shift.sh`` shifts patterns through every chain of
-  the placed lane and decoder at zero delay. It covers shifting only, not
-  capture, and the top's chains are not simulated yet.
+- The eight surviving mutants above rest on written arguments, not on proofs.
+- ``scan_out`` is not checked by any RTL bench, because the chains exist only
+  in the netlist. The scan shift check covers shifting only, not capture, and
+  runs at zero delay. CI shifts the lane's chains only, because it does not
+  place the top, and the top check takes about 13 minutes in Icarus.
 - ``scripts/reset_sim.sh`` checks the handshake outputs of each level for X
   at two moments (end of the minimum reset, and after an idle time), not in
   every cycle.

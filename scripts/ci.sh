@@ -29,7 +29,7 @@ step() {
 # Function checks per level, side by side with the flow below
 for level in cmp_lane cmp_decoder vicosa_cmp; do
   (
-    signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants \
+    signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants \
       --out "$out/signoff-$level" >"$out/function-$level.log" 2>&1
     echo $? >"$out/function-$level.rc"
   ) &

@@ -519,6 +519,29 @@ module cmp_decoder_tb;
   // ==========================================================================
 
   task automatic test_stalls();
+
+    // Lines offered before out_ready rises
+    // The head must load while it is empty, whatever out_ready does.
+    ready_mode = READY_LOW;
+    idle(2);
+    for (int line = 0; line < 3; line++) begin
+      send_beat(random_hand_beat(20, 1'b1));
+      while (expected_queue.size() <= line) begin
+        @(posedge clk);
+      end
+      if (line == 0) begin
+        idle(LATENCY + 1);
+        if (!out_valid) begin
+          fail($sformatf("line not offered %0d cycles after its transfer while out_ready was low", LATENCY + 1));
+        end
+      end
+    end
+    idle(20);
+    if (!out_valid || expected_queue.size() != 3) begin
+      fail($sformatf("out_valid %b with %0d lines held against out_ready low, 3 expected", out_valid,
+                     expected_queue.size()));
+    end
+
     ready_mode = READY_RANDOM;
     for (int line = 0; line < 1200; line++) begin
       send_any();

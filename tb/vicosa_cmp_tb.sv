@@ -1462,6 +1462,28 @@ module vicosa_cmp_tb;
       expect_read(ADDR_COUNT0 + 12'(4 * (offset % 6)), 32'(records_by_class[offset % 6]), "COUNT after SNAP");
     end
 
+    // SNAP start and core reset a whole number of clk cycles apart
+    // In the early steps the reset reaches the APB domain in the cycle after
+    // the SNAP setup, before the request is raised.
+    for (int step = 0; step < 12; step++) begin
+      wait_pclk(1);
+      #1.0;
+      fork
+        apb_write(ADDR_SNAP, 32'h1, error);
+        begin
+          wait_clk(step);
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      wait_ctrl_settled($sformatf("SNAP step %0d", step));
+      apb_read(ADDR_STATUS, data, error);
+      if (error || data[1]) begin
+        fail($sformatf("SNAP step %0d: STATUS %h pslverr %b, snap_valid must be clear after a core reset", step,
+                       data, error));
+      end
+      check_core_ctrl($sformatf("SNAP step %0d", step));
+    end
+
     // Core-domain registers while the core is held in reset
     fork
       core_reset(RESET_MIN_NS * 4);
@@ -1673,6 +1695,23 @@ module vicosa_cmp_tb;
     apb_write(ADDR_SNAP, 32'h1, error);
     for (int n = 0; n < 6; n++) begin
       expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), $sformatf("COUNT%0d new SNAP", n));
+    end
+
+    // Back-to-back SNAP
+    queue_full_sb(random_sb_addr(2), KIND_HALF, 0);
+    queue_sb(random_sb_addr(3), make_sb(KIND_BYTE), 3, 8'b10_01_00, 0);
+    wait_drain("records before back-to-back SNAP");
+    apb_keep_selected = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      apb_write(ADDR_SNAP, 32'h1, error);
+      if (error) begin
+        fail($sformatf("SNAP %0d of a back-to-back pair ended with pslverr", n));
+      end
+    end
+    apb_release();
+    expect_read(ADDR_STATUS, 32'h2, "STATUS after back-to-back SNAP");
+    for (int n = 0; n < 6; n++) begin
+      expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), $sformatf("COUNT%0d back to back", n));
     end
 
     // A COUNT read that meets a core reset gives pslverr or the right value

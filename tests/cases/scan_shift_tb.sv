@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv  Scan shift through every chain of a placed partition
+// scan_shift_tb.sv  Scan shift through every chain of a placed level
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -10,11 +10,12 @@ module scan_shift_tb #(
 
   localparam int LANE          = 0;
   localparam int DECODER       = 1;
-  localparam int CHAINS        = 8;
+  localparam int TOP           = 2;
+  localparam int CHAINS        = (LEVEL == TOP) ? 9 : 8;
   localparam int FIXED_BITS    = 16;
   localparam int RANDOM_BITS   = 64;
   localparam int PATTERN_BITS  = FIXED_BITS + RANDOM_BITS;
-  localparam int MAX_LENGTH    = 4096;
+  localparam int MAX_LENGTH    = 8192;
 
   // Fixed part first, bit 0 shifted in first
   localparam logic [FIXED_BITS-1:0] FIXED = 16'b1111_0000_1010_1100;
@@ -56,7 +57,7 @@ module scan_shift_tb #(
       .out_addr       (),
       .out_tags       ()
     );
-  end else begin : g_decoder
+  end else if (LEVEL == DECODER) begin : g_decoder
     cmp_decoder u_dut (
       .clk       (clk),
       .rst_n     (1'b1),
@@ -71,6 +72,48 @@ module scan_shift_tb #(
       .out_ready (1'b0),
       .out_data  (),
       .out_tag   ()
+    );
+  end else begin : g_top
+    // Both clocks shift at 10 ns, so pclk is driven by the same clock
+    vicosa_cmp u_dut (
+      .clk      (clk),
+      .rst_n    (1'b1),
+      .pclk     (clk),
+      .presetn  (1'b1),
+      .scan_en  (scan_en),
+      .scan_in  (scan_in),
+      .scan_out (scan_out),
+      .wr_valid (1'b0),
+      .wr_ready (),
+      .wr_data  ('0),
+      .wr_addr  ('0),
+      .wr_tag   ('0),
+      .cw_valid (),
+      .cw_ready (1'b0),
+      .cw_data  (),
+      .cw_bytes (),
+      .cw_beat  (),
+      .cw_last  (),
+      .cw_raw   (),
+      .cw_mask  (),
+      .cw_addr  (),
+      .cw_tags  (),
+      .rb_valid (1'b0),
+      .rb_ready (),
+      .rb_data  ('0),
+      .rb_tag   ('0),
+      .dl_valid (),
+      .dl_ready (1'b0),
+      .dl_data  (),
+      .dl_tag   (),
+      .paddr    ('0),
+      .psel     (1'b0),
+      .penable  (1'b0),
+      .pwrite   (1'b0),
+      .pwdata   ('0),
+      .prdata   (),
+      .pready   (),
+      .pslverr  ()
     );
   end
 
