@@ -93,6 +93,44 @@ after the stage began on four threads, and was stopped there for lack of
 time. The lane therefore has no routed database, final report or GDS yet.
 The decoder's router needed five iterations from 14,487 violations to none.
 
-Not checked: clock slew at the typical corner, the SRAM clock pins'
-arrival against sign-off, and whether the chains still shift after
-repair (no flush was run).
+6. Detailed routing and final
+=============================
+
+Run 23 is ``make final-cmp_lane`` with the same settings on eight threads.
+The clock tree and global routing were rebuilt first, because a stage
+setting had changed since run 16, and gave the same tree, repair and
+global-route figures as runs 16 and 19 line for line. The router then cleared
+every violation in eight iterations and 67 minutes::
+
+    [INFO DRT-0199]   Number of violations = 20490.
+    [INFO DRT-0199]   Number of violations = 3238.
+    [INFO DRT-0199]   Number of violations = 2363.
+    [INFO DRT-0199]   Number of violations = 49.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:32:58, elapsed time = 01:07:25, memory = 18487.71 (MB), peak = 21598.45 (MB)
+
+The final report with extracted parasitics reads::
+
+    [INFO FLW-0940] 6_final  slow  setup    -19.1 ps  tns     -602.8 ps  hold      9.8 ps
+    [INFO FLW-0940] 6_final  fast  setup    101.6 ps  tns        0.0 ps  hold     -1.9 ps
+    [INFO FLW-0940] 6_final  slow  clock mean  262.1 ps  min  232.6  max  297.9  spread   65.3  sinks 8289
+
+Setup is 19 ps worse than at global route, mostly on the egress outputs,
+whose read pointer selects between the two output entries after the flop.
+The whole sign-off run on this database
+(``signoff run signoff/cmp_lane.toml -j 4``) passes every check except slack,
+electrical and the run record::
+
+    fail output_setup/func/SS: -0.019617 ns (at least 0), u_compress/u_egress/read_pointer$_SDFF_PP0_/QN to out_data[149]; 60 of 601 endpoints miss
+    fail setup/func/SS: -0.010635 ns (at least 0), u_compress/u_egress/beats_popped[0]$_SDFF_PP0_/QN to u_slots/sb_tags[30]$_SDFF_PN0_/D; 5 of 17066 endpoints miss
+    fail hold/shift/SS: -0.039903 ns (at least 0), in_data[184] to u_ingress/port_data[184]$_DFF_P_/D; 471 of 17066 endpoints miss
+    fail slew/func/SS: 17 pins over; worst u_slots/_8023_/A2 0.3286 ns (at most 0.32)
+    fail port_buffers: 13 ports meet logic with no buffer or pad between: scan_in[1], scan_in[2], ...
+
+The shift-mode hold misses are the ports' 0 ps minimum against the 50 ps of
+the functional constraints that the flow repaired to, as in the decoder. DRC,
+LVS, equivalence, gate simulation, power (28.1 mW) and IR drop pass. The
+remaining misses go to the ECO stage on the routed database.
+
+Not checked: whether the chains still shift on the routed netlist.

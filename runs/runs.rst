@@ -34,10 +34,11 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 20   cmp_lane     detail route  .         .           .       .         11,468  .         stopped, 2nd iteration at 70%
 21   vicosa_cmp   detail place  -221.0    -1,544      .       .         .       34,023    views from 4_cts, not comparable
 22   vicosa_cmp   detail place  -26.5     -26.5       .       .         .       34,529    views from 3_place, merge grant copies
+23   cmp_lane     final         -19.1     -603        -1.9    0         0       63,012    routed on 8 threads, GDS written
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
 table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 4 to 6), top placement (runs 9 to 11, 21 and 22), the decoder's route to layout (runs
-12, 13, 17 and 18) and the lane's clock tree and routing (runs 14 to 16, 19
-and 20).
+12, 13, 17 and 18) and the lane's clock tree and routing (runs 14 to 16, 19,
+20 and 23).
