@@ -109,8 +109,10 @@ TOP_RESULTS  := $(TOP_WORK)/$(TOP)/results/asap7/$(TOP)/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
 PARTITIONS   := cmp_lane cmp_decoder
 
-# Latest partition database first
-VIEW_STAGES  := 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan
+# Latest partition database first, the ECO variant ahead of the base flow
+VIEW_STAGES  := eco/6_final base/6_final base/5_route base/4_cts base/3_place \
+                base/3_3_place_gp base/2_floorplan
+VIEW_CORNERS := slow typ fast
 
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/$(TOP)/config.mk WORK_HOME=$(TOP_WORK)/$(TOP) \
@@ -143,31 +145,38 @@ endef
 # Partition views
 # ----------------------------------------------------------------------------
 
+partition_results = build/flow/$(1)/results/asap7/$(1)
+
 # Each corner is written in a session of its own, because with both loaded
 # the fast Liberty gets the slow clock-to-output. The SDC has no driving
-# cell, which write_timing_model would add to every arc.
+# cell, which write_timing_model would add to every arc. The partitions'
+# configurations list no typical libraries, so the sessions get them here.
 define view_rules
 .PHONY: view-$(1)
 view-$(1):
 	@mkdir -p $(TOP_STAMPS)
 	@source=""; \
 	for stage in $(VIEW_STAGES); do \
-	  if [ -f $$(call results,$(1))/$$$$stage.odb ]; then source=$$$$stage; break; fi; \
+	  if [ -f $$(call partition_results,$(1))/$$$$stage.odb ]; then source=$$$$stage; break; fi; \
 	done; \
 	if [ -z "$$$$source" ]; then echo "view-$(1): no partition database yet"; exit 1; fi; \
-	hash=$$$$(sha256sum $$(call results,$(1))/$$$$source.odb flow/$(TOP)/view.sdc \
-	  constraints/$(1)_func.sdc | sha256sum | cut -c1-32); \
+	database=$$(call partition_results,$(1))/$$$$source; \
+	stem=$$$${source#*/}; \
+	hash=$$$$({ sha256sum $$$$database.odb flow/$(TOP)/view.sdc constraints/$(1)_func.sdc; \
+	  echo '$(VIEW_CORNERS)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TOP_STAMPS)/view-$(1) ] && [ "$$$$(cat $(TOP_STAMPS)/view-$(1))" = "$$$$source $$$$hash" ]; then \
 	  echo "view-$(1): $$$$source unchanged"; exit 0; \
 	fi; \
 	work=$(TOP_VIEWS)/$(1); \
 	results=$$$$work/results/asap7/$(1)/base; \
 	rm -rf $$$$work && mkdir -p $$$$results && \
-	cp $$(call results,$(1))/$$$$source.odb $$$$results/ && \
-	cp flow/$(TOP)/view.sdc $$$$results/$$$$source.sdc && \
-	for corner in slow fast; do \
+	cp $$$$database.odb $$$$results/ && \
+	if [ -f $$$$database.spef ]; then cp $$$$database.spef $$$$results/; fi && \
+	cp flow/$(TOP)/view.sdc $$$$results/$$$$stem.sdc && \
+	for corner in $(VIEW_CORNERS); do \
 	  $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
-	    WORK_HOME=$$$$work NUM_CORES=$$(NUM_CORES) CORNERS=$$$$corner ABSTRACT_SOURCE=$$$$source \
+	    WORK_HOME=$$$$work NUM_CORES=$$(NUM_CORES) CORNERS=$$$$corner ABSTRACT_SOURCE=$$$$stem \
+	    TYP_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
 	    do-generate_abstract > $$$$work/abstract_$$$$corner.log 2>&1 || exit 1; \
 	  cp $$$$results/$(1)_$$$$corner.lib $(TOP_VIEWS)/ || exit 1; \
 	done && \
@@ -269,3 +278,20 @@ final-$(1): route-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Rebuilds each level to GDS, ECOs included, then runs the sign-off command
+# on every level and the project's own checks. It takes hours.
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+
+include scripts/physical.mk
+
+include flow/vicosa_cmp/late.mk
+include flow/common/eco.mk
+
+include scripts/flat.mk

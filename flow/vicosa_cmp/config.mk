@@ -27,7 +27,7 @@ export SIGNOFF_SDC      = constraints/vicosa_cmp_func.sdc
 # Partition views
 # ----------------------------------------------------------------------------
 
-TOP_VIEW_DIR ?= build/topflow/views
+export TOP_VIEW_DIR ?= build/topflow/views
 
 export ADDITIONAL_LEFS  = $(TOP_VIEW_DIR)/cmp_lane.lef \
                           $(TOP_VIEW_DIR)/cmp_decoder.lef

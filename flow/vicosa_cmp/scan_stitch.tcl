@@ -44,6 +44,26 @@ proc output_net {flop} {
   return $net
 }
 
+# Half perimeter of the box around a flop and the loads of its output
+proc output_spread {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1e12
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc connect_scan_input {flop net} {
   set iterm [$flop findITerm SI]
   if {[$iterm getNet] ne "NULL"} {
@@ -82,8 +102,8 @@ proc pair_synchronizers {flops} {
   return $ordered
 }
 
-# Flops of a band in a loop: east along its south half, back west along its
-# north half, so the segment ends where it started
+# Flops in a loop: east along the south half, back west along the north
+# half, so the chain ends where it started
 proc loop_order {flops} {
   set ys [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 1}]]
   set middle [lindex $ys [expr {[llength $ys] / 2}]]
@@ -123,15 +143,18 @@ foreach inst [$block getInsts] {
 # Core segments
 # ----------------------------------------------------------------------------
 
-# Chain i runs from scan_in[i] through a band of the strip and then into
-# chain i of u_lane0, which the RTL fed straight from the port. A chain that
-# would end on a synchronizer's first stage takes the second stage along.
+# Chain i enters u_lane0 straight from scan_in[i] as in the RTL and leaves
+# u_lane3 at the east end. The top's band then runs west along the strip to
+# scan_out[i], so neither chain end crosses the die. A chain that would end
+# on a synchronizer's first stage takes the second stage along.
 set core_flops [lmap entry [lsort -integer -index 0 $core_flops] {lindex $entry 1}]
 set total [llength $core_flops]
 set ordered {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend ordered {*}[loop_order [lrange $core_flops [expr {$chain * $total / $core_chains}] \
-    [expr {($chain + 1) * $total / $core_chains - 1}]]]
+  set band [lrange $core_flops [expr {$chain * $total / $core_chains}] \
+    [expr {($chain + 1) * $total / $core_chains - 1}]]
+  set band [lmap flop $band {list [lindex [$flop getLocation] 0] $flop}]
+  lappend ordered {*}[lmap entry [lsort -integer -decreasing -index 0 $band] {lindex $entry 1}]
 }
 set ordered [pair_synchronizers $ordered]
 
@@ -145,18 +168,71 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set members [lrange $ordered $first $last]
   set first [expr {$last + 1}]
 
-  # The port may already have its input buffer
-  set partition_input [[$block findInst u_lane0] findITerm "scan_in\[$chain\]"]
-  set source [$partition_input getNet]
-  if {$source eq "NULL"} {
-    utl::error FLW 961 "u_lane0 scan_in\[$chain\] is not fed from scan_in\[$chain\]."
+  # The last flop also drives scan_out. One whose output already crossed the
+  # die to the lanes left the port at the far end of a repair buffer chain,
+  # 577 ps late, so the end is the most local of the 32 westmost flops.
+  set end ""
+  foreach flop [lrange $members end-31 end] {
+    if {[string match *meta_q* [$flop getName]] || [string match *sync_q* [$flop getName]]} {
+      continue
+    }
+    set spread [output_spread $flop]
+    if {$end eq "" || $spread < $end_spread} {
+      set end $flop
+      set end_spread $spread
+    }
   }
+  set index [lsearch -exact $members $end]
+  set members [linsert [lreplace $members $index $index] end $end]
+
+  # Timing-driven placement has already buffered the old route from u_lane3
+  # along the whole strip. Those buffers go, and only the port's own buffer
+  # by the pin stays.
+  set lane3 [$block findInst u_lane3]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [[$port_net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set port_net [[$driver findITerm A] getNet]
+  }
+  while {[set driver [[$port_net getFirstOutput] getInst]] ne $lane3} {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 961 "scan_out\[$chain\] is not driven by u_lane3 through buffers."
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach bterm [$port_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $port_net
+    set port_net $input
+  }
+
+  set partition_output [$lane3 findITerm "scan_out\[$chain\]"]
+  set source [odb::dbNet_create $block "scan_lane3_$chain"]
+  $partition_output disconnect
+  $partition_output connect $source
   foreach flop $members {
     connect_scan_input $flop $source
     set source [output_net $flop]
   }
-  $partition_input disconnect
-  $partition_input connect $source
+
+  # The port, or its output buffer, moves onto the last flop's output
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  foreach bterm [$port_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $source
+  }
+  odb::dbNet_destroy $port_net
   lappend lengths [llength $members]
 }
 

@@ -1,0 +1,36 @@
+# ============================================================================
+# eco.mk  Port buffer and hold ECO on routed levels
+# ============================================================================
+
+# The ECO reads 6_final of the base variant and writes its own 6_final views
+# under FLOW_VARIANT eco. The report and GDS steps are the flow's own.
+eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
+             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
+             flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+             constraints/port_drivers.sdc
+
+# The stamp rule of run_late_stage. The three steps run as separate calls, so
+# a parallel make never starts the report before the ECO has written its
+# database.
+define run_eco_stage
+	@mkdir -p build/flow/$(1)/stamps
+	@hash=$$({ sha256sum $(call eco_inputs,$(1)); echo '$(DONT_USE) $(call eco_vars,$(1))'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,$(1),eco) ] && [ "$$(cat $(call stamp,$(1),eco))" = "$$hash" ]; then \
+	  echo "eco-$(1): inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,$(1),eco) && \
+	  $(call orfs,$(1)) $(call eco_vars,$(1)) run && \
+	  $(call orfs,$(1)) $(call eco_vars,$(1)) do-6_report && \
+	  $(call orfs,$(1)) $(call eco_vars,$(1)) do-gds && \
+	  echo $$hash > $(call stamp,$(1),eco); \
+	fi
+endef
+
+define eco_rules
+.PHONY: eco-$(1)
+eco-$(1): final-$(1)
+	$$(call run_eco_stage,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))

@@ -1,0 +1,244 @@
+# ============================================================================
+# eco.tcl  Port buffers and hold repair on a routed level
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/stage_report.tcl
+
+proc is_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
+}
+
+set ::step_start [clock seconds]
+proc report_elapsed {step} {
+  set now [clock seconds]
+  utl::info FLW 974 [format "%-14s %5d s" $step [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+proc cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set spef_file $::env(OBJECTS_DIR)/6_0_eco_source.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+
+# Masters before any edit
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set cells_before [cell_count $block]
+
+remove_fillers
+global_route -start_incremental
+report_elapsed load
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Scan ports are wired after buffer_ports, so the chain ends meet flops
+# straight. Every other switching port already has its buffer.
+set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+set dbu         [$block getDbUnitsPerMicron]
+set port_count  0
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set direction [$bterm getIoType]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set facing [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && ![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {$direction eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [sta::find_net [$net getName]] \
+      -location $location -buffer_name eco_port_buffer -net_name eco_port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [sta::find_pin [$bterm getName]] \
+      -location $location -buffer_name eco_port_buffer -net_name eco_port_net
+  }
+  incr port_count
+}
+utl::info FLW 970 "Port buffers inserted: $port_count."
+report_elapsed port_buffers
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Nets that the repairs touch take placement estimates, and the rest keep
+# the extracted SPEF, read for each corner by name. With the SPEF alone,
+# repair_timing fell back to wire load models (EST-0027) on every net.
+# Global-route estimates are no choice here: they need every net routed, and
+# insert_buffer then crashed in the legalizer (SIGFPE).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+
+# ----------------------------------------------------------------------------
+# Hold in scan shift
+# ----------------------------------------------------------------------------
+
+# With scan_en held at 1, OpenSTA passes no edge through the clock gates and
+# leaves their registers untimed. scan_en is freed instead, and its own paths
+# to SE pins, which no mode times, are cut for this repair only. Each SDC is
+# read after the parasitics, because at_mean_arrival picks its reference
+# register from the arrivals it finds.
+set ::clock_tree_built 1
+source constraints/$::env(DESIGN_NAME)_shift.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Timing here runs on the source's parasitics, and the full reroute below
+# took up to 4 ps off the worst hold, so the repair aims 5 ps above the flow
+# margin. Port delays also hang on the register nearest the mean arrival at
+# both corners, up to 5 ps later than the one that sign-off picks with one
+# corner loaded, so port paths come out that much lower there.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+repair_timing -hold -hold_margin $hold_margin
+report_stage 6_0_eco_shift
+report_elapsed shift_hold
+
+# ----------------------------------------------------------------------------
+# Hold and setup in functional mode
+# ----------------------------------------------------------------------------
+
+unset_path_exceptions -from [get_ports scan_en]
+source constraints/$::env(DESIGN_NAME)_func.sdc
+set_propagated_clock [all_clocks]
+
+# The reroute also moved pins near the slew limit over it (0.311 to
+# 0.321 ns at the fast corner), hence the 5% margin
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair keeps every buffer, so no hold buffer from above is undone
+repair_timing -setup -skip_buffer_removal
+report_stage 6_0_eco_func
+report_elapsed func_repair
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so only new and resized ones move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set cells_after [cell_count $block]
+utl::info FLW 971 "Cells: $cells_before before, $cells_after after, [expr {$cells_after - $cells_before}] added."
+report_elapsed placement
+
+# ----------------------------------------------------------------------------
+# Global routing of changed nets
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+report_elapsed global_route
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Every signal wire is destroyed and routed again from the guides, which are
+# the source's own except on changed nets. With the old wires in place the
+# router read some back as zero-length segments, reported 1.3 million
+# markers in its first pass and crashed in checkConnectivity on an untouched
+# net.
+set signal_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr signal_nets
+  }
+}
+utl::info FLW 972 "Signal nets to route: $signal_nets."
+
+detailed_route {*}$route_args
+
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+report_elapsed detail_route
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Port budgets hang on the clock tree, which the ECO leaves alone, so the
+# flow constraints of the source stay valid
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+report_elapsed fill

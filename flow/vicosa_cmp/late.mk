@@ -1,0 +1,70 @@
+# ============================================================================
+# late.mk  Top clock tree, routing and final stages
+# ============================================================================
+
+# Included at the end of the project Makefile, after the top's placement.
+# As for the partitions, these settings stay out of config.mk, which is an
+# input of synthesis.
+top_late_vars = SKIP_CTS_REPAIR_TIMING=1 \
+                PRE_CTS_TCL=flow/$(TOP)/cts_setup.tcl \
+                POST_CTS_TCL=flow/$(TOP)/cts.tcl \
+                FLOW_SDC_FILE=flow/$(TOP)/constraint.sdc \
+                CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
+                HOLD_SLACK_MARGIN=10 \
+                POST_GLOBAL_ROUTE_TCL=flow/$(TOP)/grt_report.tcl \
+                POST_FINAL_REPORT_TCL=flow/$(TOP)/final_report.tcl
+
+# Routed partitions, the ECO variant first, as the views pick them
+top_partition_gds = $(foreach level,$(PARTITIONS),$(firstword $(wildcard \
+                      $(call partition_results,$(level))/eco/6_final.gds \
+                      $(call partition_results,$(level))/base/6_final.gds)))
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+top_cts_inputs   = $(TOP_STAMPS)/place flow/$(TOP)/cts_setup.tcl flow/$(TOP)/cts.tcl \
+                   flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
+                   flow/common/stage_report.tcl flow/$(TOP)/constraint.sdc \
+                   constraints/$(TOP)_func.sdc
+top_grt_inputs   = $(TOP_STAMPS)/cts flow/$(TOP)/grt_report.tcl
+top_route_inputs = $(TOP_STAMPS)/grt
+top_final_inputs = $(TOP_STAMPS)/route flow/$(TOP)/final_report.tcl flow/$(TOP)/layer_rc.tcl \
+                   $(top_partition_gds)
+
+# The top's stamp rule, with the stage settings in the hash as well
+define top_late_stage
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$({ sha256sum $(top_$(1)_inputs); echo '$(DONT_USE) $(top_late_vars) $(3)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/$(1) ] && [ "$$(cat $(TOP_STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1)-$(TOP): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1) && \
+	  $(top_orfs) $(top_late_vars) $(3) $(2) && \
+	  echo $$hash > $(TOP_STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP)
+
+cts-$(TOP): place-$(TOP)
+	$(call top_late_stage,cts,do-4_1_cts do-4_cts)
+
+# No timing repair after global routing. The lane-to-merge paths miss by far
+# more than repair can recover (run 26 stalled at -173 ps after 1,170 moves),
+# and their fix is a register stage at the top, not buffering.
+grt-$(TOP): cts-$(TOP)
+	$(call top_late_stage,grt,do-5_1_grt,SKIP_INCREMENTAL_REPAIR=1)
+
+route-$(TOP): grt-$(TOP)
+	$(call top_late_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The partitions' layouts join the top's GDS in place of empty cells
+final-$(TOP): route-$(TOP)
+	@test $(words $(top_partition_gds)) -eq $(words $(PARTITIONS)) || \
+	  { echo "final-$(TOP): a partition has no 6_final.gds"; exit 1; }
+	$(call top_late_stage,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ADDITIONAL_GDS="$(top_partition_gds)")
