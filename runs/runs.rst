@@ -35,6 +35,10 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 21   vicosa_cmp   detail place  -221.0    -1,544      .       .         .       34,023    views from 4_cts, not comparable
 22   vicosa_cmp   detail place  -26.5     -26.5       .       .         .       34,529    views from 3_place, merge grant copies
 23   cmp_lane     final         -19.1     -603        -1.9    0         0       63,012    routed on 8 threads, GDS written
+24   vicosa_cmp   clock tree    -601.8    -113,104    -206.4  .         .       36,419    lane 4_cts views, stopped in hold repair
+25   vicosa_cmp   clock tree    -530.7    -113,881    -90.8   .         .       36,424    partition latency counted twice, stopped
+26   vicosa_cmp   clock tree    .         .           -55.9   .         .       .         RSZ-0060 at 12,273 hold buffers
+27   vicosa_cmp   global route  -243.8    .           +9.9    0         .       45,199    chains by clock leaf; lane to merge, stopped
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
