@@ -5,6 +5,7 @@ Vicosa-CMP run table
 Every run that decided something is listed below, newest last. Slack is the
 worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 27 ps uncertainty and scan flops, with ideal clocks up to placement and
+30   vicosa_cmp   final         -311.9    -289,392    -66.8   0         0       45,199    no repair after global route, GDS written
 propagated clocks from the clock tree on. Hold is then the worst hold slack
 of the slow and fast corners (8 ps uncertainty), overflow the global router's
 total and DRC the detailed router's violation count.

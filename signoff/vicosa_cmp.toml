@@ -7,7 +7,8 @@ design   = "designs/vicosa_cmp.json"
 patience = 4
 
 [vars]
-variant = "eco"
+lane_variant    = "eco"
+decoder_variant = "eco"
 
 [files]
 synth = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v"
@@ -106,13 +107,13 @@ model = ["model/fakeregfile_128x64.sv"]
 [[macro]]
 name = "cmp_lane"
 lef  = "build/topflow/views/cmp_lane.lef"
-gds  = "build/flow/cmp_lane/results/asap7/cmp_lane/$variant/6_final.gds"
+gds  = "build/flow/cmp_lane/results/asap7/cmp_lane/$lane_variant/6_final.gds"
 lib  = { slow = "build/topflow/views/cmp_lane_slow.lib", typical = "build/topflow/views/cmp_lane_typ.lib", fast = "build/topflow/views/cmp_lane_fast.lib" }
 
 [[macro]]
 name = "cmp_decoder"
 lef  = "build/topflow/views/cmp_decoder.lef"
-gds  = "build/flow/cmp_decoder/results/asap7/cmp_decoder/$variant/6_final.gds"
+gds  = "build/flow/cmp_decoder/results/asap7/cmp_decoder/$decoder_variant/6_final.gds"
 lib  = { slow = "build/topflow/views/cmp_decoder_slow.lib", typical = "build/topflow/views/cmp_decoder_typ.lib", fast = "build/topflow/views/cmp_decoder_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -157,7 +158,7 @@ reason = "asynchronous reset pins, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.u_core_sync.sync_q", "u_reset.u_apb_sync.sync_q"]
+from   = ["u_reset.u_core_sync.sync_out", "u_reset.u_apb_sync.sync_out"]
 reason = "reset state of each domain seen by the other"
 
 [[crossing]]

@@ -63,8 +63,11 @@ grt-$(TOP): cts-$(TOP)
 route-$(TOP): grt-$(TOP)
 	$(call top_late_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The partitions' layouts join the top's GDS in place of empty cells
+# The partitions' layouts join the top's GDS in place of empty cells. Only
+# the register file is empty in them. GDS_ALLOW_EMPTY is one regular
+# expression, so the space-separated list in config.mk matches nothing and
+# is replaced here.
 final-$(TOP): route-$(TOP)
 	@test $(words $(top_partition_gds)) -eq $(words $(PARTITIONS)) || \
 	  { echo "final-$(TOP): a partition has no 6_final.gds"; exit 1; }
-	$(call top_late_stage,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ADDITIONAL_GDS="$(top_partition_gds)")
+	$(call top_late_stage,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ADDITIONAL_GDS="$(top_partition_gds)" GDS_ALLOW_EMPTY="fake.*")

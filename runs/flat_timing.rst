@@ -1,0 +1,83 @@
+===========================
+Flat timing of the chip
+===========================
+
+Run 30 of the run table, timed flat by ``make flat-timing`` with
+``scripts/flat_timing.tcl`` in sta: the top's final netlist and SPEF, the
+lane's base final netlist and SPEF read four times with ``read_spef -path``,
+and the decoder's base final (its first ECO result has two unrouted nets,
+which the script refused). One corner a session, the top's functional SDC,
+clocks propagated. SS took 270 s. The budget table built from these reports
+is in ``budget_table_run30.rst``.
+
+1. Slack
+========
+
+The figures below are the script's own tables.
+
+At SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        -344.9      -417423.7       3757
+    hold          -56.0         -813.0         86
+
+At FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -81.8        -6163.7        160
+    hold          -66.8       -42661.9       2088
+
+2. Paths across the partition pins
+==================================
+
+Worst setup path into and out of each instance at SS::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    in       -199.8  u_ingress/u_buffer/head_data[509]$_DFFE_PP_/QN               u_lane0/u_ingress/port_data[509]$_DFF_P_/D
+    u_lane0    out      -344.9  u_lane0/u_compress/u_egress/read_pointer$_SDFF_PP0_/QN       u_merge/u_buffer/head_data[316]$_DFFE_PP_/D
+    u_lane1    in       -122.6  u_ingress/u_buffer/head_data[482]$_DFFE_PP_/QN               u_lane1/u_ingress/port_data[482]$_DFF_P_/D
+    u_lane1    out      -201.0  u_lane1/u_compress/u_egress/read_pointer$_SDFF_PP0_/QN       u_merge/u_buffer/head_data[316]$_DFFE_PP_/D
+    u_lane2    in       -177.2  u_ingress/u_buffer/head_data[24]$_DFFE_PP_/QN                u_lane2/u_ingress/port_data[24]$_DFF_P_/D
+    u_lane2    out      -230.7  u_lane2/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_merge/u_buffer/head_data[421]$_DFFE_PP_/D
+    u_lane3    in       -223.8  u_ingress/u_buffer/head_data[24]$_DFFE_PP_/QN                u_lane3/u_ingress/port_data[24]$_DFF_P_/D
+    u_lane3    out      -332.1  u_lane3/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_merge/u_buffer/head_data[421]$_DFFE_PP_/D
+    u_decoder  in        372.1  u_reset/partition_rst_n[0]$_DFF_P_/QN                        u_decoder/reset$_DFF_P_/D
+    u_decoder  out       141.4  u_decoder/u_input/in_ready$_SDFF_PP0_/QN                     u_read/u_input/head_data[501]$_DFFE_PP_/D
+
+Worst hold path into and out of each instance at FF::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    in        -54.1  u_ingress/u_buffer/head_data[3]$_DFFE_PP_/QN                 u_lane0/u_ingress/port_data[3]$_DFF_P_/D
+    u_lane0    out         0.8  u_lane0/u_ingress/g_entry[2].data[226]$_DFF_P_/QN            u_lane1/u_compress/u_egress/g_entry[1].stored[195]$_DFF_P_/SI
+    u_lane1    in        -26.8  u_ingress/u_buffer/head_data[162]$_DFFE_PP_/QN               u_lane1/u_ingress/port_data[162]$_DFF_P_/D
+    u_lane1    out        28.8  u_lane1/u_ingress/g_entry[0].data[226]$_DFF_P_/QN            u_decoder/u_input/landing_data[113]$_DFF_P_/SI
+    u_lane2    in        -16.6  u_ingress/u_buffer/head_data[440]$_DFFE_PP_/QN               u_lane2/u_ingress/port_data[440]$_DFF_P_/D
+    u_lane2    out       -32.7  u_lane2/u_compress/u_egress/g_entry[0].stored[443]$_DFF_P_/QN u_merge/u_buffer/g_ring[1].entry[443]$_DFF_P_/D
+    u_lane3    in        -51.6  u_ingress/u_buffer/head_data[501]$_DFFE_PP_/QN               u_lane3/u_ingress/port_data[501]$_DFF_P_/D
+    u_lane3    out        56.7  u_lane3/u_ingress/g_entry[3].data[180]$_DFF_P_/QN            u_ingress/u_buffer/g_ring[0].entry[498]$_DFF_P_/SI
+    u_decoder  in        -34.7  u_read/u_input/head_data[365]$_DFFE_PP_/QN                   u_decoder/u_input/landing_data[365]$_DFF_P_/D
+    u_decoder  out        24.8  u_decoder/u_output/out_data[490]$_DFFE_PP_/QN                u_lane2/u_ingress/port_data[291]$_DFF_P_/SI
+
+Inside each partition at SS, against the partition's own final figure::
+
+    Instance    Flat (ps)   Own (ps)     Change   Clock flat    Clock own  Worst path
+    u_lane0         -10.6      -19.1        8.5        569.8        262.1  u_lane0/u_compres
+    u_lane1         -10.6      -19.1        8.5        588.9        262.1  u_lane1/u_compres
+    u_lane2         -10.6      -19.1        8.5        580.7        262.1  u_lane2/u_compres
+    u_lane3         -10.6      -19.1        8.5        611.2        262.1  u_lane3/u_compres
+    u_decoder        45.4       15.7       29.7        600.7        233.8  u_decoder/u_input
+
+3. Reading
+==========
+
+Every large setup miss crosses the strip. Lane outputs reach the ``cw``
+buffer head through the two mux levels of the merge (up to -345 ps), and the
+ingress head reaches each lane's input flops (up to -224 ps), since one copy
+of each register serves all four lanes over up to 600 um. The partitions'
+own paths are no worse flat than alone (lane -10.6 ps flat against -19.1 ps
+in its own final, decoder +45.4 against +15.7). Hold misses at FF are mostly
+the ingress broadcast into the lanes' input flops (-54 ps) and scan links at
+the top, which the top's routing skipped repairing.
+
+Not run: shift mode flat (``make flat-timing-shift``), and the partitions'
+ECO results, which did not exist when the top was built.

@@ -8,17 +8,30 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 (`cmp_lane`, each with four 128x64 register files), one hardened read decoder
 (`cmp_decoder`) and the top (`vicosa_cmp`).
 
-![Placed top level](doc/images/vicosa_cmp_placed.png)
+![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The design is **not signed off**. Every level has been placed at 888 ps. The
-decoder has been taken through its clock tree and routing to a first GDS (run
-18), and the lane through its clock tree and global routing (run 19). No level
-has had a whole sign-off run yet, and the top has no clock tree or routing.
+The picture shows the routed top (run 30): the five partitions along the north
+edge, and the top's own cells in the south strip, coloured by unit (ingress
+blue, merge and `cw` buffer green, read input orange, read output red, APB
+purple).
+
+The design is **not signed off**. Every level is routed to a GDS: the lane
+(run 23), the decoder (run 18) and the top (run 30), and each has had a whole
+`signoff run` in both modes at every corner. The misses are listed in
+`signoff/pending`. The largest is at the top: the paths from each lane into the
+merge, and from the ingress into each lane, cross the 689 um strip in one
+cycle and miss by up to 345 ps in flat timing. They need a register stage at
+the top by each lane (runs/top_route.rst).
+
+The RTL is frozen at commit 89c8b55, and the outlines with it (specification,
+sections 12.1 and 15). Later RTL changes need a reason from a sign-off report,
+a review row or a failing test.
 
 ## Targets and measured results
 
 Each figure names the run that gave it (`runs/runs.rst` numbers the flow runs;
-bench figures come from `signoff run --only bench`).
+bench figures come from `signoff run --only bench`, whole-run figures from
+`signoff run signoff/LEVEL.toml`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,21 +40,27 @@ bench figures come from `signoff run --only bench`).
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 977 | top bench, `test=random_lines` |
-| Placed WNS at SS, 888 ps (5% OCV, 27 ps) | no worse than -44 ps | lane +11.0, decoder +34.2, top -26.5 ps | runs 6, 8, 22 |
-| Lane utilization | 54% | 53.7% | run 6 |
-| Decoder utilization | 52% | 50.6% | run 8 |
-| SLVT share of cells | at most 28% | lane 15.3%, decoder 14.1% | runs 6, 8 |
-| Channels between partitions | at most 12 um | 8 um | run 22 |
-| Top aspect ratio | about 3:1 | 688.8 x 228.4 um (3.0) | run 22 |
-| Lane size | about 22,000 cells | 53,038 (CANDIDATES 6) | run 3 |
-| Decoder size | about 20,000 cells | 33,398 | synthesis |
-| Top size (own logic) | about 12,000 cells | 26,026 | synthesis |
-| Line and branch coverage | at least 90% | 100% lane, 100% decoder, top passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 19, top 26 and 20 | `signoff --only mutants` |
-| Decoder setup and hold, extracted | sign-off | func passes at every corner; shift hold -34 ps | run 18, `signoff --only timing` |
-| Setup and hold of lane and top with parasitics, IR drop, DRC, LVS | sign-off | not run | |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -19.6, decoder +15.2, top see below | runs 23, 18, 30 |
+| Hold in every mode and corner | 0 ps | lane -39.9 (shift), decoder -33.9 (shift), top -66.8 | runs 23, 18, 30 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -344.9 / see `runs/flat_timing.rst` | run 30 |
+| Lane utilization | 54% | 53.7% placed, 59.6% routed | runs 6, 23 |
+| Decoder utilization | 52% | 50.6% placed, 55.5% routed | runs 8, 18 |
+| SLVT share of cells | at most 28% | lane 13.5%, decoder 12.8% | `make physical-LEVEL` |
+| Clock insertion at SS | about 200 ps | lane 262, decoder 234, top registers 566 | runs 23, 18, 30 |
+| Port registers from the mean arrival | at most 44 ps | lane 18.6, decoder 12.6 | runs 23, 18 |
+| Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 30 |
+| Top outline | about 3:1 | 688.8 x 228.4 um (3.02) | run 30 |
+| Static IR drop, each partition | at most 1.5% | lane 0.31%, decoder 0.56% | runs 23, 18 |
+| Power at the workload (TT) | no limit | lane 28.1 mW (SRAMs 13.6), decoder 33.1 mW | runs 23, 18 |
+| Lane size | about 22,000 cells | 53,038 synthesized, 63,270 routed | runs 3, 23 |
+| Decoder size | about 20,000 cells | 33,398 synthesized, 37,537 routed | run 18 |
+| Top size (own logic) | about 12,000 cells | 26,026 synthesized, 45,199 routed | run 30 |
+| Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 26 and 20 | `signoff --only mutants` |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at lane and decoder | runs 23, 18, 30 |
 
-Misses and checks not yet run are listed in `signoff/pending`, and the benches' known weaknesses in `doc/verification.rst`.
+Misses and checks not yet run are listed in `signoff/pending`, and the
+benches' known weaknesses in `doc/verification.rst`.
 
 ## Repository
 
@@ -52,8 +71,8 @@ Misses and checks not yet run are listed in `signoff/pending`, and the benches' 
 | `tb/` | self-checking benches of each level |
 | `designs/`, `signoff/` | design files and sign-off configurations, with the locked limits |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | ORFS configurations and Tcl hooks: floorplan, pins, power grid, scan, placement |
-| `scripts/` | CI driver and the project's own placement and floorplan checks |
+| `flow/` | ORFS configurations and Tcl hooks: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
+| `scripts/` | CI driver, `make signoff` driver and the project's own checks (floorplan, placement, reset, scan shift, physical figures, flat timing, budget table) |
 | `doc/` | specification, interface, design review, layout pictures |
 | `runs/` | run table and run records |
 
@@ -70,9 +89,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on each level, places
-the lane (`make place-cmp_lane`) and holds it to the floorplan and scan targets
-(`make check-placed-cmp_lane check-floorplan-cmp_lane`), and runs
-`signoff run --early` on every level. Other targets: `make synth-LEVEL`,
-`floorplan-LEVEL`, `place-LEVEL` for `cmp_lane`, `cmp_decoder` and
-`vicosa_cmp`. `build/` holds every result and is never committed.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on each level,
+places the lane (`make place-cmp_lane`) and holds it to the floorplan and scan
+targets (`make check-placed-cmp_lane check-floorplan-cmp_lane`), runs the
+four-state reset simulation and the lane's scan shift, and runs
+`signoff run --early` on every level.
+
+    make signoff
+
+rebuilds every level to GDS (`final-LEVEL`, then `eco-LEVEL` for the
+partitions and `final-vicosa_cmp` on their views), runs `signoff run` on every
+level and then the project's own checks: `scripts/reset_sim.sh`,
+`scripts/scan_shift.sh` (all chains of every level), `check-floorplan-LEVEL`,
+`physical-LEVEL` (utilization, outline, channels, SLVT share, clock insertion
+and skew), `flat-timing` and `budget-table`. It has not yet run from a clean
+checkout in one go. Its stages took about 6.5 hours in this project's runs on
+shared cores: lane 2.5 hours to final on eight threads, the ECO stage about an
+hour a partition, the top 2 hours from synthesis to final, the three sign-off
+runs 20 to 40 minutes each and flat timing 10 minutes.
+
+Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
+`final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
+the partitions and `views-vicosa_cmp` for the partition views (LEF and
+Liberty at SS, TT and FF). Each stage runs again only when the content of its
+inputs changes. `build/` holds every result and is never committed.
