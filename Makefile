@@ -120,7 +120,7 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top_synth_inputs     = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
                        rtl/lane/cmp_lane.sv rtl/decoder/cmp_decoder.sv \
-                       flow/$(TOP)/config.mk flow/$(TOP)/constraint.sdc \
+                       flow/$(TOP)/config.mk flow/$(TOP)/synth_encoding.tcl flow/$(TOP)/constraint.sdc \
                        constraints/$(TOP)_func.sdc constraints/port_drivers.sdc
 top_floorplan_inputs = $(TOP_STAMPS)/synth $(wildcard $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib) \
                        flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pin_table.tcl flow/$(TOP)/pdn.tcl \

@@ -190,3 +190,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# CTRL takes pwdata[0] and pwdata[25:16], and SNAP pwdata[0]. wr_addr[5:0]
+# is the byte offset within a line, which the interface ignores.
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]",
+          "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]",
+          "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]",
+          "pwdata[15]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+          "pwdata[29]", "pwdata[30]", "pwdata[31]", "wr_addr[0]",
+          "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]",
+          "wr_addr[5]"]
+reason = "reserved register bits and the byte offset of the line address, which no logic reads"

@@ -59,6 +59,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 888
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
+export SYNTH_CANONICALIZE_TCL  = flow/vicosa_cmp/synth_encoding.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
