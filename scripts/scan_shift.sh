@@ -50,11 +50,14 @@ write_verilog $design" >"$out/write_verilog.tcl"
   openroad -no_init -no_splash -exit "$out/write_verilog.tcl" >"$out/write_verilog.log" 2>&1
 }
 
-# Chain lengths that the stitch step logged for a database
+# Chain lengths that the stitch step logged for a database. An ECO adds no
+# flop, so its database takes the lengths from the base logs.
 stitched_lengths() {
   local database=$1
   local message=$2
-  grep -h "$message" "$(dirname "${database/\/results\//\/logs\/}")"/*.log 2>/dev/null \
+  local logs
+  logs=$(dirname "${database/\/results\//\/logs\/}")
+  grep -h "$message" "$logs"/*.log "${logs%/*}"/base/*.log 2>/dev/null \
     | tail -n 1 | sed 's/.*lengths //; s/\.$//'
 }
 

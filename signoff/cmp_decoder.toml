@@ -7,8 +7,8 @@ design  = "designs/cmp_decoder.json"
 
 [files]
 synth = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/1_2_yosys.v"
-odb   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/6_final.odb"
-gds   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/6_final.gds"
+odb   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/eco/6_final.odb"
+gds   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
