@@ -81,3 +81,46 @@ the top, which the top's routing skipped repairing.
 
 Not run: shift mode flat (``make flat-timing-shift``), and the partitions'
 ECO results, which did not exist when the top was built.
+
+4. Run 35
+=========
+
+Run 35 rebuilt the top on the partitions' clock tree views, with the
+register encoding kept in synthesis and slew and hold repaired after global
+routing (``runs/top_rebuild.rst``). It was timed flat the same way, with the
+lane's base final and the decoder's ECO final. Each corner took about 4.5
+minutes on two threads. The budget table is in ``budget_table_run35.rst``.
+
+At SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        -390.5      -501261.4       3025
+    hold          -81.8        -5848.7        215
+
+At FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -42.7        -2642.5        132
+    hold         -100.7       -23089.6       1301
+
+Worst setup path into and out of each lane at SS, and worst hold path into
+each lane at FF::
+
+    Instance   Way  Setup (ps)  Hold (ps)
+    u_lane0    in       -109.4      -83.2
+    u_lane0    out      -362.7
+    u_lane1    in          9.8      -66.6
+    u_lane1    out      -266.0
+    u_lane2    in        -76.7      -28.0
+    u_lane2    out      -204.2
+    u_lane3    in        -57.8     -100.7
+    u_lane3    out      -390.5
+
+The setup misses are the same strip crossings as in run 30, now up to 391 ps
+at ``u_lane3``, whose register clock arrives at 638 ps against 552 ps at
+``u_lane0``. The ingress into the lanes improved (-109 ps against -224 ps)
+after slew repair on the routed wires. Hold into the lanes' input flops got
+worse (-101 ps at FF against -54 ps). The top balanced and repaired hold
+against the lanes' clock tree views, whose clock arrives about 40 ps earlier
+than the routed lane's, so each lane captures that much later than the top
+assumed. The partitions' own paths are again no worse flat than alone.

@@ -5,7 +5,6 @@ Vicosa-CMP run table
 Every run that decided something is listed below, newest last. Slack is the
 worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 27 ps uncertainty and scan flops, with ideal clocks up to placement and
-30   vicosa_cmp   final         -311.9    -289,392    -66.8   0         0       45,199    no repair after global route, GDS written
 propagated clocks from the clock tree on. Hold is then the worst hold slack
 of the slow and fast corners (8 ps uncertainty), overflow the global router's
 total and DRC the detailed router's violation count.
@@ -40,10 +39,21 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 25   vicosa_cmp   clock tree    -530.7    -113,881    -90.8   .         .       36,424    partition latency counted twice, stopped
 26   vicosa_cmp   clock tree    .         .           -55.9   .         .       .         RSZ-0060 at 12,273 hold buffers
 27   vicosa_cmp   global route  -243.8    .           +9.9    0         .       45,199    chains by clock leaf; lane to merge, stopped
+30   vicosa_cmp   final         -311.9    -289,392    -66.8   0         0       45,199    no repair after global route, GDS written
+31   cmp_decoder  final         +15.7     0           +3.6    0         0       37,537    empty build folder, equal to run 18
+32   cmp_decoder  ECO           +15.5     0           +9.5    .         0       42,426    port buffers, shift hold, full reroute
+33   cmp_lane     final         -19.1     -603        -1.9    0         0       63,012    empty build folder, equal to run 23
+34   cmp_lane     ECO           +2.2      0           +9.5    .         2       68,035    pre-route figures, router killed (memory)
+35   vicosa_cmp   final         -263.3    -235,149    -24.8   0         0       46,231    clock tree views, grt slew and hold repair
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
 table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 4 to 6), top placement (runs 9 to 11, 21 and 22), the decoder's route to layout (runs
-12, 13, 17 and 18) and the lane's clock tree and routing (runs 14 to 16, 19,
-20 and 23).
+12, 13, 17 and 18), the lane's clock tree and routing (runs 14 to 16, 19,
+20 and 23), the top's route (runs 24 to 27 and 30), the partitions' ECO (runs
+31 to 34), the top's rebuild (run 35) and flat timing (runs 30 and 35).
+Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
+unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
+of the last whole sign-off run of each level, written by
+``signoff run --record``.

@@ -63,6 +63,9 @@ sources.VDD = [
   ["M9", 526.68, 196.80], ["M9", 526.68, 202.80], ["M9", 526.68, 208.80], ["M9", 569.88, 196.80], ["M9", 569.88, 202.80], ["M9", 569.88, 208.80],
   ["M9", 613.08, 196.80], ["M9", 613.08, 202.80], ["M9", 613.08, 208.80], ["M9", 656.28, 196.80], ["M9", 656.28, 202.80], ["M9", 656.28, 208.80]
 ]
+# Each lane counts with the 28.1 mW that the lane's own sign-off run 23
+# measured at the workload, so the top's figures do not wait on its run
+macro_mw.cmp_lane = 28.1
 sources.VSS = [
   ["M9", 26.68, 45.60], ["M9", 26.68, 51.60], ["M9", 26.68, 57.60], ["M9", 69.88, 45.60], ["M9", 69.88, 51.60], ["M9", 69.88, 57.60],
   ["M9", 113.08, 45.60], ["M9", 113.08, 51.60], ["M9", 113.08, 57.60], ["M9", 156.28, 45.60], ["M9", 156.28, 51.60], ["M9", 156.28, 57.60],
