@@ -84,7 +84,8 @@ Testbench runs are named by file and plusarg.
        added macro power.
      - ``signoff run --only power,ir`` at the lane and the top
      - lane passes (28.1 mW, 13.6 mW in its four register files, drop 0.31%,
-       run 23); top fails (VDD 329%, VSS 2.41%, run 30)
+       runs 23 and 33); top fails (VDD 226%, the strip's topmost rail is not
+       strapped, and VSS 4.72%, run 35)
    * - R7
      - In the first cycle of reset the port ready flops are still 1, so logic
        in reset takes a line. A counter read issued during the synchronizer lag
@@ -183,5 +184,5 @@ Testbench runs are named by file and plusarg.
 The bench statuses come from ``signoff run --only bench`` on each level, where
 every run passes. The floorplan statuses come from the placed lane and top
 (runs 6 and 22 of the run table). Partition hold (R9) has been timed on the
-routed decoder only (run 18). Power and drop (R6) come from the whole
-sign-off runs of the routed lane (run 23) and top (run 30).
+routed decoder only (runs 18 and 32). Power and drop (R6) come from the whole
+sign-off runs of the routed lane (run 33) and top (run 35).

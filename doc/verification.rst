@@ -184,6 +184,11 @@ Chain  Top segment   Lane    Decoder  Total
 8      79 (APB)      none    none     79
 =====  ============  ======  =======  =======
 
+On the routed databases (lane run 33, decoder ECO run 32, top run 35) every
+chain of every level passed with 80 bits and no error. The top's chains were
+5,688 to 5,694 flops long, with top segments of 932 to 935 flops and 77 flops
+on the APB chain, and each equalled the sum that the stitch steps logged.
+
 The check fails as intended when a chain is broken. With chain 3 cut at the
 decoder's ``scan_in`` in the top netlist, chain 3 was measured at 2684 flops
 with 36 bit errors and reported as failed, and the other eight passed.

@@ -25,3 +25,20 @@ cmp_lane,setup_slack_ns,-0.019617
 cmp_lane,synth_cells,53034
 cmp_lane,timed_endpoints,35334
 cmp_lane,wire_length_um,384787
+vicosa_cmp,bench_random_line_rate,977
+vicosa_cmp,bench_read_latency_cycles,7
+vicosa_cmp,bench_read_lines_per_kcycle,1000
+vicosa_cmp,bench_write_lines_per_kcycle,1000
+vicosa_cmp,cell_area_um2,6516.44
+vicosa_cmp,core_area_um2,155365
+vicosa_cmp,die_area_um2,157341
+vicosa_cmp,excepted_endpoints,200
+vicosa_cmp,exceptions,14
+vicosa_cmp,hold_slack_ns,-0.075489
+vicosa_cmp,max_delays_ns,10.888
+vicosa_cmp,period_ns,0.888
+vicosa_cmp,power_mw,180.943
+vicosa_cmp,setup_slack_ns,-0.340452
+vicosa_cmp,synth_cells,26042
+vicosa_cmp,timed_endpoints,38554
+vicosa_cmp,wire_length_um,1.58607e+06

@@ -59,7 +59,7 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Top size (own logic) | about 12,000 cells | 26,026 synthesized, 46,231 routed | run 35 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 26 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at lane and decoder | runs 23, 18, 30 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level | runs 33, 32, 35 |
 
 Misses and checks not yet run are listed in `signoff/pending`, and the
 benches' known weaknesses in `doc/verification.rst`.
@@ -111,7 +111,7 @@ decoder 48 minutes to final on six threads and 48 more for its ECO, the lane
 99 minutes to final on eight threads (its ECO ran out of memory after 95
 minutes beside other runs), and the top 2 hours 50 minutes from synthesis to
 final on four threads. The whole sign-off runs took 16 minutes (decoder), 20
-(lane) and TOPMIN (top), and flat timing 9 minutes. Run one after the
+(lane) and 66 (top, most of it in drc), and flat timing 9 minutes. Run one after the
 other, `make signoff` needs about 9 hours.
 
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
