@@ -16,6 +16,7 @@ set_wire_rc -clock -layer M5
 # leaf next to it after the tree is built.
 set block [ord::get_db_block]
 set ::detached_clock_pins {}
+set ::write_gates_sized 0
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -30,6 +31,14 @@ foreach inst [$block getInsts] {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set pin [[$driver getInst] findITerm CLK]
+      # The write gate's x1 output reached 0.325 ns at SS on the SRAM clock
+      # pin (run 40) against 0.32 ns; its x3 twin drives that pin. Clock
+      # nets are outside slew repair, so the size is set here, before the
+      # tree and the legalization that follows it.
+      if {[[[$driver getInst] getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+        incr ::write_gates_sized
+      }
     }
     set clock_net [$pin getNet]
     if {$clock_net eq "NULL"} {
@@ -41,3 +50,4 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 950 "Clock pins detached before CTS: [llength $::detached_clock_pins]."
+utl::info FLW 951 "SRAM clock gates sized from x1 to x3: $::write_gates_sized."

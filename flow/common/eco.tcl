@@ -165,8 +165,10 @@ set_propagated_clock [all_clocks]
 
 repair_timing -hold -hold_margin $hold_margin
 
-# Setup repair keeps every buffer, so no hold buffer from above is undone
-repair_timing -setup -skip_buffer_removal
+# Setup repair keeps every buffer, so no hold buffer from above is undone.
+# The reroute below cost the decoder 9 ps of setup (+15.5 ps before it,
+# +6.6 ps at sign-off, run 39), so the repair aims 10 ps above zero.
+repair_timing -setup -skip_buffer_removal -setup_margin 10
 report_stage 6_0_eco_func
 report_elapsed func_repair
 
