@@ -76,6 +76,40 @@ so each lane leaves reset a cycle after the decoder. The port is synchronous
 and timed like data. Inside a partition it is registered once into the
 active-high ``reset``, replicated where fan-out needs it.
 
+The last flop of the core chain is replicated for each region of the strip.
+Each copy is fed from the middle stage by a wire of its own and drives only
+the logic of its region, so no reset net crosses the strip after the middle
+stage. All copies are equal registers, and synthesis keeps each of them as a
+flop of its own. The copies are listed below.
+
+=====================  ======  ================================================
+Copy                   Number  Region and loads
+=====================  ======  ================================================
+``core_reset``         1       Centre: the ingress buffer's control-only copy,
+                               send registers and line credits, arbiter,
+                               grant and pair selects, CTRL receiver, record
+                               counters, ``rb_ready``, the decoder's
+                               ``out_ready`` and the delayed copy that
+                               ``wr_ready`` waits for
+``stage_reset``        4       Input and output stage of one lane
+``group_reset``        40      One 64-bit slice group of the ingress (9),
+                               ``cw`` (10), ``rb`` (12) or ``dl`` (9) buffer,
+                               with the merge's second-level select and push
+                               of each ``cw`` group
+``partition_rst_n``    5       ``rst_n`` of one partition (active low)
+=====================  ======  ================================================
+
+The port clear is the middle stage itself and has no copies, because a copy
+fed from the middle stage would close the ports a cycle late. It reaches only
+the port valid and ready flops: ``wr_ready`` and the taken flag of the ``wr``
+port register, ``rb_ready``, the decoder's ``out_ready``, and the head flags of
+the ``cw``, ``dl`` and ``rb`` buffers (``cw_valid``, ``dl_valid`` and the
+decoder's ``in_valid``). These flops lie by the sideband pins at the centre of
+the edge (interface specification, section 9). The control copies of a port
+buffer take the ``group_reset`` copy of their slice group, so a buffer's head
+flags are cleared a cycle before its copies, and its valid output is low in
+the first cycle of a reset.
+
 The following rules hold in both domains:
 
 * No port accepts a transfer while the logic behind it is in reset. A port's
@@ -488,15 +522,26 @@ all when nothing stalls. The write path has no latency limit.
 
 The send to lane k is decided a cycle ahead, for the line that the ingress
 head will hold in the next cycle, from that line's lane flags and the lane's
-credit counter, and it is registered in a one-hot send register at the
-centre. In the next cycle the send register pops the ingress head and pushes
-the head line into stage k, so the head drives the four stages with that flop
+credit counter, and it is registered in a one-hot send register. The lane
+flags and the level for ``wr_ready`` come from a control-only copy of the
+ingress buffer at the centre, by the credit counters. It holds the head valid,
+the pointers, the level and each entry's lane field, and no data. It is pushed
+from the ``wr`` port register in one hop, with the lane field taken from the
+port register's ``wr_addr[9:8]``, so the send decision does not wait for a
+flag from a slice copy at the edge.
+
+The send register has one copy for each half of the strip. In the next cycle
+each copy pops the slice copies of its half and pushes the stages of its lanes,
+the west copy lanes 0 and 1 and the east copy lanes 2 and 3. The slice groups
+of ``wr_data[255:0]`` and the address and tag group lie west of the centre, and
+those of ``wr_data[511:256]`` east of it. The control-only copy takes its pop
+from the west copy. The head therefore drives the four stages with a send flop
 as their only enable. The line passes only the stage's head select, while the
 send bit passes a fan-out buffer and three gate levels to the clock-gate
-enables of every slice copy of the ingress buffer and of the stage, so the two
-hops have different spans (section 11.4). The lane's own ``in_ready`` pops the
-stage's head. The stage registers each pop and returns it as a credit to the
-centre, where each counter starts at the stage depth.
+enables of the slice copies and the stages of its half, so the two hops have
+different spans (section 11.4). The lane's own ``in_ready`` pops the stage's
+head. The stage registers each pop and returns it as a credit to the centre,
+where each counter starts at the stage depth.
 
 No register stands between the ingress head and the stages. The head's slice
 groups are therefore placed so that the broadcast to the four stages stays
@@ -579,17 +624,32 @@ in order. Beats of different lanes may interleave.
 6.4 Control copies and ready pins
 ---------------------------------
 
-The ingress, stage, ``cw`` and ``dl`` buffers keep their data in 64-bit slice
-groups, and each group has its own copy of the buffer control (valid, pointers
-and level), computed from the same inputs. A copy drives only the enables and
-mux selects of its own group. Synthesis keeps the copies apart, and the flags
-and the level are taken from the first copy.
+The ingress, stage, ``cw``, ``rb`` and ``dl`` buffers keep their data in
+64-bit slice groups, and each group has its own copy of the buffer control
+(valid, pointers and level), computed from equal inputs, with its own head
+gate and its own reset copy (section 3.1). A copy drives only the enables and
+mux selects of its own group. Synthesis keeps the copies apart. The flags and
+the level are taken from the first copy, except in the ingress buffer, where
+the control-only copy at the centre holds them (section 6.2). The copies are
+counted below.
 
-``cw_ready`` and ``dl_ready`` pop their own port buffer in their own cycle.
-Each is fanned out from its pin to every copy of the control. A pop computed
-from a registered ready acts a cycle late and sends the head again, so a
-4-beat record would leave as 8 beats. The ready paths have their own budgets
-(section 11.2).
+=================  ============  =====================================
+Buffer             Slice copies  Flags and level from
+=================  ============  =====================================
+Ingress buffer     9             Control-only copy at the centre
+Lane input stage   9             First copy
+Lane output stage  10            First copy
+``cw`` buffer      10            First copy
+``rb`` buffer      12            First copy
+``dl`` buffer      9             First copy
+=================  ============  =====================================
+
+``cw_ready`` and ``dl_ready`` pop their own port buffer in their own cycle, and
+the decoder's ``in_ready`` pops the ``rb`` buffer the same way. Each is fanned
+out from its pin to every copy of the control. A pop computed from a
+registered ready acts a cycle late and sends the head again, so a 4-beat
+record would leave as 8 beats. The ready paths of the top's pins have their
+own budgets (section 11.2).
 
 6.5 Ready outputs
 -----------------
@@ -663,8 +723,11 @@ registered ready, formed in the top as given in section 6.5:
 * The decoder output buffer holds two entries. Its registered level freezes the
   decoder stages through their clock-gate enables.
 * The top ``rb`` buffer holds two entries, so a beat taken while the decoder's
-  registered ``in_ready`` falls is kept. ``rb_ready`` is registered from the
-  level ahead, which counts the push and the decoder's pop of the same cycle.
+  registered ``in_ready`` falls is kept. The decoder's ``in_ready`` pops every
+  slice copy of the buffer's control in its own cycle (section 6.4), and each
+  copy gates the head of its own ``rb`` slice group. ``rb_ready`` is
+  registered from the level ahead, which counts the push and the decoder's
+  pop of the same cycle.
   With a beat every cycle and ``in_ready`` low from cycle c, the beat of cycle
   c fills the second entry and ``rb_ready`` is low from cycle c+1, so no third
   beat is taken.
@@ -1101,12 +1164,13 @@ a buffer's push or pop, and is listed below.
      - Flop
      - Head select, 60 ps, at 127 ps per 100 um
      - 440 um
-   * - First control copy of the ingress buffer through the send decision to
-       the send register
+   * - Control-only copy of the ingress buffer at the centre through the
+       send decision to a send register copy
      - Flop
      - Next head's flags and credit check, five levels, 200 ps
      - 349 um
-   * - Send register to the ingress buffer copies and a lane input stage
+   * - Send register copy to the ingress buffer copies and the lane input
+       stages of its half
      - Gate
      - Fan-out buffer and three gates, 115 ps
      - 303 um
@@ -1130,7 +1194,7 @@ a buffer's push or pop, and is listed below.
      - Flop
      - Second-level multiplexer and head select, 102 ps
      - 430 um
-   * - Core reset flop to a buffer's clock gates
+   * - Core reset copy to the clock gates of its region
      - Gate
      - Fan-out tree of three levels and the enable OR, 145 ps
      - 278 um
@@ -1139,11 +1203,16 @@ Every hop of the strip is placed within its span (section 12.2). Each further
 gate level shortens a span by about 35 um. The ingress head's slice groups and
 the pair registers keep the line and beat hops within 440 um and 430 um, where
 the outer slices would otherwise reach the far lanes over about 520 to 570 um.
-The send register reaches the outer ``wr`` slices and the far stages over
-about 330 um from the centre, beyond its span of 303 um, and the first control
-copy lies by ``wr`` slice 0 (design review, row R23). A single core reset flop
-cannot reach the stages at both ends of the strip within 278 um (design
-review, row R30).
+
+A single send register at the centre would reach the outer ``wr`` slices and
+the far stages over about 330 um, beyond its span of 303 um, and a single core
+reset flop could not reach the stages at both ends of the strip within 278 um.
+Each send register copy therefore serves one half of the strip (section 6.2),
+and each core reset copy one region (section 3.1). A send copy placed near the
+middle of its half, about 170 um from the centre, lies within about 260 um of
+the far slices and stages of its half and about 170 um from the decision at
+the centre. These distances are estimates from the pin order until the
+placement of the rebuilt top gives them.
 
 
 12. Floorplan
@@ -1210,7 +1279,8 @@ The top's registers are placed as follows:
 * The ingress head's slice groups and the pair registers lie between their
   sources and loads so that both of their hops are within the span of section
   11.4.
-* The ``wr`` and ``rb`` port registers lie by their pins.
+* The ``wr`` and ``rb`` port registers lie by their pins, and each slice
+  copy of the ``rb`` buffer control lies by its ``rb`` slice group.
 * The head groups of the ``cw`` and ``dl`` buffers lie between their data pins
   and their ready pin, within the reaches of section 11.2 (137 um from
   ``cw_ready`` and 102 um from ``dl_ready``, 292 um and 257 um from their data
@@ -1218,7 +1288,10 @@ The top's registers are placed as follows:
 * The ``cw`` credit counter and the event register of the record counters lie
   within 190 um of ``cw_ready``.
 * The credit counters, the arbiter and the ingress control lie by the centre
-  of the strip.
+  of the strip, and the control-only copy of the ingress buffer lies within
+  50 um of the credit counters.
+* Each send register copy lies in its half of the strip, and each core reset
+  copy in its region (section 3.1).
 * Every other hop lies within its span of section 11.4.
 
 With the pins spread evenly in the order of the interface specification,
@@ -1414,9 +1487,13 @@ Whole design           271,576              about 120,000
 The top's planned size and the whole design are those of the first freeze. The
 lane stages and pair registers of section 6 add about 17,800 flops in their
 entries to the top, and with their selects, clock gates and control copies
-about 29,000 cells. The top then comes to about 55,000 cells and the whole
-design to about 300,000. Both figures are estimates until the top with its
-stages is synthesized in the project flow.
+about 29,000 cells, which the sign-off limits take as a planned 52,000 cells
+for the top. Synthesized in the project flow with its stages, the reset
+copies of section 3.1, the send copies and control-only copy of section 6.2
+and the ``rb`` control copies of section 6.4, the top comes to 63,107 cells,
+of which 26,545 are flops and 370 clock gates, within the 1.5 times the
+planned size (78,000) that its netlist may hold. The whole design then comes
+to about 309,000 cells with the planned partition sizes.
 
 15. RTL freeze
 ==============
@@ -1434,8 +1511,14 @@ the lanes at SS), and rows R17 to R21 of the design review. The lane and
 decoder RTL and the reference model do not change, so neither partition is
 built again from RTL. The decoder's routed database stands, and the lane's
 takes the hold ECO of section 11.3, after which the lane is signed off again.
-The RTL is frozen again at commit 49006ba, which adds the strip stages, and
-the top is built to layout from it.
+The RTL is frozen again at commit 49006ba, which adds the strip stages.
+
+Rows R23, R30 and R32 of the design review change the top's RTL once more
+before it is built to layout. The change adds the reset copies of section 3.1,
+the send register copies and the control-only ingress copy of section 6.2 and
+the ``rb`` control copies of section 6.4. Every valid, ready and transfer at
+the ports is unchanged in every cycle, and the lane and decoder RTL do not
+change. The top is built to layout from this RTL.
 
 A later change to the RTL needs a reason from a sign-off report, a row of the
 design review or a failing test, and is made as an ECO on the routed

@@ -9,6 +9,7 @@ module top_ingress #(
   input  logic              scan_en,
   input  logic              port_reset,
   input  logic              reset,
+  input  logic [8:0]        group_reset,
   input  logic              lanes_reset,
   input  logic              write_enable,
 
@@ -32,6 +33,7 @@ module top_ingress #(
   localparam int LINE_BITS    = 512 + 34 + 8;
   localparam int DEPTH        = 3;
   localparam int SLICES       = (LINE_BITS + 63) / 64;
+  localparam int COPIES       = SLICES + 1;
   localparam int CREDIT_BITS  = $clog2(IN_DEPTH + 1);
 
   logic                       port_valid;
@@ -47,6 +49,9 @@ module top_ingress #(
   logic [3:0]                 lane_ahead;
   logic [3:0]                 credit_ready;
   logic [3:0]                 send_lane;
+  logic [3:0]                 send_west;
+  logic [3:0]                 send_east;
+  logic [COPIES-1:0]          buffer_pop;
   logic [1:0]                 level_ahead;
   logic [LINE_BITS-1:0]       head_line;
   logic [3:0][CREDIT_BITS-1:0] credit;
@@ -81,6 +86,21 @@ module top_ingress #(
   // ------------------------------------------------------------------
   // Line buffer
   // ------------------------------------------------------------------
+  // The slice groups of wr_data[255:0] and the address and tag group lie
+  // west of the centre and take their pop from the west send register,
+  // those of wr_data[511:256] from the east one. The last copy holds no
+  // data and lies at the centre with the credit counters, where it gives
+  // the lane flags to the send decision and the level to wr_ready.
+  for (genvar c = 0; c < SLICES; c++) begin : g_pop
+    if (c >= 4 && c < 8) begin : g_east
+      assign buffer_pop[c] = |send_east;
+    end else begin : g_west
+      assign buffer_pop[c] = |send_west;
+    end
+  end
+
+  assign buffer_pop[SLICES] = |send_west;
+
   top_buffer #(
     .DEPTH          (DEPTH),
     .WIDTH          (LINE_BITS),
@@ -88,15 +108,17 @@ module top_ingress #(
     .POP_AHEAD      (1'b1),
     .GATED          (1'b1),
     .CONTROL_COPIES (SLICES),
+    .FLAG_COPY      (1'b1),
     .GROUP_BITS     (64)
   ) u_buffer (
     .clk         (clk),
     .scan_en     (scan_en),
-    .reset       (port_reset),
-    .push        ({SLICES{line_valid}}),
+    .reset       ({reset, group_reset}),
+    .flag_reset  (reset),
+    .push        ({COPIES{line_valid}}),
     .push_flags  (line_lane),
     .push_data   ({port_tag, port_addr, port_data}),
-    .pop         (|line_send),
+    .pop         (buffer_pop),
     .head_flags  (head_lane),
     .flags_ahead (lane_ahead),
     .head_data   (head_line),
@@ -108,7 +130,9 @@ module top_ingress #(
   // ------------------------------------------------------------------
   // The send is decided a cycle ahead, for the line that the head will hold,
   // and registered. The head drives the stages with nothing but that flop as
-  // their enable, and the same flop pops the head.
+  // their enable, and the same flop pops the head. The register has one copy
+  // for each half of the strip, kept apart by synthesis: the west copy
+  // pushes lanes 0 and 1, the east copy lanes 2 and 3.
   for (genvar k = 0; k < 4; k++) begin : g_credit
     assign credit_ready[k] = (credit[k] != '0);
 
@@ -123,13 +147,17 @@ module top_ingress #(
 
   assign send_lane = lane_ahead & credit_ready;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
-      line_send <= '0;
+      send_west <= '0;
+      send_east <= '0;
     end else begin
-      line_send <= send_lane;
+      send_west <= send_lane;
+      send_east <= send_lane;
     end
   end
+
+  assign line_send = {send_east[3:2], send_west[1:0]};
 
   assign line_data = head_line[511:0];
   assign line_addr = head_line[545:512];

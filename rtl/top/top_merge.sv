@@ -9,6 +9,7 @@ module top_merge #(
   input  logic                 scan_en,
   input  logic                 port_reset,
   input  logic                 reset,
+  input  logic [9:0]           group_reset,
 
   // Lane output stages
   input  logic [3:0]           stage_pushed,
@@ -129,7 +130,7 @@ module top_merge #(
   // ------------------------------------------------------------------
   for (genvar s = 0; s < SLICES; s++) begin : g_merge_control
     (* keep *) always_ff @(posedge clk) begin
-      if (reset) begin
+      if (group_reset[s]) begin
         merge_push[s]   <= 1'b0;
         merge_select[s] <= 1'b0;
       end else begin
@@ -161,11 +162,12 @@ module top_merge #(
   ) u_buffer (
     .clk         (clk),
     .scan_en     (scan_en),
-    .reset       (port_reset),
+    .reset       (group_reset),
+    .flag_reset  (port_reset),
     .push        (merge_push),
     .push_flags  (1'b1),
     .push_data   (merged_beat),
-    .pop         (cw_ready),
+    .pop         ({SLICES{cw_ready}}),
     .head_flags  (cw_valid),
     .flags_ahead (valid_ahead),
     .head_data   (head_beat),

@@ -7,6 +7,8 @@ module top_read (
   input  logic         scan_en,
   input  logic         port_reset,
   input  logic         reset,
+  input  logic [11:0]  input_reset,
+  input  logic [8:0]   output_reset,
 
   // Read beat port
   input  logic         rb_valid,
@@ -33,10 +35,10 @@ module top_read (
 
   localparam int INPUT_DEPTH  = 2;
   localparam int OUTPUT_DEPTH = 3;
+  localparam int BEAT_SLICES  = (704 + 8 + 63) / 64;
   localparam int LINE_SLICES  = (512 + 8 + 63) / 64;
 
   logic       rb_push;
-  logic       decoder_pop;
   logic [1:0] input_level_ahead;
   logic       decoder_push;
   logic [1:0] output_level_ahead;
@@ -48,23 +50,27 @@ module top_read (
   // ------------------------------------------------------------------
   // Input buffer
   // ------------------------------------------------------------------
-  assign rb_push     = rb_valid && rb_ready;
-  assign decoder_pop = decoder_in_valid && decoder_in_ready;
+  assign rb_push = rb_valid && rb_ready;
 
+  // The decoder's in_ready pops every copy of the buffer control in its own
+  // cycle, and each copy gates the head of its own rb slice group.
   top_buffer #(
-    .DEPTH     (INPUT_DEPTH),
-    .WIDTH     (704 + 8),
-    .FLAGS     (1),
-    .POP_AHEAD (1'b1),
-    .GATED     (1'b0)
+    .DEPTH          (INPUT_DEPTH),
+    .WIDTH          (704 + 8),
+    .FLAGS          (1),
+    .POP_AHEAD      (1'b1),
+    .GATED          (1'b0),
+    .CONTROL_COPIES (BEAT_SLICES),
+    .GROUP_BITS     (64)
   ) u_input (
     .clk         (clk),
     .scan_en     (scan_en),
-    .reset       (port_reset),
-    .push        (rb_push),
+    .reset       (input_reset),
+    .flag_reset  (port_reset),
+    .push        ({BEAT_SLICES{rb_push}}),
     .push_flags  (1'b1),
     .push_data   ({rb_tag, rb_data}),
-    .pop         (decoder_pop),
+    .pop         ({BEAT_SLICES{decoder_in_ready}}),
     .head_flags  (decoder_in_valid),
     .flags_ahead (input_valid_ahead),
     .head_data   ({decoder_in_tag, decoder_in_data}),
@@ -96,11 +102,12 @@ module top_read (
   ) u_output (
     .clk         (clk),
     .scan_en     (scan_en),
-    .reset       (port_reset),
+    .reset       (output_reset),
+    .flag_reset  (port_reset),
     .push        ({LINE_SLICES{decoder_push}}),
     .push_flags  (1'b1),
     .push_data   ({decoder_out_tag, decoder_out_data}),
-    .pop         (dl_ready),
+    .pop         ({LINE_SLICES{dl_ready}}),
     .head_flags  (dl_valid),
     .flags_ahead (output_valid_ahead),
     .head_data   ({dl_tag, dl_data}),

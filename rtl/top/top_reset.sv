@@ -3,7 +3,9 @@
 // ============================================================================
 
 module top_reset #(
-  parameter int PARTITIONS = 5
+  parameter int PARTITIONS = 5,
+  parameter int LANES      = 4,
+  parameter int GROUPS     = 40
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -11,6 +13,8 @@ module top_reset #(
   input  logic                  presetn,
   output logic                  core_port_reset,
   output logic                  core_reset,
+  output logic [LANES-1:0]      stage_reset,
+  output logic [GROUPS-1:0]     group_reset,
   output logic [PARTITIONS-1:0] partition_rst_n,
   output logic                  lanes_reset,
   output logic                  core_reset_apb,
@@ -34,15 +38,37 @@ module top_reset #(
     .sync_out (core_sync_n)
   );
 
+  // Port clear from the middle stage, a cycle ahead of the last stage. It
+  // reaches only the port valid and ready flops, which lie by the sideband
+  // pins at the centre, so it needs no copies.
   assign core_port_reset = ~core_sync_n;
 
-  always_ff @(posedge clk) begin
+  // Last stage, one copy for each strip region: the centre, the stages of
+  // each lane and each slice group of the port buffers. Each copy is fed
+  // from the middle stage by a wire of its own and reaches only its own
+  // region. Every copy is a flop of its own with the keep attribute,
+  // because synthesis merges equal bits of one register.
+  (* keep *) always_ff @(posedge clk) begin
     core_reset <= ~core_sync_n;
   end
 
+  for (genvar k = 0; k < LANES; k++) begin : g_stage_reset
+    (* keep *) always_ff @(posedge clk) begin
+      stage_reset[k] <= ~core_sync_n;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_reset
+    (* keep *) always_ff @(posedge clk) begin
+      group_reset[g] <= ~core_sync_n;
+    end
+  end
+
   // One third stage per partition, to keep the fan-out local
-  always_ff @(posedge clk) begin
-    partition_rst_n <= {PARTITIONS{core_sync_n}};
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
+    (* keep *) always_ff @(posedge clk) begin
+      partition_rst_n[p] <= core_sync_n;
+    end
   end
 
   // Core reset as the lanes see it

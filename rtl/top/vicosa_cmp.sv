@@ -74,15 +74,28 @@ module vicosa_cmp (
   // Two lanes offering at once keep cw at a beat a cycle.
   localparam int OUT_DEPTH = 3;
 
+  // Slice groups of 64 bits in the ingress, cw, rb and dl buffers
+  localparam int LINE_GROUPS    = (512 + 34 + 8 + 63) / 64;
+  localparam int BEAT_GROUPS    = (591 + 63) / 64;
+  localparam int READ_GROUPS    = (704 + 8 + 63) / 64;
+  localparam int DECODED_GROUPS = (512 + 8 + 63) / 64;
+  localparam int GROUPS         = LINE_GROUPS + BEAT_GROUPS + READ_GROUPS + DECODED_GROUPS;
+
   // Resets
-  logic             core_port_reset;
-  logic             core_reset;
-  logic [4:0]       partition_rst_n;
-  logic             lanes_reset;
-  logic             core_reset_apb;
-  logic             apb_port_reset;
-  logic             apb_reset;
-  logic             apb_reset_core;
+  logic                      core_port_reset;
+  logic                      core_reset;
+  logic [3:0]                stage_reset;
+  logic [GROUPS-1:0]         group_reset;
+  logic [LINE_GROUPS-1:0]    ingress_reset;
+  logic [BEAT_GROUPS-1:0]    cw_reset;
+  logic [READ_GROUPS-1:0]    rb_reset;
+  logic [DECODED_GROUPS-1:0] dl_reset;
+  logic [4:0]                partition_rst_n;
+  logic                      lanes_reset;
+  logic                      core_reset_apb;
+  logic                      apb_port_reset;
+  logic                      apb_reset;
+  logic                      apb_reset_core;
 
   // Control crossings
   logic             ctrl_request;
@@ -151,7 +164,9 @@ module vicosa_cmp (
   // Resets
   // ==================================================================
   top_reset #(
-    .PARTITIONS (5)
+    .PARTITIONS (5),
+    .LANES      (4),
+    .GROUPS     (GROUPS)
   ) u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -159,6 +174,8 @@ module vicosa_cmp (
     .presetn         (presetn),
     .core_port_reset (core_port_reset),
     .core_reset      (core_reset),
+    .stage_reset     (stage_reset),
+    .group_reset     (group_reset),
     .partition_rst_n (partition_rst_n),
     .lanes_reset     (lanes_reset),
     .core_reset_apb  (core_reset_apb),
@@ -166,6 +183,8 @@ module vicosa_cmp (
     .apb_reset       (apb_reset),
     .apb_reset_core  (apb_reset_core)
   );
+
+  assign {dl_reset, rb_reset, cw_reset, ingress_reset} = group_reset;
 
   // ==================================================================
   // APB registers and core-side receivers
@@ -222,6 +241,7 @@ module vicosa_cmp (
     .scan_en       (scan_en),
     .port_reset    (core_port_reset),
     .reset         (core_reset),
+    .group_reset   (ingress_reset),
     .lanes_reset   (lanes_reset),
     .write_enable  (ctrl_received),
     .wr_valid      (wr_valid),
@@ -241,7 +261,7 @@ module vicosa_cmp (
   ) u_lane_in0 (
     .clk             (clk),
     .scan_en         (scan_en),
-    .reset           (core_reset),
+    .reset           (stage_reset[0]),
     .partition_rst_n (partition_rst_n[0]),
     .cfg_force_raw   (cfg_force_raw),
     .cfg_close_idle  (cfg_close_idle),
@@ -265,7 +285,7 @@ module vicosa_cmp (
   ) u_lane_in1 (
     .clk             (clk),
     .scan_en         (scan_en),
-    .reset           (core_reset),
+    .reset           (stage_reset[1]),
     .partition_rst_n (partition_rst_n[1]),
     .cfg_force_raw   (cfg_force_raw),
     .cfg_close_idle  (cfg_close_idle),
@@ -289,7 +309,7 @@ module vicosa_cmp (
   ) u_lane_in2 (
     .clk             (clk),
     .scan_en         (scan_en),
-    .reset           (core_reset),
+    .reset           (stage_reset[2]),
     .partition_rst_n (partition_rst_n[2]),
     .cfg_force_raw   (cfg_force_raw),
     .cfg_close_idle  (cfg_close_idle),
@@ -313,7 +333,7 @@ module vicosa_cmp (
   ) u_lane_in3 (
     .clk             (clk),
     .scan_en         (scan_en),
-    .reset           (core_reset),
+    .reset           (stage_reset[3]),
     .partition_rst_n (partition_rst_n[3]),
     .cfg_force_raw   (cfg_force_raw),
     .cfg_close_idle  (cfg_close_idle),
@@ -437,7 +457,7 @@ module vicosa_cmp (
   ) u_lane_out0 (
     .clk        (clk),
     .scan_en    (scan_en),
-    .reset      (core_reset),
+    .reset      (stage_reset[0]),
     .lane_valid (lane_out_valid[0]),
     .lane_ready (lane_out_ready[0]),
     .lane_data  (lane_out_data[0]),
@@ -458,7 +478,7 @@ module vicosa_cmp (
   ) u_lane_out1 (
     .clk        (clk),
     .scan_en    (scan_en),
-    .reset      (core_reset),
+    .reset      (stage_reset[1]),
     .lane_valid (lane_out_valid[1]),
     .lane_ready (lane_out_ready[1]),
     .lane_data  (lane_out_data[1]),
@@ -479,7 +499,7 @@ module vicosa_cmp (
   ) u_lane_out2 (
     .clk        (clk),
     .scan_en    (scan_en),
-    .reset      (core_reset),
+    .reset      (stage_reset[2]),
     .lane_valid (lane_out_valid[2]),
     .lane_ready (lane_out_ready[2]),
     .lane_data  (lane_out_data[2]),
@@ -500,7 +520,7 @@ module vicosa_cmp (
   ) u_lane_out3 (
     .clk        (clk),
     .scan_en    (scan_en),
-    .reset      (core_reset),
+    .reset      (stage_reset[3]),
     .lane_valid (lane_out_valid[3]),
     .lane_ready (lane_out_ready[3]),
     .lane_data  (lane_out_data[3]),
@@ -523,6 +543,7 @@ module vicosa_cmp (
     .scan_en      (scan_en),
     .port_reset   (core_port_reset),
     .reset        (core_reset),
+    .group_reset  (cw_reset),
     .stage_pushed (stage_pushed),
     .stage_pop    (stage_pop),
     .stage_beat   (stage_beat),
@@ -547,6 +568,8 @@ module vicosa_cmp (
     .scan_en           (scan_en),
     .port_reset        (core_port_reset),
     .reset             (core_reset),
+    .input_reset       (rb_reset),
+    .output_reset      (dl_reset),
     .rb_valid          (rb_valid),
     .rb_ready          (rb_ready),
     .rb_data           (rb_data),
