@@ -51,7 +51,7 @@
       "+test=same_address",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=stalls +seed=2",
       "+test=core_reset +seed=2",

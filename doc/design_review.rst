@@ -303,7 +303,10 @@ made by working concrete cases through them cycle by cycle.
        ``dl_ready`` low for 20 cycles once the read pipeline is full, each
        ``rb`` transfer checked to leave on ``dl`` once and in order, and an
        assertion that the ``rb`` level stays at 2 or below
-     - text corrected; the stall case is not yet in the bench
+     - text corrected; bench part passes in ``+test=stalls`` (both seeds):
+       at most 12 beats between ``rb`` and ``dl``, which holds the ``rb``
+       level to 2 from the ports, and ``rb_ready`` low in 15 of the 20
+       stalled cycles
    * - R23
      - The send decision takes the head flags from the first control copy,
        which drives slice group 0 and lies by ``wr`` slice 0, 250 to 330 um
@@ -311,20 +314,22 @@ made by working concrete cases through them cycle by cycle.
        to the pop at the far slice copies the path has about 630 um of wire,
        about 1,050 ps against 739 ps, or -310 ps at SS.
      - serious
-     - The RTL now decides the send a cycle ahead and registers it, which
-       splits the path in two hops. The first, from the first copy by
-       ``wr`` slice 0 through the flag logic and the credit check to the send
-       register, is about 330 um against a span of 349 um. The second, from
-       the send register to the pops of the far ingress copies and the pushes
-       of the far stages, is about 330 um against 303 um. The intended fix is
-       a control-only copy of the head valid and each entry's lane field at
-       the centre, pushed from the ``wr_addr`` port register in one hop and
-       feeding the send decision and the level for ``wr_ready``, and a copy of
-       the send register for each half of the strip.
+     - The send is decided a cycle ahead and registered. A control-only
+       copy of the ingress buffer at the centre holds the head valid, the
+       pointers, the level and each entry's lane field. It is pushed from the
+       ``wr`` port register in one hop and feeds the send decision and the
+       level for ``wr_ready``, so no flag comes from a slice copy at the
+       edge. The send register has a copy for each half of the strip, each
+       popping the slice copies of its half and pushing the stages of its
+       two lanes. Synthesis keeps both send copies and the control-only copy
+       (specification, sections 6.2 and 6.4).
      - Flat timing at SS with no violation from the ingress control to every
        ``wr`` slice copy; placement check that puts the flag copy within 50 um
        of the credit counters
-     - open
+     - RTL built; the top bench, coverage (99.8% of lines, 99.4% of
+       branches) and mutants (27 of 30, 20 of 20) pass, and synthesis keeps
+       both send copies and the control-only copy (63,107 cells); flat timing
+       and the placement check of the rebuilt top are still to come
    * - R24
      - ``cw_ready`` also reaches the ``cw`` credit counter in its own cycle (a
        registered transfer would stretch the credit loop to five cycles, four
@@ -394,8 +399,11 @@ made by working concrete cases through them cycle by cycle.
        ``func``, applies both resets at their minimum and runs traffic against
        the scoreboard, asserting equal copies and each credit counter at its
        stage depth; four-state simulation with no unknown control output
-     - text corrected; the scan shift simulation does not yet return to
-       ``func``
+     - text corrected; the return passes on the RTL in
+       ``+test=both_resets``, from random start values with 8,192 shift
+       cycles, both resets at exactly 80 ns and traffic at full rate; copies
+       and credits are judged from the transfers only, no netlist has been
+       shifted and returned, and the four-state simulation is unchanged
    * - R28
      - The text promised that each accepted line is handled under the CTRL
        value held in the APB register. A CTRL write in the first APB cycle
@@ -414,7 +422,9 @@ made by working concrete cases through them cycle by cycle.
        CTRL write toggling ``force_raw`` in the first ``pclk`` cycle after
        each release and in mid-traffic, a line a cycle, scoreboard accepting
        either value while ``ctrl_busy`` is 1
-     - text corrected; the case is not yet in the bench
+     - text corrected; passes in ``+test=apb_reset`` and
+       ``+test=core_reset`` (both seeds), with the CTRL write served at edge 4
+       after ``presetn``
    * - R29
      - The ``pslverr`` window after a release was not given. The APB side
        sees the core's release up to three ``pclk`` cycles late, so a SNAP
@@ -431,7 +441,9 @@ made by working concrete cases through them cycle by cycle.
      - ``tb/vicosa_cmp_tb.sv +test=core_reset`` and ``+test=apb_reset`` with
        an access in each ``pclk`` cycle 0 to 5 after each release, checked
        against the windows
-     - text corrected; the case is not yet in the bench
+     - text corrected; passes in ``+test=apb_reset`` and
+       ``+test=core_reset`` (both seeds); on the RTL every access at
+       ``presetn`` edge 4 and the SNAP at ``rst_n`` edge 3 were served
    * - R30
      - One last chain flop drives every reset flop of the top across the
        688 um strip, and the middle stage clears every port flop the same
@@ -440,12 +452,22 @@ made by working concrete cases through them cycle by cycle.
        five levels, and many of the loads are clock-gate enables, beyond the
        278 um span of such a hop.
      - minor
-     - The last flop of the core chain and the middle-stage port clear are
-       replicated for each strip region (the stages of each lane, the centre
-       and the port buffers' slice groups), each copy fed from the middle
-       stage by one wire. The release table of section 3.1 does not change.
+     - The last flop of the core chain has a copy for the centre, one for
+       the stages of each lane and one for each of the 40 slice groups of the
+       ingress, ``cw``, ``rb`` and ``dl`` buffers, each fed from the middle
+       stage by one wire and kept apart in synthesis. The five partition
+       reset flops were one register, which synthesis merged into one flop,
+       and are now kept apart as well. The port clear is not copied, because
+       a copy fed from the middle stage would close the ports a cycle late.
+       It now reaches only the port valid and ready flops by the sideband
+       pins, and the port buffers' control copies and clock gates take their
+       slice group's copy. The release table of section 3.1 does not change
+       (specification, section 3.1).
      - Flat timing at SS on the reset paths; four-state simulation
-     - open
+     - RTL built; the top bench (with ``core_reset``, ``both_resets`` and
+       ``first_cycle_reset``) and the four-state reset simulation pass, and
+       synthesis keeps all 50 copies; flat timing of the reset paths of the
+       rebuilt top is still to come
    * - R31
      - Section 6.3 claimed three beats in four cycles for a lane alone
        without saying how the stage's ``out_ready`` is formed. With the push
@@ -461,7 +483,10 @@ made by working concrete cases through them cycle by cycle.
      - Unit run of ``u_lane_out`` with the merge, one lane offering every
        cycle and ``cw_ready`` high, beat rate measured
      - finding not confirmed (a cycle simulation of the RTL gives 30 beats in
-       40 cycles); the unit run is not yet in the benches
+       40 cycles); the unit run is not yet in the benches, and the top bench
+       cannot stand in, because one lane offers at most a beat every two
+       cycles at the ports and the sign-off bench may not reach inside the
+       top
    * - R32
      - The decoder's ``in_ready`` pops the ``rb`` buffer, whose single control
        copy serves head groups along the whole edge. From the decoder's
@@ -470,14 +495,20 @@ made by working concrete cases through them cycle by cycle.
        decoder was built to. Run 35 already shows the top side of this path at
        545 ps.
      - minor
-     - The ``rb`` buffer gets a control copy for each 64-bit slice group,
-       placed by its ``rb`` slice with its own head gate, and the decoder's
-       ``in_ready`` path gets a row in the budget table. If the copies cannot
-       be placed within the span, the pop is registered and the ``rb`` buffer
-       gets a third entry.
+     - The ``rb`` buffer has a control copy for each of its 12 slice groups
+       of 64 bits, each with its own head gate and reset copy, to be placed
+       by its ``rb`` slice. The decoder's ``in_ready`` pops every copy in its
+       own cycle and no longer passes the first copy's valid flop
+       (specification, sections 6.4 and 7). The budget table already gives
+       the ``u_decoder`` ``in_ready`` row (545.1 ps outside in run 35). If the
+       copies cannot be placed within the span, the pop is registered and the
+       ``rb`` buffer gets a third entry, which is not built.
      - Flat timing at SS from the decoder's ``in_ready`` to every ``rb`` copy;
        ``u_decoder`` ``in_ready`` row of the budget table within 533 ps
-     - open
+     - RTL built; the top bench passes with read latency 7, and synthesis
+       keeps the 12 copies and their 12 head gates; placement by the ``rb``
+       slices, flat timing from ``in_ready`` and the budget table of the
+       rebuilt top are still to come
    * - R33
      - Section 15 said the partitions' routed databases stand, while section
        11.3 repairs hold inside the lane and closes it again. The margins of

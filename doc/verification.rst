@@ -15,8 +15,8 @@ Bench                        Runs
 ===========================  ==================================================
 ``tb/vicosa_cmp_tb.sv``      workload, stalls (two seeds), random_lines,
                              raw_partial, same_address, core_reset (two seeds),
-                             apb_reset, both_resets, registers,
-                             first_cycle_reset
+                             apb_reset, both_resets (random start values),
+                             registers, first_cycle_reset
 ``tb/cmp_lane_tb.sv``        line_order, stream, stalls, raw, classes, reset
 ``tb/cmp_decoder_tb.sv``     raw_bases, stream, stalls, random, reset
 ===========================  ==================================================
@@ -47,9 +47,12 @@ Level             Runs      Lines       Branches    Mutants   Control
 
 The top row comes from ``signoff run signoff/vicosa_cmp.toml -j 4 --only
 lock,design,bench,coverage,mutants`` on the RTL with the strip stages (commit
-49006ba and the later Icarus fix of ``top_merge``). The twelve top runs take
-about 8 s of wall time together, inside the 40 s that the sign-off tool allows
-a bench, and twelve is the most runs that it allows.
+49006ba and the later Icarus fix of ``top_merge``). It predates the read
+stall, the release windows and the return from scan shift, and the coverage
+and mutant checks have not been run again since. With these sections the
+twelve top runs take about 19 s of CPU time together, inside the 40 s that the
+sign-off tool allows a bench, and twelve is the most runs that it allows, so
+the new sections extend existing runs.
 
 The ``stalls`` runs end with the ready patterns. Each of ``cw_ready`` and
 ``dl_ready`` toggles every cycle from either phase, is held high and stalls at
@@ -68,6 +71,67 @@ synchronizer chain and ``wr_ready`` to stay low through an APB reset. Lines
 taken afterwards must be coded under the CTRL value held in the register, and
 every read after the release must return in exactly 7 cycles.
 
+The ``stalls`` runs end with a read stall. Read beats arrive every cycle, and
+once lines leave on ``dl`` the bench holds ``dl_ready`` low for 20 cycles, from
+each of four start cycles. ``rb_ready`` must fall while beats are still
+waiting, and every beat must leave on ``dl`` once and in order. In every run
+the monitor counts the beats taken on ``rb`` and not yet returned on ``dl``,
+which may not exceed 12: two in the ``rb`` buffer, seven in the decoder (its
+two-entry input buffer, three stages and its two-entry output buffer) and three
+in the ``dl`` buffer (specification, section 7). With the pipeline full a
+thirteenth beat can only be a third ``rb`` entry, so the ``rb`` level is held
+to 2 from the ports. On the RTL the count reaches 12 and ``rb_ready`` is low in
+15 of the 20 stalled cycles.
+
+The ``apb_reset`` and ``core_reset`` runs end with the release windows of the
+specification, section 3.2. Each round resets one domain while full SBs are
+offered to the lanes in turn at a line a cycle, and releases it with one access
+whose setup phase is sampled at a chosen ``pclk`` edge from 0 to 5. Edges are
+counted as in the specification, and edge 0 is the last edge before the pin
+rises. ``presetn`` rises 3 ns after an edge and ``rst_n`` at a random point of
+the ``pclk`` cycle. The accesses and the responses that the bench requires are
+listed below.
+
+===========  ===========================  ============  ======  ============
+Release      Access                       pslverr       Either  Served
+===========  ===========================  ============  ======  ============
+``presetn``  ID and STATUS reads, CTRL    Edges 0 to 3  Edge 4  Edge 5
+             and SNAP writes
+``rst_n``    SNAP write                   Edges 0 to 2  Edge 3  Edges 4, 5
+``rst_n``    COUNTn read                  Every edge    None    None
+``rst_n``    CTRL write                   None          None    Every edge
+===========  ===========================  ============  ======  ============
+
+A served access must return its data or take effect, and one that ends with
+``pslverr`` must return 0 and leave CTRL and ``snap_valid`` as they were. A CTRL
+write that toggles ``force_raw`` follows as soon as the register takes it,
+repeated back to back while it ends with ``pslverr``, so after ``presetn`` it is
+the first write that is served. Lines accepted from the reset until STATUS
+reads ``ctrl_busy`` as 0 may be coded under either value. A record with a line
+accepted after that read must use the register's value, and each round ends
+with four full SBs written after it. The ``apb_reset`` run also toggles
+``force_raw`` six times in traffic and waits for ``ctrl_busy`` to read 0 after
+each write.
+
+The ``both_resets`` run starts with a return from scan shift (specification,
+section 3.4). The RTL has no chains, so the run gives every flop and memory bit
+a random start value (``+verilator+rand+reset+2``, which the bench requires),
+and then shifts for 8,192 cycles, the longest chain that the scan shift check
+accepts, with ``scan_en`` high, random ``scan_in`` and both clocks at 10 ns. In
+a netlist the same shift fills the chains. With ``scan_en`` low and ``clk`` back
+at 888 ps, both resets are held low for exactly 80 ns, overlapping by a random
+amount of up to 70 ns either way. CTRL must then read its reset value and
+STATUS 0, and a COUNTn read must end with ``pslverr``. Sequential full SBs and
+reads must pass at 990 lines per 1000 cycles or more, which needs every lane
+credit at its stage depth. With four lanes waiting behind a stopped ``cw`` port
+a beat must leave in each of 24 cycles, which needs the ``cw`` credit at the
+buffer depth. Each lane is then filled until ``wr_ready`` falls, so that a
+credit above the stage depth would overrun its stage, and random traffic with
+stalls passes every buffer. The counters, read after a SNAP, must equal the
+records seen since the reset. Equal control copies and credit counters are
+judged from these transfers only, because the bench may not reach inside the
+top.
+
 Each new check was seen to fail on a faulty copy of the RTL kept outside the
 repository, as listed below.
 
@@ -85,7 +149,36 @@ Port ready from the first synchronizer stage      every run
                                                   ``first_cycle_reset``
 Pop needing ``cw_ready`` high two cycles running  toggling and random sections
 One line credit too many per lane                 ``stalls`` single-lane section
+``rb_ready`` from the registered ``rb`` level     read stall (13 beats in flight)
+                                                  and lost lines in four runs
+Third ``rb`` entry, ready while the level ahead   read stall of both ``stalls``
+is at most 2                                      runs only
+CTRL write during an open transfer not sent       release windows of
+again                                             ``apb_reset`` and both
+                                                  ``core_reset`` runs only
+APB reset state one stage short                   ``apb_reset`` (access at edge
+                                                  3 served), with every run
+                                                  hanging on its first STATUS
+                                                  read
+Core reset seen one ``pclk`` late on the APB      late SNAP at edge 4, both
+side                                              ``core_reset`` runs only
+Lane credit keeping a non-zero value through      ``both_resets`` only (370
+reset                                             lines per 1000 cycles)
+``cw`` credit keeping a non-zero value through    ``both_resets`` with
+reset                                             ``+verilator+seed+2`` to 5 (12
+                                                  of 24 beats); with seed 1 the
+                                                  start value was right
+CTRL register without reset                       ``both_resets`` (CTRL read) and
+                                                  every run that drains
+Record counters without reset                     ``both_resets``, ``core_reset``
+                                                  and ``registers``
 ================================================  ==============================
+
+The guards of the new sections were seen to fail on a changed bench: a stall
+of 2 cycles (``rb_ready`` never falls), CTRL writes that keep ``force_raw``
+(no record checked against one value) and two SBs for each lane after the scan
+(``wr_ready`` never falls). The run that starts from scan shift fails without
+``+verilator+rand+reset+2``.
 
 
 3. Coverage left open
@@ -260,8 +353,25 @@ with 36 bit errors and reported as failed, and the other eight passed.
   cycles (963 to 987 over 16 seeds on the RTL before the strip stages, 998 to
   1000 after), so the bench's bar stays at the 900 of the specification,
   section 9.
-- The return from scan shift to functional mode (specification, section 3.4)
-  is not simulated: the scan shift check shifts only.
+- The return from scan shift (specification, section 3.4) is simulated on the
+  RTL from random start values only. No netlist has been shifted and returned
+  to ``func``, and equal control copies and credit counters are inferred from
+  the transfers at the ports.
+- The read capacity of 12 holds the ``rb`` level to 2 only while the decoder
+  and the ``dl`` buffer are full, as in the read stall. Behind a bubble a
+  third ``rb`` entry would stay within the bound.
+- The release windows use one phase of ``presetn``, 3 ns after an edge, so the
+  access at edge 4 always gives the same response on the RTL.
+- The beat rate of a lane output stage alone, three beats in four cycles
+  (specification, section 6.3), is not measured. A lane offers at most a beat
+  every two cycles (section 9), so the rate cannot show at the ports, and the
+  sign-off bench may not reach inside the top. An output stage that passed only
+  two beats in three would pass every run.
+- The join tracking takes a line that the idle timer joined as a certain member
+  of its SB even when a later stall may have delayed it past the timer. Random
+  traffic with the timer on and long ``cw`` stalls can then report a false
+  split, so the return from scan turns the timer off for its random traffic, as
+  the ``stalls`` run does.
 - ``scan_out`` is not checked by any RTL bench, because the chains exist only
   in the netlist. The scan shift check covers shifting only, not capture, and
   runs at zero delay. CI shifts the lane's chains only, because it does not

@@ -234,6 +234,15 @@ module vicosa_cmp_tb;
   localparam int     TIMER_EARLY       = 4;
   localparam int     TIMER_LATE        = 8;
   localparam longint WATCHDOG_CYCLES   = 60000;
+  localparam real    SHIFT_PERIOD_NS   = 10.0;
+  localparam int     SHIFT_CYCLES      = 8192;
+  localparam int     READ_STALL_CYCLES = 20;
+  localparam int     RELEASE_EDGES     = 6;
+
+  // Beats between an rb transfer and its dl transfer: 2 in the rb buffer, 7 in the decoder (its
+  // 2-entry input buffer, three stages and its 2-entry output buffer) and 3 in the dl buffer. One
+  // more means a third entry in the rb buffer.
+  localparam int     READ_CAPACITY     = 12;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_CTRL   = 12'h004;
@@ -244,6 +253,16 @@ module vicosa_cmp_tb;
   localparam logic [31:0] ID_VALUE          = 32'h5643_4D50;
   localparam logic [9:0]  CLOSE_IDLE_RESET  = 10'd64;
   localparam logic [9:0]  LONG_IDLE [2]     = '{10'd200, 10'd824};
+
+  // Accesses made around a release, and their expected responses
+  localparam int ACCESS_ID       = 0;
+  localparam int ACCESS_CTRL     = 1;
+  localparam int ACCESS_STATUS   = 2;
+  localparam int ACCESS_SNAP     = 3;
+  localparam int ACCESS_COUNT    = 4;
+  localparam int RESPONSE_OKAY   = 0;
+  localparam int RESPONSE_ERROR  = 1;
+  localparam int RESPONSE_EITHER = 2;
 
   // Join rules of a line against the previous line of its lane
   localparam logic [1:0] RULE_JOIN   = 2'd0;
@@ -300,11 +319,12 @@ module vicosa_cmp_tb;
   logic         pready;
   logic         pslverr;
 
+  // clk runs at the shift period while scan_en is high
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 0.888;
     end
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever #((scan_en ? SHIFT_PERIOD_NS : clk_period_ns) / 2.0) clk = ~clk;
   end
 
   // The pclk phase is chosen so that its edges never meet clk edges at 888 ps
@@ -416,6 +436,8 @@ module vicosa_cmp_tb;
   logic         apb_selected = 1'b0;
 
   logic         checks_enabled = 1'b0;
+  logic         feeding = 1'b0;
+  int           fixed_records [2] = '{0, 0};
   logic         cw_held = 1'b0;
   logic         dl_held = 1'b0;
   logic [621:0] cw_payload = '0;
@@ -452,6 +474,9 @@ module vicosa_cmp_tb;
   int           window_cycles = 0;
   int           window_write_lines = 0;
   int           window_read_lines = 0;
+  int           window_cw_beats = 0;
+  int           cw_transfers = 0;
+  int           max_reads_in_flight = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -582,6 +607,9 @@ module vicosa_cmp_tb;
     int            position;
     logic          force_raw;
     logic          either;
+    logic          fixed_seen;
+    logic          fixed_value;
+    logic          fixed_differ;
     cmp_record_t   primary;
     cmp_record_t   alternate;
 
@@ -590,9 +618,12 @@ module vicosa_cmp_tb;
     words       = '0;
     seen        = '0;
     needed      = $countones(cw_mask);
-    force_raw   = 1'b0;
-    either      = 1'b0;
-    position    = 0;
+    force_raw    = 1'b0;
+    either       = 1'b0;
+    fixed_seen   = 1'b0;
+    fixed_value  = 1'b0;
+    fixed_differ = 1'b0;
+    position     = 0;
 
     for (int n = 0; n < needed; n++) begin
       line_entry_t entry;
@@ -635,6 +666,21 @@ module vicosa_cmp_tb;
         either = 1'b1;
       end
       either |= entry.force_either;
+      if (!entry.force_either) begin
+        fixed_differ |= fixed_seen && entry.force_raw != fixed_value;
+        fixed_seen   = 1'b1;
+        fixed_value  = entry.force_raw;
+      end
+    end
+
+    // A line accepted after ctrl_busy read 0 puts the SB's compression after that read too, so
+    // its force_raw holds for the record even when earlier lines were accepted while CTRL changed
+    if (fixed_seen && !fixed_differ) begin
+      force_raw = fixed_value;
+      either    = 1'b0;
+      if ($countones(cw_mask) == 4) begin
+        fixed_records[fixed_value]++;
+      end
     end
 
     // Either raw decision is accepted for SBs taken while force_raw was changing
@@ -890,6 +936,7 @@ module vicosa_cmp_tb;
     rb_fire = rb_valid && rb_ready;
     cw_fire = cw_valid && cw_ready;
     dl_fire = dl_valid && dl_ready;
+    cw_transfers += int'(cw_fire);
     if (wr_valid && !wr_ready) begin
       stall_count++;
     end
@@ -920,11 +967,19 @@ module vicosa_cmp_tb;
       if (dl_fire) begin
         check_dl_line();
       end
+      if (read_expected.size() > max_reads_in_flight) begin
+        max_reads_in_flight = read_expected.size();
+      end
+      if (read_expected.size() > READ_CAPACITY) begin
+        fail($sformatf("%0d rb beats accepted and not yet on dl, the read path holds %0d", read_expected.size(),
+                       READ_CAPACITY));
+      end
     end
     if (window_open) begin
       window_cycles++;
       window_write_lines += int'(wr_fire);
       window_read_lines  += int'(rb_fire);
+      window_cw_beats    += int'(cw_fire);
     end
 
     // Write driver
@@ -1357,6 +1412,7 @@ module vicosa_cmp_tb;
     dl_ready_mode = READY_HIGH;
     drain_all("stalls");
     ready_patterns();
+    read_pipeline_stall();
   endtask
 
   // Each ready pin toggling every cycle from either phase, held high, and random, with the other
@@ -1423,6 +1479,46 @@ module vicosa_cmp_tb;
       cw_ready_mode = (step == 0) ? READY_HIGH : READY_TOGGLE;
       wait_drain($sformatf("one lane, step %0d", step));
       cw_ready_mode = READY_HIGH;
+    end
+  endtask
+
+  // A beat a cycle on rb, and dl_ready low for 20 cycles once the lines leave on dl. The pipeline
+  // fills and rb_ready must fall before the rb buffer takes a third beat, which the monitor sees
+  // as more than READ_CAPACITY beats in flight. Each start cycle is tried.
+  task automatic read_pipeline_stall();
+    for (int start = 0; start < 4; start++) begin
+      string what;
+      int    read_before;
+      int    closed_cycles;
+      what          = $sformatf("read stall from cycle %0d", start);
+      cw_ready_mode = READY_HIGH;
+      dl_ready_mode = READY_HIGH;
+      read_before   = lines_read;
+      max_reads_in_flight = 0;
+      queue_serial_reads(READ_STALL_CYCLES + 40, 0);
+      while (lines_read == read_before) begin
+        wait_clk(1);
+      end
+      wait_clk(start);
+      if (max_reads_in_flight != READ_LATENCY) begin
+        fail($sformatf("%s: %0d beats in flight with a line a cycle, expected %0d", what, max_reads_in_flight,
+                       READ_LATENCY));
+      end
+
+      dl_ready_mode = READY_LOW;
+      closed_cycles = 0;
+      repeat (READ_STALL_CYCLES) begin
+        @(posedge clk);
+        closed_cycles += int'(!rb_ready);
+      end
+      dl_ready_mode = READY_HIGH;
+      if (closed_cycles == 0 || read_queue.size() == 0) begin
+        fail($sformatf("%s: rb_ready low in %0d of %0d cycles with %0d beats left, the pipeline never filled",
+                       what, closed_cycles, READ_STALL_CYCLES, read_queue.size()));
+      end
+      wait_drain(what);
+      $display("%s: at most %0d beats in flight, rb_ready low in %0d of %0d cycles", what, max_reads_in_flight,
+               closed_cycles, READ_STALL_CYCLES);
     end
   endtask
 
@@ -1632,6 +1728,322 @@ module vicosa_cmp_tb;
     wait_drain(what);
   endtask
 
+  // ==========================================================================
+  // Accesses and CTRL writes around a release
+  // ==========================================================================
+
+  // A full compressible SB for each lane in turn, so that a line is offered every cycle
+  task automatic feed_lines();
+    int lane;
+    lane = $urandom_range(0, 3);
+    while (feeding) begin
+      if (write_queue.size() < 8) begin
+        queue_full_sb(random_sb_addr(lane), compressible_kind(), 0);
+        lane = (lane + 1) % 4;
+      end
+      wait_clk(1);
+    end
+  endtask
+
+  // Called 1 ns after a pclk edge, so that the next edge samples the setup phase. pready is read
+  // 1 ns ahead of each edge, and the task returns 1 ns after the edge that completes the access.
+  task automatic apb_timed(input logic write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output logic error);
+    int waited;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    #(PCLK_PERIOD_NS);
+    penable = 1'b1;
+    #(PCLK_PERIOD_NS - 2.0);
+    waited = 0;
+    while (!pready && waited < APB_TIMEOUT) begin
+      #(PCLK_PERIOD_NS);
+      waited++;
+    end
+    if (!pready) begin
+      fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+    end
+    read_data = prdata;
+    error     = pslverr;
+    #2.0;
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      ACCESS_ID:     return "ID read";
+      ACCESS_CTRL:   return "CTRL write";
+      ACCESS_STATUS: return "STATUS read";
+      ACCESS_SNAP:   return "SNAP write";
+      default:       return "COUNT read";
+    endcase
+  endfunction
+
+  // Windows of the specification, section 3.2, by the edge that samples the setup phase. Edge 0
+  // is the last edge before the pin rises, still in reset.
+  function automatic int release_response(input logic core, input int kind, input int edge_index);
+    if (kind == ACCESS_COUNT) begin
+      return RESPONSE_ERROR;
+    end
+    if (!core) begin
+      return (edge_index <= 3) ? RESPONSE_ERROR : (edge_index == 4) ? RESPONSE_EITHER : RESPONSE_OKAY;
+    end
+    if (kind == ACCESS_SNAP) begin
+      return (edge_index <= 2) ? RESPONSE_ERROR : (edge_index == 3) ? RESPONSE_EITHER : RESPONSE_OKAY;
+    end
+    return RESPONSE_OKAY;
+  endfunction
+
+  // CTRL write with force_raw toggled, repeated at once while it ends with pslverr
+  task automatic toggle_ctrl_at_once(input string what);
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic        error;
+    int          tries;
+    tries = 0;
+    do begin
+      force_raw_changing();
+      data = ctrl_value(!ctrl_force_raw, ctrl_close_idle);
+      apb_timed(1'b1, ADDR_CTRL, data, read_data, error);
+      tries++;
+    end while (error && tries < 16);
+    if (error) begin
+      fail($sformatf("%s: CTRL write still ends with pslverr after %0d tries", what, tries));
+    end else begin
+      ctrl_force_raw = data[0];
+    end
+  endtask
+
+  // The core copy equals the register once ctrl_busy reads 0
+  task automatic settle_core_ctrl(input string what);
+    wait_ctrl_settled(what);
+    core_force_raw    = ctrl_force_raw;
+    core_close_idle   = ctrl_close_idle;
+    core_force_either = 1'b0;
+  endtask
+
+  // One reset of a domain with a line offered every cycle, released with one access whose setup
+  // phase is sampled at edge_index. A CTRL write toggling force_raw follows as soon as it is
+  // served, and lines count as either CTRL value until ctrl_busy reads 0. Full SBs written after
+  // that must use the register's value.
+  // rst_n rises at a random point of the pclk cycle, or 0.3 ns or 9.3 ns after the edge for
+  // phase 1 and 2. The core chain adds up to two clk cycles, so the early phase is seen at edge 1
+  // and the late one at edge 2, the two ends of the SNAP window.
+  task automatic release_round(input logic core, input int kind, input int edge_index, input int phase);
+    string       what;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic        error;
+    logic        snapped;
+    int          response;
+    int          beats_at_release;
+    int          beats_at_snap;
+    real         offset;
+
+    case (phase)
+      1:       what = " early";
+      2:       what = " late";
+      default: what = "";
+    endcase
+    what = {core ? "rst_n" : "presetn", " release", what, ", ", access_name(kind), $sformatf(" at edge %0d", edge_index)};
+    feeding = 1'b1;
+    fork
+      feed_lines();
+    join_none
+    queue_serial_reads(8, 1);
+    wait_clk($urandom_range(20, 60));
+
+    // Assertion
+    @(posedge pclk);
+    #3.0;
+    if (core) begin
+      rst_n = 1'b0;
+    end else begin
+      presetn         = 1'b0;
+      ctrl_force_raw  = 1'b0;
+      ctrl_close_idle = CLOSE_IDLE_RESET;
+      force_raw_changing();
+    end
+    #(RESET_MIN_NS - PCLK_PERIOD_NS);
+
+    // Release and the access
+    write   = (kind == ACCESS_CTRL || kind == ACCESS_SNAP);
+    case (kind)
+      ACCESS_ID:     address = ADDR_ID;
+      ACCESS_CTRL:   address = ADDR_CTRL;
+      ACCESS_STATUS: address = ADDR_STATUS;
+      ACCESS_SNAP:   address = ADDR_SNAP;
+      default:       address = ADDR_COUNT0 + 12'(4 * $urandom_range(0, 5));
+    endcase
+    data   = (kind == ACCESS_CTRL) ? ctrl_value(!ctrl_force_raw, ctrl_close_idle) : 32'h1;
+    case (phase)
+      1:       offset = 0.337;
+      2:       offset = 9.337;
+      default: offset = core ? 0.1 * $urandom_range(2, 96) + 0.037 : 3.0;
+    endcase
+    beats_at_release = 0;
+    @(posedge pclk);
+    #1.0;
+    fork
+      begin
+        @(posedge pclk);
+        #(offset);
+        if (core) begin
+          rst_n = 1'b1;
+          beats_at_release = cw_transfers;
+
+          // The monitor takes the register's CTRL at the release, and the write may still change it
+          wait_clk(2);
+          force_raw_changing();
+        end else begin
+          presetn = 1'b1;
+        end
+      end
+      begin
+        repeat (edge_index) begin
+          @(posedge pclk);
+          #1.0;
+        end
+        if (kind == ACCESS_CTRL) begin
+          force_raw_changing();
+        end
+        apb_timed(write, address, data, read_data, error);
+        beats_at_snap = cw_transfers;
+      end
+    join
+
+    // Response against its window
+    if (error) begin
+      $display("%s: pslverr", what);
+    end else begin
+      $display("%s: served", what);
+    end
+    response = release_response(core, kind, edge_index);
+    if (response == RESPONSE_ERROR && !error) begin
+      fail($sformatf("%s: served, pslverr expected", what));
+    end
+    if (response == RESPONSE_OKAY && error) begin
+      fail($sformatf("%s: pslverr, the access must be served", what));
+    end
+    if (error && read_data != '0) begin
+      fail($sformatf("%s: pslverr with read data %h", what, read_data));
+    end
+    snapped = 1'b0;
+    if (!error) begin
+      case (kind)
+        ACCESS_ID: begin
+          if (read_data != ID_VALUE) begin
+            fail($sformatf("%s: read %h, expected %h", what, read_data, ID_VALUE));
+          end
+        end
+        ACCESS_CTRL: begin
+          ctrl_force_raw = data[0];
+        end
+        ACCESS_STATUS: begin
+          if (read_data[31:3] != '0 || read_data[1:0] != 2'b00) begin
+            fail($sformatf("%s: STATUS %h, core_in_reset and snap_valid must be 0", what, read_data));
+          end
+        end
+        ACCESS_SNAP: begin
+          snapped = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // CTRL toggled as soon as it is served, unless the access above did it
+    if (kind != ACCESS_CTRL || error) begin
+      toggle_ctrl_at_once(what);
+    end
+
+    // Lines after the settled read must use the register's value
+    settle_core_ctrl(what);
+    feeding = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_full_sb(random_sb_addr(lane), compressible_kind(), 0);
+    end
+    wait_drain(what);
+    expect_read(ADDR_CTRL, ctrl_value(ctrl_force_raw, ctrl_close_idle), {what, ", CTRL"});
+    apb_read(ADDR_STATUS, status, error);
+    if (error || status[1] != snapped) begin
+      fail($sformatf("%s: STATUS %h pslverr %b, snap_valid %b expected", what, status, error, snapped));
+    end
+
+    // Nothing can have been counted between the core release and the snapshot
+    if (core && snapped && beats_at_snap == beats_at_release) begin
+      for (int n = 0; n < 6; n++) begin
+        expect_read(ADDR_COUNT0 + 12'(4 * n), 32'h0, {what, ", COUNT"});
+      end
+    end
+  endtask
+
+  // Every access kind at each edge after the release of one domain
+  task automatic release_windows(input logic core);
+    int kinds_apb [4]   = '{ACCESS_ID, ACCESS_CTRL, ACCESS_STATUS, ACCESS_SNAP};
+    int kinds_core [4]  = '{ACCESS_SNAP, ACCESS_SNAP, ACCESS_COUNT, ACCESS_CTRL};
+    int phases_core [4] = '{1, 2, 0, 0};
+    int fixed_before [2];
+    set_ctrl(1'b0, CLOSE_IDLE_RESET);
+    fixed_before = fixed_records;
+    for (int edge_index = 0; edge_index < RELEASE_EDGES; edge_index++) begin
+      if (core) begin
+        foreach (kinds_core[n]) begin
+          release_round(1'b1, kinds_core[n], edge_index, phases_core[n]);
+        end
+      end else begin
+        foreach (kinds_apb[n]) begin
+          release_round(1'b0, kinds_apb[n], edge_index, 0);
+        end
+      end
+    end
+
+    // The APB reset clears force_raw, so its writes always set it
+    if (core && fixed_records[0] == fixed_before[0] || fixed_records[1] == fixed_before[1]) begin
+      fail($sformatf("release windows: %0d and %0d full records checked against force_raw 0 and 1",
+                     fixed_records[0] - fixed_before[0], fixed_records[1] - fixed_before[1]));
+    end
+  endtask
+
+  // CTRL writes toggling force_raw while a line is offered every cycle. The records of the lines
+  // accepted after each settled read leave before the next write makes them either again.
+  task automatic ctrl_toggles_in_traffic(input int count);
+    logic error;
+    logic value;
+    int   fixed_before [2];
+    fixed_before = fixed_records;
+    feeding = 1'b1;
+    fork
+      feed_lines();
+    join_none
+    for (int n = 0; n < count; n++) begin
+      wait_clk($urandom_range(10, 40));
+      force_raw_changing();
+      value = !ctrl_force_raw;
+      apb_write(ADDR_CTRL, ctrl_value(value, ctrl_close_idle), error);
+      if (error) begin
+        fail("CTRL write in traffic ended with pslverr");
+      end
+      ctrl_force_raw = value;
+      settle_core_ctrl("CTRL write in traffic");
+      wait_clk(150);
+    end
+    feeding = 1'b0;
+    wait_drain("CTRL writes in traffic");
+    if (fixed_records[0] == fixed_before[0] || fixed_records[1] == fixed_before[1]) begin
+      fail($sformatf("CTRL writes in traffic: %0d and %0d full records checked against force_raw 0 and 1",
+                     fixed_records[0] - fixed_before[0], fixed_records[1] - fixed_before[1]));
+    end
+  endtask
+
   task automatic test_core_reset();
     logic        error;
     logic [31:0] data;
@@ -1736,6 +2148,8 @@ module vicosa_cmp_tb;
       end
     join
     check_core_ctrl("long reset");
+
+    release_windows(1'b1);
   endtask
 
   task automatic test_apb_reset();
@@ -1805,12 +2219,171 @@ module vicosa_cmp_tb;
     for (int n = 0; n < 6; n++) begin
       expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), "COUNT after APB reset");
     end
+
+    release_windows(1'b0);
+    ctrl_toggles_in_traffic(6);
+  endtask
+
+  // ==========================================================================
+  // Return from scan shift
+  // ==========================================================================
+
+  // Shift with random scan_in, then both resets at their minimum lengths, overlapping by a random
+  // amount. The RTL has no chains, so its flops take random values at the start of the run
+  // (+verilator+rand+reset+2), and the shift clocks them with every gate open. In a netlist the
+  // shift fills the chains.
+  task automatic scan_shift();
+    int rand_reset;
+    if (!$value$plusargs("verilator+rand+reset+%d", rand_reset) || rand_reset != 2) begin
+      fail("the return from scan shift needs +verilator+rand+reset+2 for random flop values");
+    end
+    rst_n         = 1'b1;
+    presetn       = 1'b1;
+    scan_en       = 1'b1;
+    cw_ready_mode = READY_RANDOM;
+    dl_ready_mode = READY_RANDOM;
+    fork
+      repeat (SHIFT_CYCLES) begin
+        @(posedge clk);
+        scan_in[7:0] <= 8'($urandom);
+      end
+      repeat (SHIFT_CYCLES) begin
+        @(posedge pclk);
+        scan_in[8] <= 1'($urandom);
+      end
+    join
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  task automatic return_from_scan();
+    logic [31:0] sb_addr;
+    logic        error;
+    real         apb_start;
+    int          rate;
+    int          stalls_before;
+    int          beats_before;
+    scan_shift();
+    wait_pclk(2);
+
+    // Both resets, each low for exactly its minimum
+    ctrl_force_raw    = 1'b0;
+    ctrl_close_idle   = CLOSE_IDLE_RESET;
+    core_force_raw    = 1'b0;
+    core_close_idle   = CLOSE_IDLE_RESET;
+    core_force_either = 1'b0;
+    cw_ready_mode     = READY_HIGH;
+    dl_ready_mode     = READY_HIGH;
+    apb_start         = 0.1 * $urandom_range(0, 1400) - 70.0;
+    fork
+      begin
+        if (apb_start < 0.0) #(-apb_start);
+        rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+      end
+      begin
+        if (apb_start > 0.0) #(apb_start);
+        presetn = 1'b0;
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+      end
+    join
+    $display("return from scan: presetn asserted %0.1f ns after rst_n", apb_start);
+    expect_write_ready("return from scan");
+    wait_ctrl_settled("return from scan");
+    expect_read(ADDR_CTRL, ctrl_value(1'b0, CLOSE_IDLE_RESET), "CTRL after scan");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after scan");
+    expect_slverr(1'b0, ADDR_COUNT0, "COUNT after scan");
+
+    // Sequential full SBs and reads a line a cycle: every lane credit at its stage depth
+    sb_addr = random_sb_addr(0);
+    for (int n = 0; n < 160; n++) begin
+      queue_full_sb(sb_addr + 32'(n), (n % 8 == 5) ? KIND_RANDOM : compressible_kind(), 0);
+    end
+    queue_reads(600, 0);
+    window_cycles      = 0;
+    window_write_lines = 0;
+    window_read_lines  = 0;
+    wait_clk(100);
+    window_open = 1'b1;
+    wait_clk(400);
+    window_open = 1'b0;
+    rate = (1000 * window_write_lines) / window_cycles;
+    if (rate < 990 || (1000 * window_read_lines) / window_cycles < 990) begin
+      fail($sformatf("after scan: %0d write and %0d read lines per 1000 cycles, at least 990 expected", rate,
+                     (1000 * window_read_lines) / window_cycles));
+    end
+    wait_drain("scan, sequential SBs");
+
+    // Four lanes behind a stopped cw port: the cw credit lets a beat leave every cycle
+    cw_ready_mode = READY_LOW;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n < 3; n++) begin
+        queue_full_sb(random_sb_addr(lane), KIND_RANDOM, 0);
+      end
+    end
+    wait_clk(400);
+    cw_ready_mode = READY_HIGH;
+    beats_before  = cw_transfers;
+    while (cw_transfers == beats_before) begin
+      wait_clk(1);
+    end
+    window_cycles   = 0;
+    window_cw_beats = 0;
+    window_open     = 1'b1;
+    wait_clk(24);
+    window_open = 1'b0;
+    if (window_cw_beats != window_cycles) begin
+      fail($sformatf("after scan: %0d cw beats in %0d cycles with four lanes waiting", window_cw_beats,
+                     window_cycles));
+    end
+    wait_drain("scan, cw backlog");
+
+    // One lane at a time until wr_ready falls: no lane credit above its stage depth
+    for (int lane = 0; lane < 4; lane++) begin
+      stalls_before = stall_count;
+      cw_ready_mode = READY_LOW;
+      sb_addr       = random_sb_addr(lane);
+      for (int n = 0; n < 20; n++) begin
+        queue_full_sb(sb_addr + 32'(4 * n), compressible_kind(), 0);
+      end
+      wait_clk(500);
+      if (stall_count == stalls_before) begin
+        fail($sformatf("after scan, lane %0d: wr_ready never held a line back", lane));
+      end
+      cw_ready_mode = READY_TOGGLE;
+      wait_drain($sformatf("scan, lane %0d backlog", lane));
+      cw_ready_mode = READY_HIGH;
+    end
+
+    // Random traffic and stalls through every buffer, then the counters from zero. The idle
+    // timer is off as in the stalls run, because the join tracking takes a line joined by the
+    // timer as certain even when a later stall may have delayed it past the timer.
+    set_ctrl(1'b0, 10'd0);
+    cw_ready_mode = READY_RANDOM;
+    dl_ready_mode = READY_RANDOM;
+    random_traffic(400, 2, 2, 300);
+    while (write_queue.size() != 0 || read_queue.size() != 0) begin
+      wait_clk(1);
+    end
+    cw_ready_mode = READY_HIGH;
+    dl_ready_mode = READY_HIGH;
+    drain_all("scan, random traffic");
+    apb_write(ADDR_SNAP, 32'h1, error);
+    if (error) begin
+      fail("SNAP after scan ended with pslverr");
+    end
+    for (int n = 0; n < 6; n++) begin
+      expect_read(ADDR_COUNT0 + 12'(4 * n), 32'(records_by_class[n]), $sformatf("COUNT%0d after scan", n));
+    end
   endtask
 
   task automatic test_both_resets();
     logic        error;
     logic [31:0] data;
-    start_up();
+    return_from_scan();
     for (int n = 0; n < 6; n++) begin
       set_ctrl(1'b1, 10'd32);
       random_traffic(120, 2, 2, 80);
