@@ -104,25 +104,28 @@ ci:
 
 TOP          := vicosa_cmp
 TOP_WORK     := build/topflow
-TOP_VIEWS    := $(TOP_WORK)/views
 TOP_RESULTS  := $(TOP_WORK)/$(TOP)/results/asap7/$(TOP)/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
 PARTITIONS   := cmp_lane cmp_decoder
-
-# Latest partition database first, the ECO variant ahead of the base flow
-VIEW_STAGES  := eco/6_final base/6_final base/5_route base/4_cts base/3_place \
-                base/3_3_place_gp base/2_floorplan
 VIEW_CORNERS := slow typ fast
+
+# The top is placed and routed on views of the partitions' routed base
+# databases, so that it can start while the partition ECOs run. Its own ECO
+# and sign-off read the views of the partition ECO results.
+TOP_BUILD_VIEWS := $(TOP_WORK)/views_base
+TOP_VIEWS       := $(TOP_WORK)/views
+view_files       = $(foreach level,$(PARTITIONS),$(1)/$(level).lef \
+                     $(foreach corner,$(VIEW_CORNERS),$(1)/$(level)_$(corner).lib))
 
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/$(TOP)/config.mk WORK_HOME=$(TOP_WORK)/$(TOP) \
-           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEW_DIR=$(TOP_VIEWS)
+           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEW_DIR=$(TOP_BUILD_VIEWS)
 
 top_synth_inputs     = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
                        rtl/lane/cmp_lane.sv rtl/decoder/cmp_decoder.sv \
                        flow/$(TOP)/config.mk flow/$(TOP)/synth_encoding.tcl flow/$(TOP)/constraint.sdc \
                        constraints/$(TOP)_func.sdc constraints/port_drivers.sdc
-top_floorplan_inputs = $(TOP_STAMPS)/synth $(wildcard $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib) \
+top_floorplan_inputs = $(TOP_STAMPS)/synth $(call view_files,$(TOP_BUILD_VIEWS)) \
                        flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pin_table.tcl flow/$(TOP)/pdn.tcl \
                        flow/common/scan_swap.tcl doc/interface.rst
 top_place_inputs     = $(TOP_STAMPS)/floorplan flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/place_repair.tcl \
@@ -151,23 +154,20 @@ partition_results = build/flow/$(1)/results/asap7/$(1)
 # the fast Liberty gets the slow clock-to-output. The SDC has no driving
 # cell, which write_timing_model would add to every arc. The partitions'
 # configurations list no typical libraries, so the sessions get them here.
+# Arguments: level, view set name, database (variant/stage), view folder.
 define view_rules
-.PHONY: view-$(1)
-view-$(1):
+.PHONY: $(2)-$(1)
+$(2)-$(1):
 	@mkdir -p $(TOP_STAMPS)
-	@source=""; \
-	for stage in $(VIEW_STAGES); do \
-	  if [ -f $$(call partition_results,$(1))/$$$$stage.odb ]; then source=$$$$stage; break; fi; \
-	done; \
-	if [ -z "$$$$source" ]; then echo "view-$(1): no partition database yet"; exit 1; fi; \
-	database=$$(call partition_results,$(1))/$$$$source; \
-	stem=$$$${source#*/}; \
+	@database=$$(call partition_results,$(1))/$(3); \
+	if [ ! -f $$$$database.odb ]; then echo "$(2)-$(1): no $(3).odb yet"; exit 1; fi; \
+	stem=$$$$(basename $(3)); \
 	hash=$$$$({ sha256sum $$$$database.odb flow/$(TOP)/view.sdc constraints/$(1)_func.sdc; \
 	  echo '$(VIEW_CORNERS)'; } | sha256sum | cut -c1-32); \
-	if [ -f $(TOP_STAMPS)/view-$(1) ] && [ "$$$$(cat $(TOP_STAMPS)/view-$(1))" = "$$$$source $$$$hash" ]; then \
-	  echo "view-$(1): $$$$source unchanged"; exit 0; \
+	if [ -f $(TOP_STAMPS)/$(2)-$(1) ] && [ "$$$$(cat $(TOP_STAMPS)/$(2)-$(1))" = "$(3) $$$$hash" ]; then \
+	  echo "$(2)-$(1): $(3) unchanged"; exit 0; \
 	fi; \
-	work=$(TOP_VIEWS)/$(1); \
+	work=$(4)/$(1); \
 	results=$$$$work/results/asap7/$(1)/base; \
 	rm -rf $$$$work && mkdir -p $$$$results && \
 	cp $$$$database.odb $$$$results/ && \
@@ -178,16 +178,18 @@ view-$(1):
 	    WORK_HOME=$$$$work NUM_CORES=$$(NUM_CORES) CORNERS=$$$$corner ABSTRACT_SOURCE=$$$$stem \
 	    TYP_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
 	    do-generate_abstract > $$$$work/abstract_$$$$corner.log 2>&1 || exit 1; \
-	  cp $$$$results/$(1)_$$$$corner.lib $(TOP_VIEWS)/ || exit 1; \
+	  cp $$$$results/$(1)_$$$$corner.lib $(4)/ || exit 1; \
 	done && \
-	cp $$$$results/$(1).lef $(TOP_VIEWS)/ && \
-	echo "$$$$source $$$$hash" > $(TOP_STAMPS)/view-$(1) && \
-	echo "view-$(1): written from $$$$source"
+	cp $$$$results/$(1).lef $(4)/ && \
+	echo "$(3) $$$$hash" > $(TOP_STAMPS)/$(2)-$(1) && \
+	echo "$(2)-$(1): written from $(3)"
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level),view-base,base/6_final,$(TOP_BUILD_VIEWS))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level),view,eco/6_final,$(TOP_VIEWS))))
 
-.PHONY: views-$(TOP)
+.PHONY: views-base-$(TOP) views-$(TOP)
+views-base-$(TOP): $(addprefix view-base-,$(PARTITIONS))
 views-$(TOP): $(addprefix view-,$(PARTITIONS))
 
 # ----------------------------------------------------------------------------
@@ -203,7 +205,7 @@ synth-$(TOP):
 synth-netlist-$(TOP): synth-$(TOP)
 	@echo $(TOP_RESULTS)/1_2_yosys.v
 
-floorplan-$(TOP): synth-$(TOP) views-$(TOP)
+floorplan-$(TOP): synth-$(TOP) views-base-$(TOP)
 	$(call top_stage,floorplan,do-1_synth do-floorplan)
 
 place-$(TOP): floorplan-$(TOP)
@@ -293,6 +295,22 @@ $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 .PHONY: signoff
 signoff:
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh
+
+# ============================================================================
+# Hand-off for chip integration
+# ============================================================================
+
+# Copies the ECO layouts and the views that the top was re-timed and signed
+# off on, and writes the top's abstract and the standalone constraints. It
+# runs no flow stage and stops, naming the file, when an input is missing.
+.PHONY: handoff handoff-check
+handoff:
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_WORK=$(TOP_WORK) \
+	  VIEW_CORNERS='$(VIEW_CORNERS)' bash scripts/handoff.sh
+
+handoff-check:
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_WORK=$(TOP_WORK) \
+	  VIEW_CORNERS='$(VIEW_CORNERS)' bash scripts/handoff.sh --check
 
 include scripts/physical.mk
 

@@ -1518,7 +1518,8 @@ before it is built to layout. The change adds the reset copies of section 3.1,
 the send register copies and the control-only ingress copy of section 6.2 and
 the ``rb`` control copies of section 6.4. Every valid, ready and transfer at
 the ports is unchanged in every cycle, and the lane and decoder RTL do not
-change. The top is built to layout from this RTL.
+change. The RTL is frozen again at commit aa6a698, from which the top is
+built to layout.
 
 A later change to the RTL needs a reason from a sign-off report, a row of the
 design review or a failing test, and is made as an ECO on the routed

@@ -9,13 +9,16 @@ FLAT_THREADS ?= 2
 # Inputs
 # ----------------------------------------------------------------------------
 
-# A partition is read from its eco variant once that has a final netlist
+# Each level is read from its eco variant once that has a final netlist
 flat_variant = $(if $(wildcard build/flow/$(1)/results/asap7/$(1)/eco/6_final.v),eco,base)
 flat_results = build/flow/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))
 flat_reports = build/flow/$(1)/reports/asap7/$(1)/$(call flat_variant,$(1))
 
-FLAT_TOP_NETLIST     ?= build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.v
-FLAT_TOP_SPEF        ?= build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.spef
+flat_top_results     = build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$(if $(wildcard \
+                         build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/eco/6_final.v),eco,base)
+
+FLAT_TOP_NETLIST     ?= $(flat_top_results)/6_final.v
+FLAT_TOP_SPEF        ?= $(flat_top_results)/6_final.spef
 FLAT_LANE_NETLIST    ?= $(call flat_results,cmp_lane)/6_final.v
 FLAT_LANE_SPEF       ?= $(call flat_results,cmp_lane)/6_final.spef
 FLAT_LANE_SUMMARY    ?= $(call flat_reports,cmp_lane)/6_final_summary.txt

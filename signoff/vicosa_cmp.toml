@@ -7,13 +7,14 @@ design   = "designs/vicosa_cmp.json"
 patience = 4
 
 [vars]
+top_variant     = "eco"
 lane_variant    = "eco"
 decoder_variant = "eco"
 
 [files]
 synth = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v"
-odb   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.odb"
-gds   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/6_final.gds"
+odb   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$top_variant/6_final.odb"
+gds   = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$top_variant/6_final.gds"
 
 # Bumps of 16 um on a 43.2 um pitch for each rail, VSS offset by half a
 # pitch both ways. Each bump feeds three points along the M9 strap of its
@@ -106,7 +107,8 @@ name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
 # Hardened partitions, simulated as their RTL. The layouts are the ECO
-# results, and the views are the ones that the top was built on.
+# results, and the views are written from them. The top was routed on views
+# of the partitions' base databases and re-timed on these by its own ECO.
 [[macro]]
 name = "cmp_lane"
 lef  = "build/topflow/views/cmp_lane.lef"

@@ -71,3 +71,36 @@ final-$(TOP): route-$(TOP)
 	@test $(words $(top_partition_gds)) -eq $(words $(PARTITIONS)) || \
 	  { echo "final-$(TOP): a partition has no 6_final.gds"; exit 1; }
 	$(call top_late_stage,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,ADDITIONAL_GDS="$(top_partition_gds)" GDS_ALLOW_EMPTY="fake.*")
+
+# ----------------------------------------------------------------------------
+# ECO on the partitions' final views
+# ----------------------------------------------------------------------------
+
+# The top is routed on views of the partitions' base databases. Its ECO reads
+# the views of their ECO results and repairs slew, hold and setup on them,
+# as the partition ECOs do, and its GDS holds the partitions' ECO layouts.
+top_eco_gds    = $(foreach level,$(PARTITIONS),$(call partition_results,$(level))/eco/6_final.gds)
+top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                 ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
+top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) $(top_eco_gds) \
+                 flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
+                 flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
+                 constraints/port_drivers.sdc
+
+.PHONY: eco-$(TOP)
+eco-$(TOP): final-$(TOP) views-$(TOP)
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$({ sha256sum $(top_eco_inputs); echo '$(DONT_USE) $(top_eco_vars)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/eco ] && [ "$$(cat $(TOP_STAMPS)/eco)" = "$$hash" ]; then \
+	  echo "eco-$(TOP): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/eco && \
+	  mkdir -p $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/eco && \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
+	    -o $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/eco/6_0_eco.time \
+	    $(top_orfs) $(top_eco_vars) run && \
+	  $(top_orfs) $(top_eco_vars) do-6_report && \
+	  $(top_orfs) $(top_eco_vars) do-gds && \
+	  echo $$hash > $(TOP_STAMPS)/eco; \
+	fi
