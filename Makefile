@@ -127,7 +127,7 @@ top_synth_inputs     = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
                        constraints/$(TOP)_func.sdc constraints/port_drivers.sdc
 top_floorplan_inputs = $(TOP_STAMPS)/synth $(call view_files,$(TOP_BUILD_VIEWS)) \
                        flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pin_table.tcl flow/$(TOP)/pdn.tcl \
-                       flow/common/scan_swap.tcl doc/interface.rst
+                       flow/common/scan_swap.tcl flow/$(TOP)/scan_swap.tcl doc/interface.rst
 top_place_inputs     = $(TOP_STAMPS)/floorplan flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/place_repair.tcl \
                        flow/common/place_report.tcl
 

@@ -54,6 +54,14 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 44   cmp_lane     flavour swap  +2.1      0           +9.0    .         0       60,801    as 41 with global_connect, drc fails
 42   vicosa_cmp   synthesis     .         .           .       .         .       95,361    strip stages, first RTL
 43   vicosa_cmp   synthesis     .         .           .       .         .       62,040    gated and inverted heads, no relay
+45   cmp_decoder  final         +15.7     0           +3.6    0         0       37,537    rebuilt from RTL in a new build folder
+46   cmp_decoder  ECO           +5.6      0           +9.2    .         0       42,434    as run 39, SIGNOFF PASS (+6.6, +10.0)
+47   cmp_lane     final         -41.1     -1,222      +5.1    0         0       56,341    0.32 ns slew limit in the flow, write gates x3
+48   cmp_lane     ECO           -67.2     -2,534      +8.3    .         0       58,883    +10.0 before the reroute, slew passes
+49   vicosa_cmp   synthesis     .         .           .       .         .       63,107    reset, send and rb copies (R23, R30, R32)
+50   vicosa_cmp   global place  .         .           .       .         .       .         stopped, scan_en on 26,908 pins
+51   vicosa_cmp   detail place  -297.9    -1,285      .       .         .       71,235    scan_out buffers 422 um from their pins
+52   vicosa_cmp   detail place  +10.2     0           .       .         .       71,212    scan_en tree, port buffers at the pins
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -62,7 +70,8 @@ table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 12, 13, 17 and 18), the lane's clock tree and routing (runs 14 to 16, 19,
 20 and 23), the top's route (runs 24 to 27 and 30), the partitions' ECO (runs
 31 to 34, 36 to 41 and 44), the top's rebuild (run 35), flat timing (runs 30 and
-35) and the top's strip stages (runs 42 and 43).
+35), the top's strip stages (runs 42 and 43) and the rebuild of every level
+with the strip-region copies (runs 45 to 52, ``runs/rebuild_copies.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

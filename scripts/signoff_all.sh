@@ -9,43 +9,66 @@ cores=${NUM_CORES:-8}
 out=build/signoff_all
 mkdir -p "$out"
 start=$(date +%s)
-passed=0
-failed=0
-failures=""
+tally=$out/steps.txt
+: > "$tally"
 
+# Steps run in background chains too, so each verdict goes to a file
 step() {
   local name=$1
   shift
-  local begin
+  local begin status
   begin=$(date +%s)
   echo "signoff_all: step $name: $*"
-  if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+  "$@" >"$out/$name.log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
+    echo "$name passed $(( $(date +%s) - begin ))" >> "$tally"
     echo "signoff_all: step $name passed in $(( $(date +%s) - begin )) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "$name FAILED $(( $(date +%s) - begin ))" >> "$tally"
     echo "signoff_all: step $name FAILED in $(( $(date +%s) - begin )) s, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log"
   fi
-  tail -n 15 "$out/$name.log"
+  return $status
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Layout and sign-off runs
 # ----------------------------------------------------------------------------
 
-# The partitions come first, because the top is built on their routed views.
-# make runs them one after the other: the two ECOs peak at 19.5 and 21.8 GB.
-step layout-partitions make NUM_CORES="$cores" eco-cmp_lane eco-cmp_decoder
-step layout-top make NUM_CORES="$cores" final-vicosa_cmp
+# The top is routed on the partitions' base views while the partition ECOs
+# run, and re-timed by its own ECO on their ECO views. Thread counts are
+# fixed so that the runs repeat: the lane 8, the decoder 4, the top 8. Peak
+# memory (GB): lane route 21.4, lane ECO 21.8, decoder ECO 19.5, top route
+# 20.2; the decoder's ECO runs while the lane routes, ahead of the top.
+decoder_chain() {
+  step layout-decoder make NUM_CORES=4 final-cmp_decoder eco-cmp_decoder &&
+    step signoff-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4
+}
 
-# ----------------------------------------------------------------------------
-# Sign-off command, one level at a time
-# ----------------------------------------------------------------------------
+lane_chain() {
+  step layout-lane-eco make NUM_CORES=8 eco-cmp_lane &&
+    step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
+}
 
-for level in cmp_lane cmp_decoder vicosa_cmp; do
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$cores"
+step layout-lane make NUM_CORES=8 final-cmp_lane &
+lane_base=$!
+decoder_chain &
+decoder=$!
+
+wait $lane_base
+until [ -f build/flow/cmp_decoder/stamps/final ] || ! kill -0 $decoder 2>/dev/null; do
+  sleep 30
 done
+
+lane_chain &
+lane=$!
+step layout-top make NUM_CORES=8 final-vicosa_cmp
+
+wait $lane
+wait $decoder
+step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp
+step signoff-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 8
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -60,6 +83,8 @@ done
 step flat-timing make flat-timing
 step budget-table make budget-table
 
-echo "signoff_all: ${failures:- no} failures"
+passed=$(grep -c ' passed ' "$tally")
+failed=$(grep -c ' FAILED ' "$tally")
+echo "signoff_all: failed steps: $(awk '$2 == "FAILED" {printf " %s", $1}' "$tally")"
 echo "signoff_all: $passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]

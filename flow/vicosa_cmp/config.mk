@@ -91,7 +91,7 @@ export PLACE_SITE          = asap7sc7p5t
 export FOOTPRINT_TCL       = flow/vicosa_cmp/pins.tcl
 export PIN_TABLE           = doc/interface.rst
 export MACRO_PLACEMENT_TCL = flow/vicosa_cmp/floorplan.tcl
-export POST_FLOORPLAN_TCL  = flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = flow/vicosa_cmp/scan_swap.tcl
 export PDN_TCL             = flow/vicosa_cmp/pdn.tcl
 
 # Rows stop this far from a partition, so no row lies in a channel
@@ -105,6 +105,11 @@ export MACRO_ROWS_HALO_Y   = 4
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
+# The resizer inside timing-driven placement re-estimated parasitics after
+# every net it repaired and had not finished the 66,310 nets of the top with
+# its strip stages after 45 minutes. Timing is repaired ahead of
+# legalization instead (place_repair.tcl).
+export GPL_TIMING_DRIVEN     = 0
 export HOLD_SLACK_MARGIN     = 20
 export POST_GLOBAL_PLACE_TCL = flow/vicosa_cmp/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/vicosa_cmp/place_repair.tcl

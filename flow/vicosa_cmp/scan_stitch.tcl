@@ -234,6 +234,17 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   }
   odb::dbNet_destroy $port_net
   lappend lengths [llength $members]
+
+  # Placement put the port's buffer between the pin and u_lane3, which drove
+  # it in the RTL, 422 um from the pin in the first run without timing-driven
+  # placement (-298 ps), so it moves to the pin
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 # ----------------------------------------------------------------------------
