@@ -42,17 +42,18 @@ Level             Runs      Lines       Branches    Mutants   Control
 ================  ========  ==========  ==========  ========  ========
 ``cmp_lane``      6 of 6    506 of 506  174 of 174  30 of 30  19 of 20
 ``cmp_decoder``   5 of 5    107 of 107  43 of 43    27 of 30  20 of 20
-``vicosa_cmp``    12 of 12  929 of 931  348 of 350  26 of 30  20 of 20
+``vicosa_cmp``    12 of 12  941 of 943  350 of 352  27 of 30  20 of 20
 ================  ========  ==========  ==========  ========  ========
 
-The top row comes from ``signoff run signoff/vicosa_cmp.toml -j 4 --only
-lock,design,bench,coverage,mutants`` on the RTL with the strip stages (commit
-49006ba and the later Icarus fix of ``top_merge``). It predates the read
-stall, the release windows and the return from scan shift, and the coverage
-and mutant checks have not been run again since. With these sections the
-twelve top runs take about 19 s of CPU time together, inside the 40 s that the
-sign-off tool allows a bench, and twelve is the most runs that it allows, so
-the new sections extend existing runs.
+The top row comes from separate calls of ``signoff run
+signoff/vicosa_cmp.toml -j 1`` with ``--only bench``, ``--only coverage`` and
+``--only mutants`` on the present RTL and bench, which include the read stall,
+the release windows and the return from scan shift. The mutant check took
+2,570 s on one core. The twelve top runs take 13.6 s of simulation together,
+inside the 40 s that the sign-off tool allows a bench, and twelve is the most
+runs that it allows, so new sections extend existing runs. The bench figures
+of that run are 1000 written and 1000 read lines per 1000 cycles, a read
+latency of 7 cycles and a random line rate of 998.
 
 The ``stalls`` runs end with the ready patterns. Each of ``cw_ready`` and
 ``dl_ready`` toggles every cycle from either phase, is held high and stalls at
@@ -209,8 +210,15 @@ the acknowledge)         about 4 ``clk`` cycles (3.6 ns) of the request
 
 Every survivor was read in the sign-off report. One was killed by a new test.
 No bench can kill the others, for the reasons given in the table below. None
-of them was proved equivalent by the sign-off tool, so they rest on these
-arguments.
+of them was proved equivalent by the sign-off tool. Two of the top's
+survivors lie in lane 1 and are shown to change no output by the checks of
+``scripts/survivor_checks.sh``, described after the table. The others rest on
+the arguments given.
+
+The top's survivors come from ``signoff run signoff/vicosa_cmp.toml --only
+mutants -j 1`` on the present RTL and bench, which caught 27 of 30 and 20 of
+20. The ``top_merge.sv:132`` row belongs to an earlier draw and is kept for
+its argument.
 
 .. list-table::
    :header-rows: 1
@@ -251,34 +259,71 @@ arguments.
        with whatever the class units show. Pass 1 writes all eight rows
        before ``matrix_complete``, and the matrix is read only after that.
    * - top
-     - ``top_counters.sv:22``, bit 26 of a size-class counter stuck at 0
-     - The bit first rises after 2^26 records of one class. At one record
-       every 4 cycles that is some 270 million cycles (0.24 s), and the
-       counters have no load path, so no run within the bench time limit
-       reaches it.
+     - ``top_counters.sv:22``, bit 26 of COUNT0 stuck at 0
+     - The bit first rises after 2^26 compressed records of one beat. The
+       four lanes give at most one such record every 4 cycles, so the bit
+       needs some 270 million cycles (0.24 s). The counters have no load
+       path (interface specification, section 7). The top bench simulates
+       about 5,800 cycles per second of CPU time, so one such run would take
+       about 13 hours against the 40 s allowed for all twelve runs.
    * - top
-     - ``cmp_clock_gate.sv:12``, clock of ``u_lane1.u_compress.u_code``'s code
-       buffer gate inverted
-     - The code and base buffer then loads half a cycle early with the same
-       data. Only the row-code flop samples the buffer at the first rising
-       edge after a load, and in that cycle the first header row is in the
-       code stage, which ignores the row codes. A coded pass 2 starts only
-       after two cycles without pass-2 reads, so no row of the previous SB is
-       in flight.
+     - ``cmp_clock_gate.sv:12``, clock inverted at the ICG of
+       ``u_lane1.u_compress.u_code.u_buffer_gate``
+     - The code and base buffer then loads at the falling edge of its load
+       cycle with the same data, because ``lane_select`` changes its outputs
+       only at rising edges. In the second half of that cycle only a row in
+       the code stage reads the buffer, and only a coded row subtracts a
+       base. A coded pass 2 starts at the earliest 11 cycles after the start of
+       the previous one, because the next SB enters its picks only then and
+       the picks take 11 cycles, while the previous SB's last row is in the
+       code stage 10 cycles after its start. A raw row can meet the load, because beat credits can pause a
+       raw pass 2, but it takes its words verbatim. The row codes loaded
+       from the buffer at that edge are used only by the first header row,
+       which ignores them. The ``code_load`` proof shows that no coded row
+       and no header row is in the code stage in a load cycle.
    * - top
      - ``lane_code.sv:142``, class bit 1 of word 1 stuck at 1 in ``u_lane1``
      - Word 1 of each row is then treated as 2 or 4 bytes wide in the pack
-       network, while its offset and the row length still come from the true
+       network, while its shift and the row length still come from the true
        class. Its extra bytes land where the following words are written over
        them, or beyond the row length, where the accumulator write window
-       leaves them out.
+       leaves them out. The ``pack_classes`` check shows equal pack outputs
+       for every class pattern of a row.
    * - top
      - ``top_merge.sv:132``, reset value of ``merge_select`` inverted
+       (earlier draw)
      - The select of the second merge level only steers data into the ``cw``
        buffer when ``merge_push`` is set, and both are loaded every cycle from
        the grant copies. In reset and in the first cycle after it
        ``merge_push`` is 0, so the buffer writes nothing and the select's value
        is never used.
+
+``scripts/survivor_checks.sh`` runs two checks on the lane's RTL, in about
+one minute, and fails if either check cannot run. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - Method
+     - Seen to fail
+   * - ``pack_classes``
+     - Two ``lane_pack`` instances take the same rows, one with class bit 3
+       forced to 1. Each row carries 32 distinct bytes, with shifts and
+       length from its true classes as ``lane_code`` registers them. All
+       65,536 class patterns and 100,000 random rows pass, in records of
+       random length with random ``egress_full``, and every output is
+       compared in every cycle.
+     - Bit 3 forced to 0, which narrows word 1: 168,558 cycles differ
+   * - ``code_load``
+     - Proof by induction (SymbiYosys, yices) on ``lane_schedule`` and
+       ``lane_select`` from reset, with the raw decision, beat count, class
+       matrix, queue and egress as free inputs. In no cycle with
+       ``code_load`` is a coded row or a header row in the code stage.
+     - The same claim for raw rows too fails at step 29. With
+       ``lane_select`` one step shorter, on a copy outside the repository,
+       the proof fails at step 28.
 
 
 5. Scan shift
@@ -340,7 +385,10 @@ with 36 bit errors and reported as failed, and the other eight passed.
 - The idle timer is checked to within a few cycles of ``close_idle`` only,
   because the specification does not fix the count to the cycle. An
   off-by-one in the timer would pass.
-- The surviving mutants above rest on written arguments, not on proofs.
+- The surviving mutants of the lane, the decoder and the counters rest on
+  written arguments, not on proofs. The two lane survivors of the top rest on
+  ``scripts/survivor_checks.sh``, which CI does not run. Its ``code_load``
+  proof covers ``CANDIDATES`` = 8 only.
 - A write-side stage that leaves reset late is hidden at the ports, because
   the CTRL transfer holds ``wr_ready`` low for about 40 cycles after a core
   reset. Faults that release ``wr_ready`` with the top's reset instead of the
