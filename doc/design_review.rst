@@ -275,7 +275,8 @@ until the run that covers it exists for the top with its stages.
 
 Rows R22 to R34, whose section numbers are those of the specification, come
 from a review of the changed specification sections against the requirements,
-made by working concrete cases through them cycle by cycle.
+made by working concrete cases through them cycle by cycle. Row R35 comes from
+the lane's whole sign-off run 48.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +538,24 @@ made by working concrete cases through them cycle by cycle.
      - Floorplan target script (``scripts/check_floorplan.tcl``); the next
        synthesis of the top in the project flow
      - text corrected; the top's cell count waits for its synthesis
+   * - R35
+     - The lane's whole sign-off run 48 misses setup at SS by 66.7 ps on 103
+       outputs, every path starting at the egress read pointer. That one flop
+       selects the head entry for all 591 output bits, so placement drives it
+       through a two-level buffer tree whose second net has 97 loads spread
+       over the whole egress. After routing the path is the register (67 ps),
+       the tree (98 ps), a NAND whose input wire alone costs about 80 ps, an
+       OA21 and the port buffer, against 355 ps. Runs 36 and 40 end on the
+       same path.
+     - serious
+     - The read pointer has one copy for each 64-bit slice group of the
+       beat, 10 in all, each reset and toggled exactly like the others and
+       selecting only its own slice, and each kept as a flop of its own in
+       synthesis. Every port of the lane is unchanged in every cycle
+       (specification, sections 5.4 and 15).
+     - Lane sign-off setup at SS; ``tb/cmp_lane_tb.sv``, all six tests
+     - RTL changed; the lane and top benches pass and synthesis keeps the
+       10 copies, but the lane has not yet been rebuilt to layout
 
 The bench statuses come from ``signoff run --only bench`` on each level, where
 every run passes. The floorplan statuses come from the placed lane and top

@@ -474,6 +474,17 @@ and selection and uses the read port for two cycles a present line. The
 ``force_raw`` value is sampled when the engine takes the SB from the queue. The
 schedule has no slack, so a stall of pass 2 by a full egress costs throughput.
 
+5.4 Egress
+----------
+
+The egress holds two beats of 591 bits. A beat is written at the packer's push
+and leaves on ``out_valid`` and ``out_ready``, which reaches only flops. The
+head entry is selected by the read pointer, which is kept as one copy for each
+64-bit slice group of the beat, 10 copies in all. Every copy is reset and
+toggled by the pop exactly like the others and drives only the multiplexer of
+its own group, so no flop fans out over the whole egress. The copies are equal
+registers, and synthesis keeps each as a flop of its own.
+
 
 6. Lane stages and merge
 ========================
@@ -1495,6 +1506,12 @@ of which 26,545 are flops and 370 clock gates, within the 1.5 times the
 planned size (78,000) that its netlist may hold. The whole design then comes
 to about 309,000 cells with the planned partition sizes.
 
+The read pointer copies of section 5.4 add 9 flops and 25 cells to the lane's
+egress. Synthesized in the project flow, the lane then comes to 53,198 cells,
+of which 8,302 are flops, against 53,038 cells and 8,293 flops for the RTL
+before the copies. The rest of the difference lies in the packer and the
+selection, whose RTL did not change. The planned size stands.
+
 15. RTL freeze
 ==============
 
@@ -1520,6 +1537,16 @@ the ``rb`` control copies of section 6.4. Every valid, ready and transfer at
 the ports is unchanged in every cycle, and the lane and decoder RTL do not
 change. The RTL is frozen again at commit aa6a698, from which the top is
 built to layout.
+
+The lane's RTL changes once after the first freeze, for the read pointer
+copies of section 5.4. The reason is the lane's whole sign-off run 48, which
+misses setup at SS by 66.7 ps on 103 outputs, every path starting at the
+egress read pointer, and row R35 of the design review. Runs 36 and 40 end on
+the same path. Every port of the lane is unchanged in every cycle, and the
+decoder and top RTL and the reference model do not change. The lane RTL is
+frozen again with this change. The lane is built again from it to layout and
+signed off, rather than changed by an ECO, because each copy has to be placed
+with the multiplexers of its own group.
 
 A later change to the RTL needs a reason from a sign-off report, a row of the
 design review or a failing test, and is made as an ECO on the routed

@@ -33,6 +33,7 @@ module lane_egress (
 );
 
   localparam int ENTRY_BITS = 512 + 7 + 2 + 1 + 1 + 4 + 32 + 32;
+  localparam int SLICES     = (ENTRY_BITS + 63) / 64;
 
   // ==========================================================================
   // Entries
@@ -41,7 +42,7 @@ module lane_egress (
   logic [ENTRY_BITS-1:0] entry [2];
   logic [1:0]            entry_clock;
   logic                  write_pointer;
-  logic                  read_pointer;
+  logic [SLICES-1:0]     read_pointer;
 
   for (genvar index = 0; index < 2; index++) begin : g_entry
     cmp_clock_gate u_entry_gate (
@@ -64,7 +65,7 @@ module lane_egress (
   // Pointers and level
   // ==========================================================================
 
-  // out_ready reaches only these flops, the level seen upstream is registered.
+  // out_ready reaches only flops, the level seen upstream is registered.
   // out_valid drops with the reset request itself, one cycle before the
   // registered reset, so no beat leaves in the first cycle of reset.
   logic       pop;
@@ -75,14 +76,12 @@ module lane_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
       level         <= 2'd0;
       out_valid     <= 1'b0;
       full          <= 1'b0;
       beats_popped  <= 3'd0;
     end else begin
       write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
       level         <= level + 2'(push) - 2'(pop);
       out_valid     <= ~reset_request & ((level + 2'(push) - 2'(pop)) != 2'd0);
       full          <= (level + 2'(push) - 2'(pop)) == 2'd2;
@@ -94,6 +93,27 @@ module lane_egress (
   // Head
   // ==========================================================================
 
-  assign {out_tags, out_addr, out_mask, out_raw, out_last, out_beat, out_bytes, out_data} = entry[read_pointer];
+  // One read pointer per 64-bit slice group, each selecting only its own
+  // slice, so that no single flop fans out over the whole egress. The copies
+  // are equal registers, and the keep attribute stops synthesis from merging
+  // them into one flop.
+  logic [ENTRY_BITS-1:0] head;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_head
+    localparam int LOW  = slice * 64;
+    localparam int HIGH = (slice == SLICES - 1) ? ENTRY_BITS - 1 : LOW + 63;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        read_pointer[slice] <= 1'b0;
+      end else begin
+        read_pointer[slice] <= read_pointer[slice] ^ pop;
+      end
+    end
+
+    assign head[HIGH:LOW] = read_pointer[slice] ? entry[1][HIGH:LOW] : entry[0][HIGH:LOW];
+  end
+
+  assign {out_tags, out_addr, out_mask, out_raw, out_last, out_beat, out_bytes, out_data} = head;
 
 endmodule
