@@ -1544,7 +1544,7 @@ misses setup at SS by 66.7 ps on 103 outputs, every path starting at the
 egress read pointer, and row R35 of the design review. Runs 36 and 40 end on
 the same path. Every port of the lane is unchanged in every cycle, and the
 decoder and top RTL and the reference model do not change. The lane RTL is
-frozen again with this change. The lane is built again from it to layout and
+frozen again at commit 4a88569. The lane is built again from it to layout and
 signed off, rather than changed by an ECO, because each copy has to be placed
 with the multiplexers of its own group.
 

@@ -25,9 +25,11 @@ The design is **not signed off**. The figures below come from commit
   passes at every corner, with the sign-off limit set in the flow and the
   SRAM write gates sized up, and hold passes in both modes. Setup at SS misses
   by 66.7 ps on 103 outputs, all from the egress read pointer, whose 97-load
-  buffer net spans the egress; runs 36, 40 and 48 all end there. A copy of
-  the pointer for each output slice group, or a fan-out limit in the flow, is
-  the fix still to be built.
+  buffer net spanned the egress; runs 36, 40 and 48 all end there. From
+  commit 4a88569 the lane RTL gives each 64-bit slice group its own pointer
+  copy (review row R35). Its benches, coverage and mutants pass, but the lane
+  has not been rebuilt to layout from it, so every lane layout figure below is
+  of the RTL before the copies.
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
@@ -38,7 +40,8 @@ The design is **not signed off**. The figures below come from commit
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
-the strip-region copies, and is frozen again at commit aa6a698
+the strip-region copies (frozen at aa6a698), and the lane's once for the read
+pointer copies (frozen at 4a88569), each for a reason from a sign-off report
 (specification, section 15). Later RTL changes need a reason from a sign-off
 report, a review row or a failing test.
 
