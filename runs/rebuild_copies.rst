@@ -2,7 +2,7 @@
 Rebuild with the strip-region copies
 ==========================================
 
-Runs 45 to 52 of the run table. Every level was built again from an empty
+Runs 45 to 55 of the run table. Every level was built again from an empty
 build folder: the decoder with ``make final-cmp_decoder eco-cmp_decoder
 NUM_CORES=4``, the lane with ``make eco-cmp_lane NUM_CORES=8`` side by side,
 and the top with ``NUM_CORES=8`` on views of the two routed base databases
@@ -113,3 +113,46 @@ placed between its pin and ``u_lane3``, which drove it in the RTL, 422 um
 from the pin, and the stitch wired the chain's last flop to it there. The
 stitch now moves that buffer to its pin. Run 52 placed with WNS +10.2 ps and
 no failing endpoint at SS with ideal clocks, 71,212 cells.
+
+5. Top clock tree (runs 53 to 55)
+=================================
+
+The trunk script (``clock_trunk.tcl``) was written for the six clock gates
+of the top before the stages, each with registers along the whole strip, and
+gave every gate a trunk of its own, stacked 2.16 um apart beside the register
+trunk. With the stages the top has 370 gates of about 64 registers each, and
+their trunks were laid up to 400 um off the strip. Before balancing, gated
+groups arrived at up to 990 ps at SS and the balance target was 829 ps, with
+3,012 pad buffers in its first round, so run 53 was stopped. A gate whose
+registers lie within one trunk stage (130 um) now takes its clock from the
+nearest trunk node and gets a leaf tree on its own output. All 370 gates are
+local, and only 10 trunk buffers remain.
+
+Run 54 balanced every group to within 17.8 ps of a 581 ps target (mean of
+SS and FF), but the target is the latest partition register, so the top's
+registers came to a mean of 716 ps at SS against the 540 ps of the
+specification, section 13.1, with 3,636 clock buffers. After the tree
+stage's repair::
+
+    [INFO FLW-0940] 4_1_cts  slow  setup    -51.7 ps  tns     -997.5 ps  hold    -77.3 ps
+    [INFO FLW-0940] 4_1_cts  fast  setup     84.5 ps  tns        0.0 ps  hold    -58.1 ps
+    [INFO FLW-0940] 4_1_cts  slow  clock mean  715.8 ps  min  677.3  max  764.3  spread   87.0  sinks 26456
+    [INFO FLW-0940] 4_1_cts  cells 99873  buffers 37675  clock buffers 3636
+
+The pads go in front of each gate's clock pin as a chain on the trunk node's
+net, so one node drives many chains spread along the strip. A timing run on
+the tree database with placement parasitics shows the cost::
+
+    u_lane_out2/u_buffer/g_copy[6].g_group.g_ring[0].g_gated.u_gate/clk_pad8805/A  320.00  572.06 -252.06 (VIOLATED)
+    u_lane_out2/u_buffer/g_copy[6].g_group.g_ring[1].entry[387]$_DFF_P_/SI  762.77  545.10 -217.67 (VIOLATED)
+    u_merge/u_buffer/head_flags$_DFF_P_/D                                  1555.60 1667.91 -112.31 (VIOLATED)
+
+Pad buffers see up to 572 ps of slew, the groups behind them arrive about
+200 ps after their neighbours, and hold misses by up to 218 ps on the chain
+and stage inputs of those groups. The global route of run 55 has no overflow
+(24.3% of M2 to M7 in use, M4 36%, M6 37%) and, before its repair, setup
+-142.9 ps at SS and hold -109.9 ps at FF. It was stopped there, because the
+tree itself needs the next change: the pads of each gate placed by the gate
+on a net of their own fed from a tap buffer, and a target derived from the
+partition pins' feed rather than from the latest partition register. The top
+has no routed database from the RTL of aa6a698 yet.

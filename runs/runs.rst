@@ -62,6 +62,9 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 50   vicosa_cmp   global place  .         .           .       .         .       .         stopped, scan_en on 26,908 pins
 51   vicosa_cmp   detail place  -297.9    -1,285      .       .         .       71,235    scan_out buffers 422 um from their pins
 52   vicosa_cmp   detail place  +10.2     0           .       .         .       71,212    scan_en tree, port buffers at the pins
+53   vicosa_cmp   clock tree    .         .           .       .         .       .         stopped, gate trunks laid 400 um off the strip
+54   vicosa_cmp   clock tree    -51.7     -998        -77.3   .         .       99,873    local gates on their own leaf trees
+55   vicosa_cmp   global route  -142.9    -6,319      -109.9  0         .       99,873    before the hook's repair, stopped for landing
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -71,7 +74,7 @@ table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 20 and 23), the top's route (runs 24 to 27 and 30), the partitions' ECO (runs
 31 to 34, 36 to 41 and 44), the top's rebuild (run 35), flat timing (runs 30 and
 35), the top's strip stages (runs 42 and 43) and the rebuild of every level
-with the strip-region copies (runs 45 to 52, ``runs/rebuild_copies.rst``).
+with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

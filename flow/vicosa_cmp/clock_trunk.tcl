@@ -432,11 +432,14 @@ foreach pin [dict get $core_sinks registers] {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# A gate's registers spread along the whole strip, so each gate drives a
-# trunk of its own with taps where its registers lie, and takes its clock
-# from the nearest node of the register trunk. The gated trunks run beside
-# the register trunk.
-set index 0
+# Every gate takes its clock from the nearest node of the register trunk.
+# A gate whose registers lie within one trunk stage gets a leaf tree on its
+# own output. A gate whose registers spread further drives a trunk of its
+# own with taps where they lie, beside the register trunk. With the strip
+# stages 370 gates of 64 registers each are local, and their own trunks had
+# reached 990 ps at SS (run 52), laid out up to 400 um off the strip.
+set index  0
+set spread 0
 foreach pin [dict get $core_sinks gates] {
   set gate  [$pin getInst]
   set gated [[$gate findITerm GCLK] getNet]
@@ -444,6 +447,25 @@ foreach pin [dict get $core_sinks gates] {
   set gate_x [::clock_trunk::microns $gate_x]
   set gate_y [::clock_trunk::microns $gate_y]
   incr index
+
+  set nearest [lindex [lsort -real -index 1 [lmap tap $taps {
+    list [lindex $tap 0] [expr {abs([lindex $tap 1] - $gate_x)}]
+  }]] 0 0]
+
+  set xs {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend xs [::clock_trunk::microns [lindex [[$iterm getInst] getLocation] 0]]
+    }
+  }
+  if {[llength $xs] > 0 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $::clock_trunk::stage} {
+    $pin connect [dict get $trunk_nodes $nearest]
+    dict set ::clock_trunk::groups gate$index \
+      [dict create kind tap trunks trunk pad [list [$gate getName] CLK] net $gated]
+    dict set counts gate$index [llength $xs]
+    continue
+  }
+  incr spread
 
   set registers {}
   foreach iterm [$gated getITerms] {
@@ -462,12 +484,8 @@ foreach pin [dict get $core_sinks gates] {
       lappend used $tap
     }
   }
-  set gate_trunk_y [expr {$trunk_y + 2.16 * ($index % 2 ? -($index + 1) / 2 : $index / 2)}]
+  set gate_trunk_y [expr {$trunk_y + 2.16 * ($spread % 2 ? -($spread + 1) / 2 : $spread / 2)}]
   set nodes [::clock_trunk::build clk_gate$index $gated $gate_x $gate_y $gate_trunk_y $used]
-
-  set nearest [lindex [lsort -real -index 1 [lmap tap $taps {
-    list [lindex $tap 0] [expr {abs([lindex $tap 1] - $gate_x)}]
-  }]] 0 0]
   $pin connect [dict get $trunk_nodes $nearest]
   dict set ::clock_trunk::trunks gate$index [list [$gate getName] CLK]
 
@@ -502,5 +520,6 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $
 dict for {name count} $counts {
   utl::info FLW 985 [format "%-22s %5d registers." $name $count]
 }
-utl::info FLW 989 "Clock $::clock_trunk::clock: [llength $taps] partitions, $index clock gates,\
- $::clock_trunk::total trunk buffers, leaf trees on [llength $::clock_trunk::leaf_nets] nets."
+utl::info FLW 989 "Clock $::clock_trunk::clock: [llength $taps] partitions, $index clock gates\
+ ($spread with trunks of their own), $::clock_trunk::total trunk buffers, leaf trees on\
+ [llength $::clock_trunk::leaf_nets] nets."
