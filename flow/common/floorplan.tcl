@@ -48,11 +48,27 @@ set rows [expr {int(ceil($core_height / $row_height))}]
 set rows [expr {$rows + (12 - $rows % 8) % 8}]
 set core_height [expr {$rows * $row_height}]
 
+utl::info FLW 904 [format "Outline: cells %.0f um2, macros %.0f um2, south pins %d, derived core %.3f x %.3f um." \
+  $cell_area $macro_area [llength $south_order] $core_width $core_height]
+
+# The outlines were frozen with the RTL (specification, section 12.1), and a
+# later RTL change must not move them: the lane's read pointer copies alone
+# made the derived core 0.162 um wider. The derivation above stays as the
+# utilization check against the frozen core.
+set frozen_die [dict create cmp_lane {128.898 130.680} cmp_decoder {123.012 74.520}]
+if {[dict exists $frozen_die $::env(DESIGN_NAME)]} {
+  lassign [dict get $frozen_die $::env(DESIGN_NAME)] frozen_width frozen_height
+  set frozen_core_width  [expr {$frozen_width - 2 * $margin}]
+  set frozen_core_height [expr {$frozen_height - 2 * $margin}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_core_width * $frozen_core_height)}]
+  utl::info FLW 905 [format "Frozen core %.3f x %.3f um, %.1f%% of it in synthesized cells and macros." \
+    $frozen_core_width $frozen_core_height $utilization]
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
+
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-
-utl::info FLW 904 [format "Outline: cells %.0f um2, macros %.0f um2, south pins %d, core %.3f x %.3f um." \
-  $cell_area $macro_area [llength $south_order] $core_width $core_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
