@@ -15,8 +15,8 @@ edge, and the top's own cells in the south strip, coloured by unit (ingress
 blue, merge and `cw` buffer green, read input orange, read output red, APB
 purple).
 
-The design is **not signed off**. The figures below come from commit
-1f72e58 and the runs named in each row (`runs/runs.rst`).
+The design is **not signed off**. The layout figures below come from
+commit 1f72e58 and the runs named in each row (`runs/runs.rst`).
 
 - The decoder is signed off: its whole `signoff run` on the ECO result ends in
   SIGNOFF PASS (run 46, equal to run 39 after a rebuild from an empty build
@@ -34,8 +34,12 @@ The design is **not signed off**. The figures below come from commit
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
   checks and synthesizes to 63,107 cells. It is placed on views of the routed
-  partitions with no setup miss at SS with ideal clocks (run 52); its clock
-  tree, routing, ECO and sign-off are still to come. The routed top of run 35
+  partitions with no setup miss at SS with ideal clocks (run 52) and globally
+  routed without overflow (run 55). Its clock tree (run 54) balances every
+  group within 18 ps but to 716 ps at SS against 540 ps, and its pad chains
+  reach 572 ps of slew, so hold misses by up to 218 ps; that tree is the next
+  fix, ahead of detailed routing, the top's ECO and its sign-off
+  (`runs/rebuild_copies.rst`). The routed top of run 35
   and its figures below are of the RTL before the stages.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
