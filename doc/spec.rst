@@ -1387,7 +1387,12 @@ registers need, all of equal delay. Each partition's clock pin is fed from its
 tap early by the partition's own insertion to its port registers, as the view
 of its routed database gives it, so that those registers arrive together with
 the top's. The stage registers hang on the tap of the partition they face. The
-send, arbiter, pair and port registers hang on the nearest tap.
+send, arbiter, pair and port registers hang on the nearest tap. The clock gates
+of the strip buffers, each with its registers within one trunk stage, hang on a
+second tap at each node, whose tree has the gates as its sinks, and each gate
+output gets a leaf tree of its own. Every group is padded to one arrival, a
+tap or gate tap at its input first and then each group at its own buffer or
+gate.
 
 The outer lanes set the mean insertion of the top's registers. Their clock pins
 lie about 365 um from the clock pin, and the tree of run 35 reached all four

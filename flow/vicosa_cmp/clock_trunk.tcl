@@ -432,14 +432,19 @@ foreach pin [dict get $core_sinks registers] {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Every gate takes its clock from the nearest node of the register trunk.
-# A gate whose registers lie within one trunk stage gets a leaf tree on its
-# own output. A gate whose registers spread further drives a trunk of its
-# own with taps where they lie, beside the register trunk. With the strip
-# stages 370 gates of 64 registers each are local, and their own trunks had
-# reached 990 ps at SS (run 52), laid out up to 400 um off the strip.
-set index  0
-set spread 0
+# A gate whose registers lie within one trunk stage is local. The local
+# gates nearest a partition's node hang on a gate tap of that node, whose
+# net gets a tree of its own with the gates as its sinks, and each gate's
+# output gets a leaf tree. Run 54 hung them on the trunk node's net itself,
+# about 74 clock pins along the strip on one net, and their groups arrived
+# 193 to 665 ps at SS before balance. A gate whose registers spread further
+# drives a trunk of its own with taps where they lie, beside the register
+# trunk. With the strip stages 370 gates of 64 registers each are local, and
+# their own trunks had reached 990 ps at SS (run 52), laid out up to 400 um
+# off the strip.
+set index     0
+set spread    0
+set gate_taps [dict create]
 foreach pin [dict get $core_sinks gates] {
   set gate  [$pin getInst]
   set gated [[$gate findITerm GCLK] getNet]
@@ -459,9 +464,16 @@ foreach pin [dict get $core_sinks gates] {
     }
   }
   if {[llength $xs] > 0 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $::clock_trunk::stage} {
-    $pin connect [dict get $trunk_nodes $nearest]
+    if {![dict exists $gate_taps $nearest]} {
+      set x [lindex [lsearch -inline -index 0 $taps $nearest] 1]
+      dict set gate_taps $nearest [::clock_trunk::add_buffer clk_gates_$nearest $x [expr {$trunk_y + 2.16}] \
+        [dict get $trunk_nodes $nearest]]
+      dict set ::clock_trunk::trunks gates_$nearest [list clk_gates_$nearest A]
+      lappend ::clock_trunk::leaf_nets [[dict get $gate_taps $nearest] getName]
+    }
+    $pin connect [dict get $gate_taps $nearest]
     dict set ::clock_trunk::groups gate$index \
-      [dict create kind tap trunks trunk pad [list [$gate getName] CLK] net $gated]
+      [dict create kind gate trunks [list trunk gates_$nearest] pad [list [$gate getName] CLK] net $gated]
     dict set counts gate$index [llength $xs]
     continue
   }
@@ -510,7 +522,7 @@ global_connect
 
 # The tree builder builds only below the listed nets, so the trunks stay
 dict for {name group} $::clock_trunk::groups {
-  if {[dict get $group kind] eq "tap"} {
+  if {[dict get $group kind] in {tap gate}} {
     lappend ::clock_trunk::leaf_nets [[dict get $group net] getName]
   }
 }

@@ -54,9 +54,8 @@ endef
 cts-$(TOP): place-$(TOP)
 	$(call top_late_stage,cts,do-4_1_cts do-4_cts)
 
-# No timing repair after global routing. The lane-to-merge paths miss by far
-# more than repair can recover (run 26 stalled at -173 ps after 1,170 moves),
-# and their fix is a register stage at the top, not buffering.
+# The flow's repair after global routing is skipped, and the stage's hook
+# repairs slew, setup and hold in turn, each with an incremental route.
 grt-$(TOP): cts-$(TOP)
 	$(call top_late_stage,grt,do-5_1_grt,SKIP_INCREMENTAL_REPAIR=1)
 
