@@ -187,7 +187,9 @@ report_clock_groups 4_1_cts_tree
 
 # Every scan flop gets a shift hold path, and the stock cap of 20% more
 # buffers ran out on them in the partitions
-repair_timing_helper -max_buffer_percent 30
+source flow/vicosa_cmp/lane_hops.tcl
+repair_timing_helper -setup
+repair_hold_outside_lane_hops -max_buffer_percent 30
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

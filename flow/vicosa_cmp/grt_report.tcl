@@ -30,7 +30,8 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing_helper -hold -max_buffer_percent 30
+source flow/vicosa_cmp/lane_hops.tcl
+repair_hold_outside_lane_hops -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

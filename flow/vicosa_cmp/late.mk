@@ -24,10 +24,11 @@ top_partition_gds = $(foreach level,$(PARTITIONS),$(firstword $(wildcard \
 # ----------------------------------------------------------------------------
 
 top_cts_inputs   = $(TOP_STAMPS)/place flow/$(TOP)/cts_setup.tcl flow/$(TOP)/clock_trunk.tcl flow/$(TOP)/cts.tcl \
+                   flow/$(TOP)/lane_hops.tcl \
                    flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
                    flow/common/stage_report.tcl flow/$(TOP)/constraint.sdc \
                    constraints/$(TOP)_func.sdc
-top_grt_inputs   = $(TOP_STAMPS)/cts flow/$(TOP)/grt_report.tcl
+top_grt_inputs   = $(TOP_STAMPS)/cts flow/$(TOP)/grt_report.tcl flow/$(TOP)/lane_hops.tcl
 top_route_inputs = $(TOP_STAMPS)/grt
 top_final_inputs = $(TOP_STAMPS)/route flow/$(TOP)/final_report.tcl flow/$(TOP)/layer_rc.tcl \
                    $(top_partition_gds)
