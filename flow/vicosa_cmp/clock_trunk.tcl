@@ -365,11 +365,15 @@ if {$::clock_trunk::clock eq ""} {
 # Trunks
 # ----------------------------------------------------------------------------
 
-# Two trunks leave a root buffer by the clock port and run along the strip
-# with a node under each partition clock pin. The feed trunk, at the top of
-# the strip, drives each partition pin through a buffer of its own. The
-# register trunk, along the middle, drives a tap buffer at each node, whose
-# net gets a leaf tree, and the clock gates.
+# One trunk leaves a root buffer by the clock port and runs along the middle
+# of the strip with a node under each partition clock pin. Each node drives
+# the partition pin through a feed buffer at the top of the strip, a register
+# tap whose net gets a leaf tree, and a gate tap. Run 64 had a second trunk
+# for the feeds along the top of the strip, where global routing put nearly
+# a third of its guide length on M2, and the lane pins came 50 to 88 ps
+# later at SS than the tree stage had timed them, the registers 10 ps later.
+# On one trunk the partitions and the top's registers share every stage up
+# to their node.
 set strip_bottom ""
 set strip_top    ""
 foreach row [$block getRows] {
@@ -379,7 +383,6 @@ foreach row [$block getRows] {
 }
 set strip_bottom [::clock_trunk::microns $strip_bottom]
 set strip_top    [::clock_trunk::microns $strip_top]
-set feed_y       [expr {$strip_top - 2.0}]
 set trunk_y      [expr {($strip_bottom + $strip_top) / 2.0}]
 
 set taps  {}
@@ -400,9 +403,7 @@ foreach iterm [$core_net getITerms] {
 set root_x   [::clock_trunk::microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_net [::clock_trunk::add_buffer clk_root $root_x $strip_bottom $core_net]
 
-set feed_nodes  [::clock_trunk::build clk_feed  $root_net $root_x $strip_bottom $feed_y  $taps]
 set trunk_nodes [::clock_trunk::build clk_trunk $root_net $root_x $strip_bottom $trunk_y $taps]
-dict set ::clock_trunk::trunks feed  {clk_feed_1 A}
 dict set ::clock_trunk::trunks trunk {clk_trunk_1 A}
 
 # ----------------------------------------------------------------------------
@@ -412,9 +413,9 @@ dict set ::clock_trunk::trunks trunk {clk_trunk_1 A}
 foreach pin [dict get $core_sinks partitions] {
   set name [[$pin getInst] getName]
   set x    [lindex [lsearch -inline -index 0 $taps $name] 1]
-  set feed [::clock_trunk::add_buffer clk_feed_$name $x [expr {$strip_top - 0.5}] [dict get $feed_nodes $name]]
+  set feed [::clock_trunk::add_buffer clk_feed_$name $x [expr {$strip_top - 0.5}] [dict get $trunk_nodes $name]]
   $pin connect $feed
-  dict set ::clock_trunk::groups $name [dict create kind partition trunks feed pad [list clk_feed_$name A] \
+  dict set ::clock_trunk::groups $name [dict create kind partition trunks trunk pad [list clk_feed_$name A] \
     pin [[$pin getMTerm] getName] master [[[$pin getInst] getMaster] getName]]
 
   set tap [::clock_trunk::add_buffer clk_tap_$name $x $trunk_y [dict get $trunk_nodes $name]]
