@@ -65,6 +65,17 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 53   vicosa_cmp   clock tree    .         .           .       .         .       .         stopped, gate trunks laid 400 um off the strip
 54   vicosa_cmp   clock tree    -51.7     -998        -77.3   .         .       99,873    local gates on their own leaf trees
 55   vicosa_cmp   global route  -142.9    -6,319      -109.9  0         .       99,873    before the hook's repair, stopped for landing
+56   cmp_lane     final         -13.4     -98         +3.2    .         0       56,645    read pointer copies, frozen outline
+57   cmp_decoder  final         +15.7     0           +3.6    .         0       37,537    frozen outline, equal to run 45
+58   vicosa_cmp   clock tree    -29.4     -118        +1.5    .         .       86,510    gate taps, run-52 placement, old views
+59   vicosa_cmp   global route  -160.7    -4,578      -41.1   0         .       86,510    before repair, stopped in hold repair
+60   cmp_lane     ECO           -20.0     -93         +0.8    .         0       59,406    +10.0 before the reroute, SIGNOFF OPEN
+61   cmp_decoder  ECO           +6.6      0           +10.0   .         0       42,434    equal to run 46, SIGNOFF PASS
+62   vicosa_cmp   detail place  -3.8      -4          .       .         .       71,196    views of runs 56 and 57
+63   vicosa_cmp   clock tree    -38.2     -195        -21.2   .         .       86,355    lane hops left out of hold repair
+64   vicosa_cmp   global route  .         .           .       0         .       86,355    lane pins 50 to 88 ps late, stopped
+65   vicosa_cmp   global route  -157.9    -4,137      -67.6   0         .       86,355    clock layers no effect, stopped
+66   vicosa_cmp   global route  -109.1    -2,555      -18.8   0         .       87,989    one trunk, before repair, own folder
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -74,7 +85,9 @@ table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 20 and 23), the top's route (runs 24 to 27 and 30), the partitions' ECO (runs
 31 to 34, 36 to 41 and 44), the top's rebuild (run 35), flat timing (runs 30 and
 35), the top's strip stages (runs 42 and 43) and the rebuild of every level
-with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``).
+with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``), and
+the rebuild with the lane's pointer copies and the top's gate taps (runs 56
+to 66, ``runs/rebuild_gate_taps.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

@@ -16,31 +16,31 @@ blue, merge and `cw` buffer green, read input orange, read output red, APB
 purple).
 
 The design is **not signed off**. The layout figures below come from
-commit 1f72e58 and the runs named in each row (`runs/runs.rst`).
+commit c58591a and the runs named in each row (`runs/runs.rst`).
 
 - The decoder is signed off: its whole `signoff run` on the ECO result ends in
-  SIGNOFF PASS (run 46, equal to run 39 after a rebuild from an empty build
-  folder).
-- The lane passes every check of its whole run but setup (run 48). Slew now
-  passes at every corner, with the sign-off limit set in the flow and the
-  SRAM write gates sized up, and hold passes in both modes. Setup at SS misses
-  by 66.7 ps on 103 outputs, all from the egress read pointer, whose 97-load
-  buffer net spanned the egress; runs 36, 40 and 48 all end there. From
-  commit 4a88569 the lane RTL gives each 64-bit slice group its own pointer
-  copy (review row R35). Its benches, coverage and mutants pass, but the lane
-  has not been rebuilt to layout from it, so every lane layout figure below is
-  of the RTL before the copies.
+  SIGNOFF PASS (run 61, equal to runs 39 and 46 after a rebuild with the
+  frozen outline).
+- The lane, rebuilt from the RTL with the read pointer copies of commit
+  4a88569 (review row R35), passes every check of its whole run but setup
+  (run 60). The egress outputs that missed by 66.7 ps in run 48 now pass.
+  Setup at SS misses by 20.0 ps on 6 endpoints behind a 71-load select net,
+  which the ECO had repaired to +10.0 ps and its full reroute laid about
+  30 ps slower, as it did with the pointer net before
+  (`runs/rebuild_gate_taps.rst`).
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
-  checks and synthesizes to 63,107 cells. It is placed on views of the routed
-  partitions with no setup miss at SS with ideal clocks (run 52) and globally
-  routed without overflow (run 55). Its clock tree (run 54) balances every
-  group within 18 ps but to 716 ps at SS against 540 ps, and its pad chains
-  reach 572 ps of slew, so hold misses by up to 218 ps; that tree is the next
-  fix, ahead of detailed routing, the top's ECO and its sign-off
-  (`runs/rebuild_copies.rst`). The routed top of run 35
-  and its figures below are of the RTL before the stages.
+  checks and synthesizes to 63,107 cells. On views of the routed partitions
+  it places with WNS -3.8 ps at SS with ideal clocks (run 62). Its clock tree
+  hangs the 370 local clock gates on a gate tap per partition node and feeds
+  the partition pins from the one register trunk. At the tree stage the top's
+  registers come to 585 ps mean at SS against 540 ps, and after global
+  routing the lanes' port registers lie up to 38 ps from the top's mean
+  against 15 ps (run 66). Global routing has no overflow. The top has no
+  detailed route from this RTL yet, so its ECO, flat timing, the budget
+  revision and its sign-off are still to come. The routed top of run 35 and
+  its figures below are of the RTL before the stages.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -62,22 +62,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -66.7, decoder +6.6, top -340.5 (before the stages) | runs 48, 46, 35 |
-| Hold in every mode and corner | 0 ps | lane +2.2, decoder +10.0, top -75.5 (FF, before the stages) | runs 48, 46, 35 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 526 at SS (before the stages) | runs 48, 46, 35 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -20.0, decoder +6.6, top -340.5 (before the stages) | runs 60, 61, 35 |
+| Hold in every mode and corner | 0 ps | lane +0.8, decoder +10.0, top -75.5 (FF, before the stages) | runs 60, 61, 35 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 526 at SS (before the stages) | runs 60, 61, 35 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -390.5 / -100.7 (`runs/flat_timing.rst`), RTL before the stages | run 35 |
-| Lane utilization | 54% | 53.7% placed, 57.4% after the ECO | runs 6, 48 |
-| Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 46 |
-| SLVT share of cells | at most 28% | lane 14.5%, decoder 11.3%, top 12.1% placed | runs 48, 46, 52 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 256.6, decoder 235.6, top registers 488 (before the stages) | runs 48, 46, 35 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.4, decoder 15.0, top 39.5 | runs 48, 46, 35 |
+| Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
+| Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
+| SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.5, decoder 235.6, top registers 585.2 at the tree stage | runs 60, 61, 66 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.8, decoder 15.0, top 39.5 (before the stages) | runs 60, 61, 35 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
-| Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 48, 46, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.39%, decoder 0.57%, top VDD 226% and VSS 4.72% (before the new grid) | runs 48, 46, 35 |
-| Power at the workload (TT) | no limit | lane 28.7 mW, decoder 35.5 mW | runs 48, 46 |
+| Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 60, 61, 35 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 226% and VSS 4.72% (before the new grid) | runs 60, 61, 35 |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW | runs 60, 61 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level | runs 48, 46, 35 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level | runs 60, 61, 35 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
