@@ -2,7 +2,7 @@
 Rebuild with the pointer copies and gate taps
 ==============================================
 
-Runs 56 to 66 of the run table. The lane was built again from the RTL of
+Runs 56 to 68 of the run table. The lane was built again from the RTL of
 4a88569, which gives each 64-bit output slice group its own read pointer copy
 (review row R35), and both partitions take the frozen outlines in the
 floorplan (commit 5e83dea). The lane ran ``make eco-cmp_lane NUM_CORES=8``
@@ -159,3 +159,40 @@ separate work folder on a copy of the run-62 placement, to judge the tree
 before the next build of the top. The top's own build folder has no tree or
 route from this RTL and these views yet, and no top run of this series has
 been routed in detail.
+
+6. The top's tree in its own build folder (run 68)
+==================================================
+
+``make grt-vicosa_cmp NUM_CORES=6`` then built the one-trunk tree and its
+global route in the top's build folder, on the run-62 placement, with the
+hold repair taking the paths through lane pins out of its checks. The tree
+stage equals run 66 (setup -33.5 ps, hold -8.4 ps at FF, 87,987 cells). After
+the hook's three repairs, with no overflow (23.4% in use), setup at SS is
+-32.9 ps on one endpoint, ``cw_ready`` into ``u_merge``'s head flags, and
+hold is -19.2 ps at FF on ``scan_in[0]`` into ``u_lane0`` and -6.6 ps on
+``u_lane3`` into a stage, both lane hops. The worst hold outside the lane
+hops is -5.3 ps on ``u_merge/pair_beat[135]``. The stage took 52 minutes
+with a peak of 5.2 GB, and 90,360 cells. Detailed routing of it has not
+been started.
+
+7. Fanout limit in the lane's ECO (run 67)
+==========================================
+
+The lane's ECO was run again with a fanout limit of 24 for its slew repair,
+so that large nets would become local branches before the timing repairs and
+the reroute. The slew repair split 402 nets with 723 buffers, and the repair
+again reached +10.0 ps before the reroute, with 60,148 cells. After the
+reroute setup at SS is -15.9 ps in the final report, but TNS grew from
+-92.9 to -325.5 ps. The repair had used BUFx2 and BUFx3 for the branches,
+each driving 24 loads at 90 to 108 ps of slew, and two of them in series now
+start the worst path::
+
+    24   31.5   90.8   61.0  453.6 v u_compress/u_code/fanout8985/Y (BUFx3_ASAP7_75t_SL)
+    24   19.2  107.8   66.1  668.3 ^ u_compress/u_code/fanout8962/Y (BUFx2_ASAP7_75t_SL)
+
+Its whole sign-off run ends in SIGNOFF OPEN on setup alone, with 64 of
+17,084 endpoints missing by up to 15.9 ps (325.5 ps in all) and two egress
+outputs by 0.9 ps, against 6 endpoints in run 60. The limit was therefore
+taken out again, and the lane's build and ``runs/signoff.csv`` hold the ECO
+result of run 60. The reroute lost 26 ps in this run, against 30 ps in run
+60, so the loss in the full reroute remains the cause to address.

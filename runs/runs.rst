@@ -76,6 +76,8 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 64   vicosa_cmp   global route  .         .           .       0         .       86,355    lane pins 50 to 88 ps late, stopped
 65   vicosa_cmp   global route  -157.9    -4,137      -67.6   0         .       86,355    clock layers no effect, stopped
 66   vicosa_cmp   global route  -109.1    -2,555      -18.8   0         .       87,989    one trunk, before repair, own folder
+67   cmp_lane     ECO           -15.9     -326        +8.7    .         0       60,148    fanout limit 24, taken out again
+68   vicosa_cmp   global route  -32.9     -33         -19.2   0         .       90,360    one trunk, after the hook's repairs
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -87,7 +89,7 @@ table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 35), the top's strip stages (runs 42 and 43) and the rebuild of every level
 with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``), and
 the rebuild with the lane's pointer copies and the top's gate taps (runs 56
-to 66, ``runs/rebuild_gate_taps.rst``).
+to 68, ``runs/rebuild_gate_taps.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

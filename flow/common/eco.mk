@@ -5,10 +5,7 @@
 # The ECO reads 6_final of the base variant and writes its own 6_final views
 # under FLOW_VARIANT eco. The report and GDS steps are the flow's own.
 eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
-             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(eco_fanout_$(1))
-
-# The lane's ECO splits nets of more than 24 loads ahead of its repairs
-eco_fanout_cmp_lane := ECO_MAX_FANOUT=24
+             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
              constraints/port_drivers.sdc

@@ -127,15 +127,6 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source constraints/$::env(DESIGN_NAME)_func.sdc
 set_propagated_clock [all_clocks]
-
-# A net with many loads across the block comes out of the full reroute
-# longer than the repair timed it (71 loads behind one BUFx24 in the lane,
-# 30 ps slower in run 60). Where a level sets a fanout limit, this repair
-# splits such nets into local branches first. The limit lives in this
-# session only and is not written to any constraint set.
-if {[env_var_exists_and_non_empty ECO_MAX_FANOUT]} {
-  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
-}
 repair_design -slew_margin 15 -cap_margin 10
 report_elapsed slew
 
