@@ -1053,6 +1053,15 @@ expected near 0 ps, so hold is repaired inside the lane once, and the top adds
 no hold delay on the hops between the stages and the lanes. The decoder keeps
 its first budgets and its routed database.
 
+The revised budgets are written by ``scripts/rebudget.py`` from the flat pin
+figures of the first step into ``constraints/cmp_lane_budget.sdc``, which is
+read after ``constraints/cmp_lane_func.sdc`` and replaces its port delays group
+by group, and into the functional port budgets of the lane's sign-off
+configuration. The lane's stages up to its final database keep the first
+budgets, as they were built to them; its ECO, its sign-off and the
+hand-off's standalone constraints read both files. A group that the flat run
+leaves untimed keeps its first budget.
+
 The table of budget against flat arrival for each lane instance and port
 group, at SS and at FF, before and after that revision, is kept in ``runs/``.
 All four lanes close against the one revised lane constraint set.

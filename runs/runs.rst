@@ -78,6 +78,10 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 66   vicosa_cmp   global route  -109.1    -2,555      -18.8   0         .       87,989    one trunk, before repair, own folder
 67   cmp_lane     ECO           -15.9     -326        +8.7    .         0       60,148    fanout limit 24, taken out again
 68   vicosa_cmp   global route  -32.9     -33         -19.2   0         .       90,360    one trunk, after the hook's repairs
+69   vicosa_cmp   final         -44.2     -123        -17.8   0         0       90,360    first detailed route of aa6a698
+70   cmp_lane     ECO           .         .           .       .         .       59,406    wires of unchanged nets kept, stopped
+71   cmp_lane     ECO           +40.0     0           +9.0    .         .       59,472    repairs only, 40 ps setup aim
+72   cmp_lane     ECO           -12.0     -24         +2.3    .         0       59,534    40 ps aim, hold after setup, OPEN
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -89,7 +93,9 @@ table: lane size and ``CANDIDATES`` (runs 1 to 3), lane placement (runs 2 and
 35), the top's strip stages (runs 42 and 43) and the rebuild of every level
 with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``), and
 the rebuild with the lane's pointer copies and the top's gate taps (runs 56
-to 68, ``runs/rebuild_gate_taps.rst``).
+to 68, ``runs/rebuild_gate_taps.rst``), and the top's first detailed route
+of the staged RTL with the lane's ECO attempts (runs 69 to 72,
+``runs/top_detail_route.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

@@ -45,6 +45,9 @@ step floorplan-cmp_lane make check-floorplan-cmp_lane
 step reset-simulation bash scripts/reset_sim.sh
 step scan-shift-cmp_lane bash scripts/scan_shift.sh "$lane/3_place.odb"
 
+# Flat timing and the budget revision stop on inputs they can't use
+step flat-bad-input make flat-test
+
 # Early constraint checks on every level
 step early-cmp_lane signoff run signoff/cmp_lane.toml -j 4 --early "$lane/3_3_place_gp.odb" \
   --out "$out/early-cmp_lane"

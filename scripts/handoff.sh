@@ -176,8 +176,18 @@ for level in $partitions $top; do
   mkdir -p "$staging/$level"
   for mode in $modes; do
     echo "handoff: ${level}_$mode.sdc"
+    # The lane's functional set is its constraints with the revised port
+    # budgets read after them (specification, section 11.3), once they are
+    # written
+    sdc_file=constraints/${level}_$mode.sdc
+    if [ "$level/$mode" = cmp_lane/func ] && [ ! -f constraints/cmp_lane_budget.sdc ]; then
+      echo "handoff: NOTE cmp_lane_func.sdc carries the first port budgets; no revised budgets are written yet"
+    elif [ "$level/$mode" = cmp_lane/func ]; then
+      sdc_file=$work/cmp_lane_func_revised.sdc
+      printf 'source constraints/cmp_lane_func.sdc\nsource constraints/cmp_lane_budget.sdc\n' > "$sdc_file"
+    fi
     STANDALONE_DB=${database[$level]}.odb STANDALONE_SPEF=${database[$level]}.spef \
-    STANDALONE_SDC=constraints/${level}_$mode.sdc STANDALONE_CORNER=slow \
+    STANDALONE_SDC=$sdc_file STANDALONE_CORNER=slow \
     STANDALONE_LIBS="${libraries[$level]}" STANDALONE_OUT=$staging/$level/${level}_$mode.sdc \
       openroad -no_init -no_splash -threads "$NUM_CORES" -exit scripts/standalone_sdc.tcl \
       > "$work/sdc_${level}_$mode.log" 2>&1 \
@@ -218,7 +228,7 @@ deliver $top "$top_results/6_final.spef" $top.spef
 for level in $partitions $top; do
   for mode in $modes; do
     printf '%s  %-26s  %s\n' "$(sha256sum < "$staging/$level/${level}_$mode.sdc" | cut -c1-64)" \
-      "$level/${level}_$mode.sdc" "scripts/standalone_sdc.tcl on constraints/${level}_$mode.sdc" >> "$manifest"
+      "$level/${level}_$mode.sdc" "scripts/standalone_sdc.tcl on constraints/${level}_$mode.sdc$([ "$level/$mode" = cmp_lane/func ] && [ -f constraints/cmp_lane_budget.sdc ] && echo ' and constraints/cmp_lane_budget.sdc')" >> "$manifest"
   done
 done
 

@@ -4,11 +4,19 @@
 
 # The ECO reads 6_final of the base variant and writes its own 6_final views
 # under FLOW_VARIANT eco. The report and GDS steps are the flow's own.
+# Once scripts/rebudget.py has written the lane's revised port budgets from
+# flat timing (specification, section 11.3), the lane's ECO reads them after
+# its functional constraints; until then it repairs against the first
+# budgets. The decoder keeps its first budgets. The lane's setup repair aims 40 ps above zero, since its full
+# reroute took about 30 ps (run 60); the other levels' aim 10 ps.
+eco_budget = $(if $(filter cmp_lane,$(1)),$(wildcard constraints/$(1)_budget.sdc))
 eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
-             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+             $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1))) \
+             $(if $(filter cmp_lane,$(1)),ECO_SETUP_MARGIN=40)
 eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-             constraints/port_drivers.sdc
+             constraints/port_drivers.sdc $(call eco_budget,$(1))
 
 # The stamp rule of run_late_stage. The three steps run as separate calls, so
 # a parallel make never starts the report before the ECO has written its

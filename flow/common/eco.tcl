@@ -17,6 +17,29 @@ proc report_elapsed {step} {
   set ::step_start $now
 }
 
+# The functional constraints, followed by the level's revised port budgets
+# where it has them (ECO_BUDGET_SDC, the lane's budget revision)
+proc source_func_sdc {} {
+  uplevel #0 [list source constraints/$::env(DESIGN_NAME)_func.sdc]
+  if {[info exists ::env(ECO_BUDGET_SDC)] && $::env(ECO_BUDGET_SDC) ne ""} {
+    uplevel #0 [list source $::env(ECO_BUDGET_SDC)]
+  }
+}
+
+# Hold repair. The top leaves the hops between its strip stages and the
+# lane pins to the lanes' own hold delay (specification, section 11.3), as
+# its tree and global-route repairs do.
+if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
+  source flow/vicosa_cmp/lane_hops.tcl
+}
+proc eco_repair_hold {margin} {
+  if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
+    repair_hold_outside_lane_hops -hold_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 proc cell_count {block} {
   set count 0
   foreach inst [$block getInsts] {
@@ -125,7 +148,7 @@ foreach corner $::env(CORNERS) {
 # buffers had left the incremental router's trees stale, and stopped with
 # RSZ-0074 on a lane net of nine pins (run 38).
 set ::clock_tree_built 1
-source constraints/$::env(DESIGN_NAME)_func.sdc
+source_func_sdc
 set_propagated_clock [all_clocks]
 repair_design -slew_margin 15 -cap_margin 10
 report_elapsed slew
@@ -151,7 +174,7 @@ set_false_path -from [get_ports scan_en]
 # both corners, up to 5 ps later than the one that sign-off picks with one
 # corner loaded, so port paths come out that much lower there.
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
-repair_timing -hold -hold_margin $hold_margin
+eco_repair_hold $hold_margin
 report_stage 6_0_eco_shift
 report_elapsed shift_hold
 
@@ -160,15 +183,23 @@ report_elapsed shift_hold
 # ----------------------------------------------------------------------------
 
 unset_path_exceptions -from [get_ports scan_en]
-source constraints/$::env(DESIGN_NAME)_func.sdc
+source_func_sdc
 set_propagated_clock [all_clocks]
 
-repair_timing -hold -hold_margin $hold_margin
+eco_repair_hold $hold_margin
 
 # Setup repair keeps every buffer, so no hold buffer from above is undone.
 # The reroute below cost the decoder 9 ps of setup (+15.5 ps before it,
-# +6.6 ps at sign-off, run 39), so the repair aims 10 ps above zero.
-repair_timing -setup -skip_buffer_removal -setup_margin 10
+# +6.6 ps at sign-off, run 39), so the repair aims 10 ps above zero there.
+# It cost the lane about 30 ps (+10.0 ps before it, -20.0 ps at sign-off,
+# run 60), so the lane's ECO_SETUP_MARGIN is 40 ps.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+
+# The setup repair's resizing took the lane's FF hold from 13.7 to 9.0 ps
+# at a 40 ps margin (run 71, repairs only), below the hold aim, so hold is
+# repaired once more after it.
+eco_repair_hold $hold_margin
 report_stage 6_0_eco_func
 report_elapsed func_repair
 
@@ -228,7 +259,11 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # the source's own except on changed nets. With the old wires in place the
 # router read some back as zero-length segments, reported 1.3 million
 # markers in its first pass and crashed in checkConnectivity on an untouched
-# net.
+# net. Keeping only the wires of nets whose pins and cells were unchanged
+# (run 70) went the same way: 769,379 markers at 30% of the first pass.
+# Destroying the changed nets' wires ahead of the incremental global route
+# left that in maze routing for over 20 minutes; after it, no changed net
+# had a wire left.
 set signal_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]

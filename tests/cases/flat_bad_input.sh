@@ -50,6 +50,40 @@ expect_failure missing_liberty "Liberty .* is missing"      FLOW_HOME=$work/no_f
 expect_failure unknown_corner  "FLAT_CORNER must be"        FLAT_CORNER=TT
 expect_failure missing_module  "link of vicosa_cmp failed"  TOP_NETLIST=$work/top_only.v
 
+# The budget revision stops on pin files that it can't use
+expect_rebudget_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  python3 scripts/rebudget.py --run bad_input --sdc "$work/budget.sdc" --toml "$work/budget.toml" \
+    "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 1 ] && grep -q "rebudget: FAIL .*$pattern" "$work/$name.log"; then
+    echo "flat_bad_input: $name stopped as expected: $(grep 'rebudget: FAIL' "$work/$name.log")"
+  else
+    echo "flat_bad_input: $name FAILED, exit $status, log $work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+header=$(printf 'instance\tport\tdirection\tclock\tarrival\trequired\tslack')
+pins() {
+  echo "$header"
+  for lane in "$@"; do
+    printf '%s\tin_valid\tinput\t300.0\t650.0\t1000.0\t350.0\n' "$lane"
+  done
+}
+pins u_lane0 u_lane1 u_lane2 u_lane3 > "$work/pins_good.tsv"
+pins u_lane0 u_lane1 u_lane2 > "$work/pins_three.tsv"
+{ pins u_lane0 u_lane1 u_lane2 u_lane3; printf 'u_lane0\tin_tag[0]\tinput\n'; } > "$work/pins_short.tsv"
+echo "$header" > "$work/pins_empty.tsv"
+expect_rebudget_failure rebudget_missing "absent.tsv is missing" \
+  --setup "$work/absent.tsv" --hold "$work/pins_good.tsv"
+expect_rebudget_failure rebudget_empty   "holds no pins" \
+  --setup "$work/pins_good.tsv" --hold "$work/pins_empty.tsv"
+expect_rebudget_failure rebudget_lane    "has no pins of u_lane3" \
+  --setup "$work/pins_three.tsv" --hold "$work/pins_good.tsv"
+expect_rebudget_failure rebudget_line    "unparsed line" \
+  --setup "$work/pins_short.tsv" --hold "$work/pins_good.tsv"
+
 if [ $failures -ne 0 ]; then
   echo "flat_bad_input: $failures cases FAILED"
   exit 1

@@ -10,37 +10,39 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top (run 35): the five partitions along the north
-edge, and the top's own cells in the south strip, coloured by unit (ingress
-blue, merge and `cw` buffer green, read input orange, read output red, APB
-purple).
+The picture shows the routed top of run 69, drawn by
+`flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
+the top's own cells in the south strip, coloured by unit (ingress blue, merge
+and `cw` buffer green, read input orange, read output red, APB purple, strip
+stages and repair cells grey).
 
-The design is **not signed off**. The layout figures below come from
-commit c58591a and the runs named in each row (`runs/runs.rst`).
+The design is **not signed off**. The layout figures below come from the
+runs named in each row (`runs/runs.rst`); runs 69 to 72 were made with the
+flow of this commit.
 
-- The decoder is signed off: its whole `signoff run` on the ECO result ends in
-  SIGNOFF PASS (run 61, equal to runs 39 and 46 after a rebuild with the
-  frozen outline).
+- The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
+  (run 61, equal to runs 39 and 46 after a rebuild with the frozen outline).
+  That ECO was made with the ECO script before run 72, and the decoder's ECO
+  has not been run with the present one, which `make` therefore runs again.
 - The lane, rebuilt from the RTL with the read pointer copies of commit
   4a88569 (review row R35), passes every check of its whole run but setup
-  (run 60). The egress outputs that missed by 66.7 ps in run 48 now pass.
-  Setup at SS misses by 20.0 ps on 6 endpoints behind a 71-load select net,
-  which the ECO had repaired to +10.0 ps and its full reroute laid about
-  30 ps slower, as it did with the pointer net before
-  (`runs/rebuild_gate_taps.rst`).
+  (run 72). Setup at SS misses by 12.0 ps on 2 endpoints behind a 71-load
+  select net: the ECO repairs it to its 40 ps aim, and its full reroute lays
+  that net slower again (52 ps in run 72, 30 ps in run 60). A fanout limit
+  (run 67) and keeping the wires of unchanged nets (run 70) failed
+  (`runs/top_detail_route.rst`).
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
-  checks and synthesizes to 63,107 cells. On views of the routed partitions
-  it places with WNS -3.8 ps at SS with ideal clocks (run 62). Its clock tree
-  hangs the 370 local clock gates on a gate tap per partition node and feeds
-  the partition pins from the one register trunk. At the tree stage the top's
-  registers come to 585 ps mean at SS against 540 ps, and after global
-  routing the lanes' port registers lie up to 38 ps from the top's mean
-  against 15 ps (run 66). Global routing has no overflow. The top has no
-  detailed route from this RTL yet, so its ECO, flat timing, the budget
-  revision and its sign-off are still to come. The routed top of run 35 and
-  its figures below are of the RTL before the stages.
+  checks and synthesizes to 63,107 cells. On the base views of the routed
+  partitions it is routed in detail with no violation (run 69, 90,360
+  cells). The timing groups of the sign-off command find setup -50.9 ps at
+  SS on 10 endpoints (`cw_ready` into the merge's head flags), hold -8.0 ps
+  at FF and -39.8 ps on `rst_n` in shift mode, and 1,029 pins over the slew
+  limit at SS, against -340.5 ps of setup before the stages (run 35). The
+  lanes' port registers lie -23.6 to +11.1 ps from the top's register mean
+  at SS, against 15 ps. The top's ECO on the partition ECO views, its whole
+  sign-off run, flat timing and the budget revision are still to come.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -62,22 +64,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -20.0, decoder +6.6, top -340.5 (before the stages) | runs 60, 61, 35 |
-| Hold in every mode and corner | 0 ps | lane +0.8, decoder +10.0, top -75.5 (FF, before the stages) | runs 60, 61, 35 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 526 at SS (before the stages) | runs 60, 61, 35 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -12.0, decoder +6.6, top -50.9 (timing groups, base views) | runs 72, 61, 69 |
+| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -8.0 at FF and -39.8 in shift | runs 72, 61, 69 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 1,029 pins at SS (before its ECO) | runs 72, 61, 69 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -390.5 / -100.7 (`runs/flat_timing.rst`), RTL before the stages | run 35 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.5, decoder 235.6, top registers 585.2 at the tree stage | runs 60, 61, 66 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.8, decoder 15.0, top 39.5 (before the stages) | runs 60, 61, 35 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 592.8 | runs 72, 61, 69 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 39.5 (before the stages) | runs 72, 61, 35 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
-| Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 60, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 226% and VSS 4.72% (before the new grid) | runs 60, 61, 35 |
-| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW | runs 60, 61 |
+| Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 226% and VSS 4.72% (before the new grid; the new grid has no sign-off power run yet) | runs 72, 61, 35 |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW | runs 72, 61 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level | runs 60, 61, 35 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass on the lane and decoder, not yet run on the routed staged top | runs 72, 61, 69 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
