@@ -50,6 +50,12 @@ verdict PARTIAL), with the base views::
     fail hold/shift/SS: -0.039807 ns (at least 0), rst_n to u_reset/u_core_sync/meta_q$_DFF_P_/D; 1 of 56457 endpoints miss, by 0.03981 ns in all
     fail slew/func/SS: 1029 pins over; worst u_merge/_06204_/B 0.4696 ns (at most 0.32), output1977/Y 0.4485 ns (at most 0.32)
 
+The command's clocks group passes on this database, register clock slew at
+TT and the port registers' spread included, and it failed only on the
+pending row that listed the tree, which was then taken out. The 15 ps bound
+of the specification on the port registers' offsets is the project's own
+figure above, and ``u_lane2`` still misses it.
+
 The run-35 top, before the strip stages, missed setup by 340.5 ps on 2,839
 endpoints. No lane hop misses hold in this run, with the lanes' first
 budgets in their views. The parasitics, corners and the other timing groups

@@ -40,8 +40,9 @@ flow of this commit.
   SS on 10 endpoints (`cw_ready` into the merge's head flags), hold -8.0 ps
   at FF and -39.8 ps on `rst_n` in shift mode, and 1,029 pins over the slew
   limit at SS, against -340.5 ps of setup before the stages (run 35). The
-  lanes' port registers lie -23.6 to +11.1 ps from the top's register mean
-  at SS, against 15 ps. The top's ECO on the partition ECO views, its whole
+  command's clocks group passes. The lanes' port registers lie -23.6 to
+  +11.1 ps from the top's register mean at SS, against the specification's
+  15 ps (`flow/vicosa_cmp/clock_report.tcl`). The top's ECO on the partition ECO views, its whole
   sign-off run, flat timing and the budget revision are still to come.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
