@@ -198,30 +198,34 @@ gives each.
      - Source
      - Run
    * - ``vicosa_cmp`` mean register insertion on ``clk``, SS and FF
-     - not yet measured
-     - routed top with strip stages
-     - first routed run of that top
-   * - ``vicosa_cmp`` mean register insertion on ``pclk``, SS and FF
-     - not yet measured
-     - routed top with strip stages
-     - first routed run of that top
-   * - ``vicosa_cmp`` view latency on ``clk``, min to max, SS, TT and FF
-     - not yet measured
-     - ``vicosa_cmp_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make handoff`` on that run
-   * - ``vicosa_cmp`` view latency on ``pclk``, min to max, SS, TT and FF
+     - 592.8 ps at SS (571.3 to 616.0), 369.4 ps at FF (340.6 to 392.7)
+     - the flow's final report of the routed top, base views
+     - top run 69
+   * - ``vicosa_cmp`` mean register insertion on ``pclk``, SS, TT and FF
+     - 70.2 ps at SS, 52.2 ps at TT, 41.8 ps at FF
+     - the sign-off command's clocks group (port register mean)
+     - top run 69
+   * - ``vicosa_cmp`` view latency on ``clk`` and ``pclk``, SS, TT and FF
      - not yet measured
      - ``vicosa_cmp_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make handoff`` on that run
-   * - ``cmp_lane`` and ``cmp_decoder`` mean insertion, SS and FF, and view
-       latency at SS
-     - specification, section 13.1
-     - partition databases
-     - lane run 40, decoder run 39
-   * - ``cmp_lane`` and ``cmp_decoder`` view latency, TT and FF
-     - not yet measured
-     - ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - ``make handoff``
+     - ``make handoff`` on the top's ECO result, not yet run
+   * - ``cmp_lane`` view latency on ``clk``, rising, earliest to latest
+       register
+     - 209.3 to 279.2 ps at SS, 159.1 to 208.9 ps at TT, 130.2 to 170.2 ps
+       at FF
+     - ``cmp_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
+       (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - lane run 72
+   * - ``cmp_decoder`` view latency on ``clk``, rising, earliest to latest
+       register
+     - 195.9 to 237.2 ps at SS, 147.1 to 180.3 ps at TT, 119.2 to 148.5 ps
+       at FF
+     - ``cmp_decoder_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - decoder run 61
+   * - ``cmp_lane`` and ``cmp_decoder`` mean register insertion at SS
+     - 264.9 ps (lane), 235.6 ps (decoder)
+     - the flow's final reports of the ECO results
+     - lane run 72, decoder run 61
 
 The target for the mean insertion of the top's registers is given in the
 specification, section 13.1.

@@ -82,6 +82,8 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 70   cmp_lane     ECO           .         .           .       .         .       59,406    wires of unchanged nets kept, stopped
 71   cmp_lane     ECO           +40.0     0           +9.0    .         .       59,472    repairs only, 40 ps setup aim
 72   cmp_lane     ECO           -12.0     -24         +2.3    .         0       59,534    40 ps aim, hold after setup, OPEN
+73   cmp_lane     ECO           +7.3      0           -8.5    .         .       64,647    trial budgets, GRT stuck, stopped
+74   vicosa_cmp   ECO           -62.9     -208        -7.5    .         .       93,877    mode leak, then setup repair, stopped
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -95,7 +97,9 @@ with the strip-region copies (runs 45 to 55, ``runs/rebuild_copies.rst``), and
 the rebuild with the lane's pointer copies and the top's gate taps (runs 56
 to 68, ``runs/rebuild_gate_taps.rst``), and the top's first detailed route
 of the staged RTL with the lane's ECO attempts (runs 69 to 72,
-``runs/top_detail_route.rst``).
+``runs/top_detail_route.rst``), and the flat timing of those runs, the trial
+budget revision and the top's ECO (runs 73 to 75,
+``runs/budget_revision.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

@@ -29,8 +29,15 @@ proc source_func_sdc {} {
 # Hold repair. The top leaves the hops between its strip stages and the
 # lane pins to the lanes' own hold delay (specification, section 11.3), as
 # its tree and global-route repairs do.
+#
+# A level whose modes constrain different ports defines the two mode-change
+# hooks (the top, in flow/vicosa_cmp/eco_modes.tcl); for the others they do
+# nothing.
+proc eco_before_shift {} {}
+proc eco_after_shift {} {}
 if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
   source flow/vicosa_cmp/lane_hops.tcl
+  source flow/vicosa_cmp/eco_modes.tcl
 }
 proc eco_repair_hold {margin} {
   if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
@@ -163,6 +170,7 @@ report_elapsed slew
 # read after the parasitics, because at_mean_arrival picks its reference
 # register from the arrivals it finds.
 set ::clock_tree_built 1
+eco_before_shift
 source constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -184,6 +192,7 @@ report_elapsed shift_hold
 
 unset_path_exceptions -from [get_ports scan_en]
 source_func_sdc
+eco_after_shift
 set_propagated_clock [all_clocks]
 
 eco_repair_hold $hold_margin
@@ -193,8 +202,16 @@ eco_repair_hold $hold_margin
 # +6.6 ps at sign-off, run 39), so the repair aims 10 ps above zero there.
 # It cost the lane about 30 ps (+10.0 ps before it, -20.0 ps at sign-off,
 # run 60), so the lane's ECO_SETUP_MARGIN is 40 ps.
+#
+# A level can leave setup alone (ECO_SKIP_SETUP=1, the top): there the
+# repair re-estimated the nets that it touched from placement and took the
+# worst path from -50.7 to -62.9 ps (run 74, repairs only).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+if {[info exists ::env(ECO_SKIP_SETUP)] && $::env(ECO_SKIP_SETUP) eq "1"} {
+  utl::info FLW 973 "Setup repair left out (ECO_SKIP_SETUP)."
+} else {
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+}
 
 # The setup repair's resizing took the lane's FF hold from 13.7 to 9.0 ps
 # at a 40 ps margin (run 71, repairs only), below the hold aim, so hold is

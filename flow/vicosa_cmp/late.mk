@@ -79,13 +79,17 @@ final-$(TOP): route-$(TOP)
 # The top is routed on views of the partitions' base databases. Its ECO reads
 # the views of their ECO results and repairs slew, hold and setup on them,
 # as the partition ECOs do, and its GDS holds the partitions' ECO layouts.
+# It leaves setup alone (ECO_SKIP_SETUP): the top's setup misses are long
+# strip wires from the cw_ready and rb_data pins, and the setup repair, which
+# moves the nets it touches from extracted parasitics to placement estimates,
+# took the worst of them from -50.7 to -62.9 ps (run 74, repairs only).
 top_eco_gds    = $(foreach level,$(PARTITIONS),$(call partition_results,$(level))/eco/6_final.gds)
 top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
-                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SKIP_SETUP=1 \
                  ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
 top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) $(top_eco_gds) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
-                 flow/$(TOP)/lane_hops.tcl \
+                 flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl \
                  flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
                  constraints/port_drivers.sdc
 
