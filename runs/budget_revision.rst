@@ -137,3 +137,35 @@ the extracted SPEF, which gave the input's two wire buffers and the
 ``u_read/u_input`` (-38.0 ps) it did repair. The top's ECO therefore leaves
 setup alone (``ECO_SKIP_SETUP=1`` in ``flow/vicosa_cmp/late.mk``).
 
+5. The routed top's layout groups (run 69)
+==========================================
+
+With the top's ECO still to finish, the sign-off command's layout and deck
+groups were run on the routed top of run 69 (``signoff run
+signoff/vicosa_cmp.toml -D top_variant=base -j 4 --only layout,decks``,
+verdict PARTIAL), its GDS holding the partitions' ECO layouts of runs 72
+and 61. The first judgement of the top's new grid and its routed layout::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row vicosa_cmp:ir: remove the row
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+
+The static drop at the workload's power (0.198 W in all, each lane counted
+at the 28.1 mW of its own run 23 and the decoder at the 35.5 mW of its run
+61) is 7.96 mV (1.14%) on VDD and 9.17 mV (1.31%) on VSS, against 1.5%,
+where run 35 read 226% and 4.72%. The pending row was taken out. The lvs
+group traces the GDS's metal to the cells' pins, since the kit has no LVS
+deck, and does not look inside the partitions.
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 318 of the die's 1587 windows; --seed draws others
+            note: 416832 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The drc group took 2 h 31 min on four cores and ran the kit's deck on a
+sample of 318 of the 1,587 windows; the other windows have not been checked.
+The command's final line was ``SIGNOFF FAIL`` for the ir item alone, on the
+pending row that the passing drop made stale.
