@@ -137,6 +137,30 @@ the extracted SPEF, which gave the input's two wire buffers and the
 ``u_read/u_input`` (-38.0 ps) it did repair. The top's ECO therefore leaves
 setup alone (``ECO_SKIP_SETUP=1`` in ``flow/vicosa_cmp/late.mk``).
 
+Run 75 is that ECO. The slew repair (15% margin) found 927 violations and
+inserted 1,043 buffers in 763 nets and resized 443 cells; the shift-mode
+hold repair found 2,865 endpoints under its 15 ps aim and inserted 1,647
+buffers, and the functional one left 31 endpoints that it could not
+repair within the aim. Every signal wire was destroyed and routed again
+from the guides: the router's passes left 49,981, 7,890 and 5,704
+violations, then 971, and none after the seventh, in 3 h 21 min. The whole
+stage took 3 h 30 min with a peak of 34.3 GB (``/usr/bin/time``). The
+flow's final report::
+
+    6_0_eco_func slow  setup    -50.7 ps  tns     -171.0 ps  hold      7.7 ps
+    6_0_eco_func fast  setup     65.7 ps  tns        0.0 ps  hold     -7.5 ps
+    6_final  slow  setup    -43.7 ps  tns     -142.2 ps  hold      7.4 ps
+    6_final  fast  setup     70.7 ps  tns        0.0 ps  hold     -8.1 ps
+    6_final  slow  clock mean  590.3 ps  min  564.3  max  613.5  spread   49.2  sinks 26456
+    6_final  cells 93869  buffers 31623  clock buffers 3694
+
+and the partitions' register offsets against the top's register mean,
+from ``flow/vicosa_cmp/clock_report.tcl``: at SS ``u_decoder`` -7.0,
+``u_lane0`` -11.7, ``u_lane1`` +11.5, ``u_lane2`` -21.0 and ``u_lane3``
+-13.7 ps; at FF -13.3, +8.4, +12.3, -10.9 and +4.0 ps. ``u_lane2`` still
+misses the 15 ps bound at SS, and ``u_decoder`` and ``u_lane1`` the 10 ps
+bound at FF.
+
 5. The routed top's layout groups (run 69)
 ==========================================
 
@@ -169,3 +193,57 @@ The drc group took 2 h 31 min on four cores and ran the kit's deck on a
 sample of 318 of the 1,587 windows; the other windows have not been checked.
 The command's final line was ``SIGNOFF FAIL`` for the ir item alone, on the
 pending row that the passing drop made stale.
+
+6. Read from these runs, not yet acted on
+=========================================
+
+- The top's remaining setup misses are input paths whose capturing
+  registers hang on the decoder's register and gate taps, which the routed
+  tree clocks early: ``u_merge/u_buffer/head_flags`` at 562 ps and the
+  ``u_read/u_input`` copy 7 registers at 547 ps at SS, against a register
+  mean of 592.8 ps and a port reference register at 629 ps. The rest is
+  strip wire (two 16x wire buffers of 52 and 80 ps on ``cw_ready``, and
+  72 and 75 ps on ``rb_data[487]``). A later tap on those groups, or their
+  registers moved toward the pins, is the fix at the cause; neither has been
+  tried.
+- ``u_lane2``'s early clock (offset -23.6 ps at SS, -13.3 ps at FF) sets
+  the lanes' revised minimum on their data outputs (-88 ps against -54 to
+  -57 ps from the other three), and it misses the specification's 15 ps
+  bound on its own. Its feed in ``flow/vicosa_cmp/clock_trunk.tcl`` is
+  balanced on estimates before routing.
+- Padding 591 outputs by about 100 ps at FF took 5,101 two-drive buffers
+  (run 73) or 2,358 of the barred ``HB*xp67`` hold buffers (repairs-only
+  copy). The ECO's detailed placement of the first set, with every other
+  cell locked, spread them far enough to stall the incremental global
+  route.
+- The sign-off command counts each lane at the 28.1 mW of its run 23
+  (``power.macro_mw``); its run 72 measured 29.0 mW.
+
+7. Timing groups on the top's ECO result (run 75)
+=================================================
+
+``signoff run signoff/vicosa_cmp.toml -j 12 --only timing --out
+build/signoff/vicosa_cmp_run75`` on run 75 with the partitions' ECO views
+(lane run 72, decoder run 61)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 174 pins over; worst input381/A 0.3723 ns (at most 0.32), u_read/u_input/g_copy[0].g_group.head_group_n[10]$_DFF_P_/SI 0.3642 ns (at most 0.32)
+            fail slew/func/TT: 15 pins over; worst input381/A 0.3432 ns (at most 0.32), input372/A 0.327 ns (at most 0.32)
+            fail slew/func/FF: 5 pins over; worst input381/A 0.3278 ns (at most 0.32), u_lane_in2/u_buffer/g_copy[1].g_group.g_ring[0].entry[115]$_DFF_P_/SE 0.321 ns (at most 0.32)
+    OPEN  slack        27 of 30 items passed
+            fail setup/func/SS: -0.047487 ns (at least 0), cw_ready to u_merge/u_buffer/head_flags$_DFF_P_/D; 13 of 56463 endpoints miss, by 0.1836 ns in all
+            fail hold/func/FF: -0.008054 ns (at least 0), u_lane_in2/u_buffer/g_copy[8].g_group.head_group_n[546]$_DFF_P_/QN to u_merge/pair_beat[1178]$_DFF_P_/SI; 4 of 56455 endpoints miss, by 0.01471 ns in all
+            fail hold/shift/FF: (the same path and count)
+    PASS  corners      11 of 11 items passed
+
+(the shift-mode slew lines equal the functional ones). Against run 69, slew
+misses at SS fell from 1,029 to 174 pins, setup from -50.9 to -47.5 ps
+(13 endpoints against 10), hold at FF from 17 endpoints to 4, and the
+shift hold of ``rst_n`` (-39.8 ps) is gone. The remaining hold path starts
+at a strip stage register whose output net also reaches a lane pin: the
+top's hold repair leaves every lane port net alone (4,695 of them), so it
+never buffers that net's branch to the merge's scan input. The slew misses
+left are on nets that the repair sized 15% under the limit on placement
+estimates and that the reroute made longer; the input buffer ``input381``
+is driven from its port across the strip.

@@ -84,6 +84,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 72   cmp_lane     ECO           -12.0     -24         +2.3    .         0       59,534    40 ps aim, hold after setup, OPEN
 73   cmp_lane     ECO           +7.3      0           -8.5    .         .       64,647    trial budgets, GRT stuck, stopped
 74   vicosa_cmp   ECO           -62.9     -208        -7.5    .         .       93,877    mode leak, then setup repair, stopped
+75   vicosa_cmp   ECO           -43.7     -142        -8.1    .         0       93,869    slew and hold only, 3 h 30, 34.3 GB
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
