@@ -236,8 +236,12 @@ build/signoff/vicosa_cmp_run75`` on run 75 with the partitions' ECO views
             fail hold/func/FF: -0.008054 ns (at least 0), u_lane_in2/u_buffer/g_copy[8].g_group.head_group_n[546]$_DFF_P_/QN to u_merge/pair_beat[1178]$_DFF_P_/SI; 4 of 56455 endpoints miss, by 0.01471 ns in all
             fail hold/shift/FF: (the same path and count)
     PASS  corners      11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
 
-(the shift-mode slew lines equal the functional ones). Against run 69, slew
+with the verdict ``SIGNOFF PARTIAL`` (36 minutes on 12 cores; the shift-mode slew lines equal the functional ones). Against run 69, slew
 misses at SS fell from 1,029 to 174 pins, setup from -50.9 to -47.5 ps
 (13 endpoints against 10), hold at FF from 17 endpoints to 4, and the
 shift hold of ``rst_n`` (-39.8 ps) is gone. The remaining hold path starts
