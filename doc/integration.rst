@@ -189,6 +189,17 @@ arrival are given on the clock pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The figures are listed below with the run that
 gives each.
 
+The views give one delay table for each clocked output arc, and it is taken
+from the latest path to the pin, since the flow writes them with OpenSTA's
+``write_timing_model``. Hold on a path out of a view is therefore read with
+the output's latest clock-to-output time, not its earliest. In the lane's
+fast view the arc to ``out_data[391]`` is 284.4 ps at the smallest load,
+where the routed lane drives that pin 187.1 ps after its clock pin (flat
+timing on top run 75, ``runs/budget_acceptance.rst``). Hold of paths out of
+``vicosa_cmp`` into the fabric is to be read on the flat netlist and SPEF
+of the delivery, not on its Liberty views, and the same holds inside the
+block for the partitions' views.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26

@@ -1062,6 +1062,27 @@ budgets, as they were built to them; its ECO, its sign-off and the
 hand-off's standalone constraints read both files. A group that the flat run
 leaves untimed keeps its first budget.
 
+The scan ports ``scan_in`` and ``scan_out`` keep their first functional
+budgets. They carry data only in scan shift, whose period is 10 ns, and with
+``scan_en`` at 0 the flops' scan inputs are not selected; flat timing still
+times their paths in both modes. Revised from the functional flat figures,
+as a trial from run 69 did, ``scan_out`` would have had to reach the port
+within 146.6 ps of the lane's mean register clock at SS and not before
+46.1 ps at FF, which is narrower than that path's own spread between the
+corners.
+
+The data outputs' minimum did not come out near 0 ps. On the top's ECO
+result (run 75) the smallest FF figure is -61.5 ps, at ``u_lane2``, whose
+clock pin is fed about 11 ps early at FF, and whose egress registers, behind
+their clock gates, are clocked about 30 ps before the lane's mean; the
+output stages that capture them are clocked about 50 ps after the top's
+register mean at FF on the routed top. The revised minimum of -82 ps asks
+the lane for 4,740 hold buffers on its 591 data outputs, all at its south
+edge beside the 1,146 port pins, and the lane's ECO could not route them
+(runs 73 and 76). The revision is therefore not applied: the skew is to be
+taken out where it arises, in the top's tree, and the revision made again
+from flat timing on that top.
+
 The table of budget against flat arrival for each lane instance and port
 group, at SS and at FF, before and after that revision, is kept in ``runs/``.
 All four lanes close against the one revised lane constraint set.

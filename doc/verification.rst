@@ -424,6 +424,13 @@ with 36 bit errors and reported as failed, and the other eight passed.
   in the netlist. The scan shift check covers shifting only, not capture, and
   runs at zero delay. CI shifts the lane's chains only, because it does not
   place the top, and the top check takes about 13 minutes in Icarus.
+- The top's timing on the partitions' Liberty views reads hold on every path
+  out of a partition with the output's latest clock-to-output time, since
+  the views carry one table per clocked output arc. The lane's fast arc to
+  ``out_data[391]`` is 284.4 ps where the routed lane takes 187.1 ps (top
+  run 75). Those paths are checked by flat timing only (``make
+  flat-timing``), which found the lanes' data outputs 37.4 ps short of hold
+  at FF where the view-based timing of the same top found no miss.
 - ``scripts/reset_sim.sh`` checks the handshake outputs of each level for X
   at two moments (end of the minimum reset, and after an idle time), not in
   every cycle.

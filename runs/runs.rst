@@ -85,6 +85,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 73   cmp_lane     ECO           +7.3      0           -8.5    .         .       64,647    trial budgets, GRT stuck, stopped
 74   vicosa_cmp   ECO           -62.9     -208        -7.5    .         .       93,877    mode leak, then setup repair, stopped
 75   vicosa_cmp   ECO           -43.7     -142        -8.1    .         0       93,869    slew and hold only, 3 h 30, 34.3 GB
+76   cmp_lane     ECO           +40.0     0           +15.0   2,681     .       64,274    revised budgets, GRT overflow, stopped
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -100,7 +101,9 @@ to 68, ``runs/rebuild_gate_taps.rst``), and the top's first detailed route
 of the staged RTL with the lane's ECO attempts (runs 69 to 72,
 ``runs/top_detail_route.rst``), and the flat timing of those runs, the trial
 budget revision and the top's ECO (runs 73 to 75,
-``runs/budget_revision.rst``).
+``runs/budget_revision.rst``), and the acceptance flow's flat timing of the
+top's ECO result, the budget revision and the lane's ECO against it (run 76,
+``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

@@ -31,13 +31,17 @@ proc source_func_sdc {} {
 # its tree and global-route repairs do.
 #
 # A level whose modes constrain different ports defines the two mode-change
-# hooks (the top, in flow/vicosa_cmp/eco_modes.tcl); for the others they do
-# nothing.
+# hooks (the top, in flow/vicosa_cmp/eco_modes.tcl), and a level whose tree
+# is edited on the routed database defines the clock hook (the top, in
+# flow/vicosa_cmp/eco_clock.tcl); for the others they do nothing.
 proc eco_before_shift {} {}
 proc eco_after_shift {} {}
+proc eco_clock_edits {spef} {}
+proc eco_clock_report {} {}
 if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
   source flow/vicosa_cmp/lane_hops.tcl
   source flow/vicosa_cmp/eco_modes.tcl
+  source flow/vicosa_cmp/eco_clock.tcl
 }
 proc eco_repair_hold {margin} {
   if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
@@ -126,6 +130,10 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 970 "Port buffers inserted: $port_count."
 report_elapsed port_buffers
 
+# Clock edits of a level that has them, on the source's parasitics
+eco_clock_edits $spef_file
+report_elapsed clock
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -157,6 +165,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source_func_sdc
 set_propagated_clock [all_clocks]
+eco_clock_report
 repair_design -slew_margin 15 -cap_margin 10
 report_elapsed slew
 

@@ -1,0 +1,197 @@
+=================================================
+The budget revision and the lane's close against it
+=================================================
+
+Runs 76 and later of the run table: the acceptance flow of the
+specification (section 11.3). The flat timing before the revision is that of
+the top's ECO result, the revision is made once from it, the lane is closed
+against the revised set by its ECO, and the top is timed flat again.
+
+1. Flat timing before the revision
+==================================
+
+``make FLAT_DIR=build/flat_run75 FLAT_THREADS=3 flat-timing flat-timing-shift``
+on the top's ECO result (run 75) with the lane's ECO result (run 72) read
+four times and the decoder's (run 61), one corner a session, 242 to 344 s a
+session. The script's own tables::
+
+    func SS   setup   -47.5 ps  tns   -278.0 ps    21 failing    hold  -26.6 ps  tns  -9296.0 ps    945 failing
+    func FF   setup   +67.2 ps  tns      0.0 ps     0 failing    hold  -37.4 ps  tns -16945.6 ps   2068 failing
+    shift SS  setup +5421.8 ps  tns      0.0 ps     0 failing    hold  +16.2 ps  tns      0.0 ps      0 failing
+    shift FF  setup +5562.3 ps  tns      0.0 ps     0 failing    hold  +11.9 ps  tns      0.0 ps      0 failing
+
+Worst hold path out of each lane at FF, functional mode::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    out       -15.4  u_lane0/u_compress/u_egress/g_entry[0].stored[289]$_DFF_P_/QN u_lane_out0/u_buffer/g_copy[4].g_group.g_ring[0].entry[289]$_DFF_P_/D
+    u_lane1    out        -7.5  u_lane1/u_compress/u_egress/g_entry[0].stored[358]$_DFF_P_/QN u_lane_out1/u_buffer/g_copy[5].g_group.g_ring[1].entry[358]$_DFF_P_/D
+    u_lane2    out       -37.4  u_lane2/u_compress/u_egress/g_entry[0].stored[391]$_DFF_P_/QN u_lane_out2/u_buffer/g_copy[6].g_group.g_ring[1].entry[391]$_DFF_P_/D
+    u_lane3    out       -16.4  u_lane3/u_compress/u_egress/g_entry[0].stored[391]$_DFF_P_/QN u_lane_out3/u_buffer/g_copy[6].g_group.g_ring[0].entry[391]$_DFF_P_/D
+
+Every path into a lane meets hold (worst +16.2 ps, ``scan_in[7]`` into
+``u_lane0``), and no path across a partition pin misses setup (worst +125.0
+ps at SS). The setup misses are the top's own ``cw_ready`` paths of run 75.
+The SS report gives hold only as the summary above. The budget table of this
+run is ``runs/budget_table_run75.rst``, written by ``make budget-table``.
+
+Against run 69 (the top before its ECO, ``runs/budget_revision.rst``) the
+functional FF hold went from -44.9 ps on 2,134 endpoints to -37.4 ps on
+2,068: the top's ECO leaves the hops between its stages and the lanes alone
+(specification, section 11.3), so these misses wait for the lanes.
+
+Why the top's own timing does not show them
+-------------------------------------------
+
+The sign-off command's timing of run 75 found hold misses on 4 endpoints
+only, none on a lane's outputs. It times the top on the partitions' Liberty
+views, which the flow writes with OpenSTA's ``write_timing_model``, and
+that writes one delay table for each clocked output arc, taken from the
+latest path. In the lane's fast view the arc from ``clk`` to
+``out_data[391]`` is 284.4 ps falling at the smallest load; in the flat run
+the same output falls 187.1 ps after the lane's clock pin. A lane output
+therefore reaches the top's hold check about 97 ps later in the views than
+in the layout, and the top's hold figures on the hops out of the lanes are
+optimistic by that much. The top's hold repair, which works on the same
+views, cannot see these paths either. Flat timing is the only check of
+them, and this weakness is listed in ``signoff/pending``.
+
+The path itself: the egress register of ``u_lane2`` is clocked at 306.9 ps
+at FF, behind its clock gate and about 31 ps before the lane's mean of
+338.3 ps, and ``u_lane2``'s clock pin is fed early (offset -10.9 ps at FF,
+run 75). The output stage that captures it is clocked at 418.2 ps, against
+the top's register mean of 367.1 ps at FF; 64 ps of data path then leave
+-37.4 ps of hold slack.
+
+2. The revision
+===============
+
+``python3 scripts/rebudget.py --setup build/flat_run75/ports_func_SS.tsv
+--hold build/flat_run75/ports_func_FF.tsv --run 75`` wrote
+``constraints/cmp_lane_budget.sdc`` and ``signoff/cmp_lane_budget.toml``::
+
+    in_*         input  min     7 max   433
+    in_ready     output min    31 max   466
+    out_* data   output min   -82 max   326
+    out_valid    output min   -33 max   555
+    out_ready    input  min    33 max   394
+    cfg_*        input  min    20 max   249
+    rst_n        input  min    16 max   403
+    scan_in      input  min    50 max   533
+    scan_out     output min     0 max   533
+
+The scan ports keep their first budgets (specification, section 11.3): they
+carry data only in scan shift, and the functional window that a revision
+gave ``scan_out`` in the trial of run 73 could not be met. Their flat
+figures stand in the generated files as comments (``scan_out`` 702.4 ps at
+SS, -29.4 ps at FF, with path slacks of +38.6 and +9.7 ps).
+
+The data outputs' minimum of -82 ps comes from ``u_lane2`` (-61.5 ps); the
+other lanes gave -34.3 to -37.7 ps.
+
+3. Lane ECO against the revised set (run 76, stopped at global route)
+=====================================================================
+
+``make NUM_CORES=8 eco-cmp_lane`` with the revised files in place, and an
+ECO script changed for the many cells that the revision asks for: the
+clock tree's cells kept locked and every other cell free to move in
+detailed placement, and a full global route in place of the incremental
+one that had stalled in run 73.
+
+- Repairs, on the source's extracted parasitics: shift-mode hold 948
+  buffers; functional hold 4,740 buffers on the 591 data outputs, and 62
+  more after the setup repair. Before routing, setup +40.0 ps at SS (the
+  lane's aim) and hold +15.0 ps at FF; 64,274 cells, 7,629 added.
+- The first attempt stopped in detailed placement (DPL-0033): registers
+  that the setup repair had resized were locked with the clock tree and
+  overlapped their neighbours. With resized cells left free, placement
+  moved 2,796 cells (largest move 17.8 um) and raised the wire length by
+  14%.
+- The global route ended with 2,681 overflowed edges after 30 iterations
+  (GRT-0116), every one of them in the band within 15 um of the lane's
+  south edge, where its 1,146 data port pins and the new hold buffers lie.
+  The run stopped there; no detailed route was started.
+
+This is the second attempt at closing the lane against a revision with a
+data-output minimum near -85 ps, after run 73. The revision was taken out
+of the tree again, and the ECO script changes of this run with it; the
+revised files are recorded above and ``scripts/rebudget.py`` writes them
+again from the same pin files.
+
+4. Where the output hold miss comes from
+========================================
+
+The worst path, ``u_lane2``'s egress register into ``u_lane_out2``'s ring
+entry at FF (section 1), with the functional constraints' 5% early and
+late derates on every delay:
+
+- launch clock 306.9 ps, about 323 ps before the early derate: the
+  register is behind its clock gate and clocked about 31 ps before the
+  lane's mean of 338.3 ps, and ``u_lane2``'s pin is fed 10.9 ps early;
+- capture clock 418.2 ps, about 398 ps before the late derate;
+- the derates add about 36 ps to the skew, of which clock reconvergence
+  pessimism removal gives back 13.8 ps (the common path ends at
+  ``clk_trunk_4``), and the hold uncertainty adds 8 ps;
+- 64 ps of data path, clock to pin, leave -37.4 ps.
+
+The top's own clock groups on the same database
+(``flow/vicosa_cmp/clock_report.tcl``, ``report_clock_groups`` on the
+run-75 ECO database with its SPEF read for each corner) lie within -24.9 to
++20.1 ps of the register mean at FF and -24.7 to +16.6 ps at SS; the
+``u_lane_out`` ring groups lie at -23.6 to +18.2 ps at FF. The tree is
+balanced to its design; the miss comes from the lanes' gated egress
+registers, from the derate on about 300 ps of clock path that the two ends
+do not share, and from the stages being clocked with the rest of the top.
+Taking it out at the top means clocking the output stages' ring gates
+early on purpose, by about 40 ps at FF. The setup of the data paths from
+the lanes into them leaves room for it (+262.5 ps at SS or more); the paths
+from the top's own logic into those gates and registers have not been
+looked at. It needs the top's tree built again.
+
+5. A what-if on the top's ring gates
+====================================
+
+The balance step of the top's tree put one pad buffer in front of each of
+the 80 ring gates of the output stages (``u_lane_out0`` to ``u_lane_out3``).
+Flat timing at FF was run again on the same databases with a copy of
+``scripts/flat_timing.tcl`` that sets the cell delay of those pads to 0 ps
+(``set_assigned_delay``) after reading the constraints; their wires keep
+their extracted parasitics. The copy is no stage of the flow::
+
+    as run (run 75)                                hold  -37.4 ps  tns -16945.6 ps  2068 failing
+    ring-gate pads at 0 ps                         hold  -12.8 ps  tns  -1148.4 ps   440 failing
+    ring-gate pads and the pad before them at 0    hold  -16.3 ps  tns  -2201.2 ps   576 failing  (9 gates)
+    ring-gate pads at 0, u_lane2 feed +13 ps       hold   -8.4 ps  tns   -856.6 ps   325 failing
+
+With the ring-gate pads at 0 ps and ``u_lane2``'s feed buffer 13 ps slower
+(the delay of one more buffer of the tree's type at FF), the worst path out
+of each lane is +3.1, +11.0, -1.2 and +2.2 ps, and the remaining misses lie
+inside the top: ``u_merge``'s ``pair_beat[1178]`` scan input (-8.4 ps, the
+sign-off miss of run 75) and the head registers of ``u_lane_out2`` and
+``u_lane_out3`` (-8.0 ps and less), which the top's hold repair can reach,
+and ``scan_in[7]`` into ``u_lane0`` (-0.3 ps), whose input delay moves with
+the register mean. Setup at FF stays positive (+86.2 ps); setup at SS was not
+run in this form.
+
+The top's ECO script therefore gets a clock hook
+(``flow/vicosa_cmp/eco_clock.tcl``): it takes out the pad buffer in front of
+each output-stage ring gate, and gives every partition whose latest register
+comes more than 10 ps before the top's register mean at FF one more buffer
+in front of its clock pin (``u_lane2`` and ``u_decoder`` on run 75), before
+the ECO's slew and hold repairs and its full reroute. The lanes' first port
+budgets stay in force until flat timing on that ECO result has been made.
+
+A repairs-only copy of the top's ECO with that hook, from the routed top of
+run 69 on the partitions' ECO views and stopped before placement (no stage
+of the flow), chose the feeds of ``u_lane2`` (-12.1 ps at FF) and
+``u_decoder`` (-15.6 ps), took out 80 ring-gate pads, and then read::
+
+    partition offsets at FF    u_decoder +4.1, u_lane0 +13.6, u_lane1 +17.3, u_lane2 +8.0, u_lane3 +17.2 ps
+    ring groups at FF          -44.4 to +9.7 ps from the register mean of 364.4 ps
+    shift hold repair          5,083 endpoints, 2,336 hold buffers (run 75: 2,865 and 1,647)
+    before the reroute         setup -45.6 ps at SS (tns -258.2 ps), hold -7.5 ps at FF, 99,134 cells
+
+The top's ECO with the hook has not been run; it is the next top run, and
+flat timing on its result decides the acceptance flow's next step. The
+lanes now lie 13.6 to 17.3 ps after the top's mean at FF, over the 10 ps of
+the specification (section 13.1) by up to 7.3 ps, since the earlier ring
+groups pull the mean down.
