@@ -195,3 +195,34 @@ flat timing on its result decides the acceptance flow's next step. The
 lanes now lie 13.6 to 17.3 ps after the top's mean at FF, over the 10 ps of
 the specification (section 13.1) by up to 7.3 ps, since the earlier ring
 groups pull the mean down.
+
+6. The partitions' ECOs run again (runs 77 to 79)
+=================================================
+
+The lane's and the decoder's ECO results (runs 72 and 61) were made with
+earlier ECO scripts, whose later changes only touch the top. Each ECO was
+run again from the same routed database in a folder of its own, with the
+thread count of its first run, and its final netlist, DEF and SPEF were
+compared with those of the first run, leaving out the lines that give the
+date and the program.
+
+- Run 77, decoder, 4 threads, with the ECO script of commit 1a82213: detailed
+  route 3,991 s, 0 violations, 42,434 cells, 19.9 GB peak. The netlist, DEF
+  and SPEF are the same as run 61's. The ECO script was edited while this
+  run went on, and OpenROAD reads its script as it goes: after the last step
+  of the run had written its database, it read the edited file at a moved
+  offset and stopped on a broken command. The final report was then made by
+  the flow's own step from that database.
+- Run 78, lane, 6 threads, with this commit's ECO script: detailed route
+  6,217 s, 0 violations, 59,534 cells, 22.4 GB peak, setup -12.0 ps at SS.
+  The netlist, DEF and SPEF are the same as run 72's, so run 72 was made at
+  that count too, and ``make signoff`` now runs the lane's ECO with 6
+  threads.
+- Run 79, decoder, 4 threads, with this commit's ECO script: 1 h 16 min,
+  19.9 GB peak. The netlist, DEF and SPEF are the same as run 61's.
+
+The partitions' ECO stamps in the build folder were not written from these
+runs, so ``make`` runs both ECOs again; by runs 78 and 79 they give the
+results of runs 72 and 61. A ``make eco-cmp_decoder`` started by mistake in
+the build folder was stopped after 32 minutes, before it had written a
+result.

@@ -38,7 +38,8 @@ step() {
 
 # The top is routed on the partitions' base views while the partition ECOs
 # run, and re-timed by its own ECO on their ECO views. Thread counts are
-# fixed so that the runs repeat: the lane 8, the decoder 4, the top 8. Peak
+# fixed so that the runs repeat: the lane 8 and its ECO 6 (the count at which
+# its ECO repeats run 72 exactly, run 78), the decoder 4, the top 8. Peak
 # memory (GB): lane route 21.4, lane ECO 21.8, decoder ECO 19.5, top route
 # 20.2; the decoder's ECO runs while the lane routes, ahead of the top.
 decoder_chain() {
@@ -47,7 +48,7 @@ decoder_chain() {
 }
 
 lane_chain() {
-  step layout-lane-eco make NUM_CORES=8 eco-cmp_lane &&
+  step layout-lane-eco make NUM_CORES=6 eco-cmp_lane &&
     step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
 }
 

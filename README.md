@@ -16,17 +16,18 @@ the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
 stages and repair cells grey).
 
-The design is **not signed off**. The layout figures below come from the
-runs named in each row (`runs/runs.rst`). Runs 69 to 72 were made with the
-flow of commit 9d9f707; this commit's ECO script differs from it in two
-hooks that only the top uses and in a switch that leaves the top's setup
-alone (runs 74 and 75, `runs/budget_revision.rst`), and `make` runs every
-ECO again because the script changed.
+The design is **not signed off**, and release 1.0 has not been made. The
+layout figures below come from the runs named in each row (`runs/runs.rst`).
+Runs 69 to 75 were made with the flow of commits 9d9f707 to 1a82213. This
+commit's ECO script adds a clock hook that only the top uses (section 5 of
+`runs/budget_acceptance.rst`), so `make` runs the top's ECO again; that run
+has not been made.
 
 - The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
-  (run 61, equal to runs 39 and 46 after a rebuild with the frozen outline).
-  That ECO was made with the ECO script before run 72, and the decoder's ECO
-  has not been run with the present one.
+  (run 61). Its ECO, run again in a folder of its own with this commit's
+  ECO script, gave the same netlist, DEF and SPEF (run 79,
+  `runs/budget_acceptance.rst`, section 6), and so did the lane's (run 78,
+  against run 72).
 - The lane, rebuilt from the RTL with the read pointer copies of commit
   4a88569 (review row R35), passes every check of its whole run but setup
   (run 72). Setup at SS misses by 12.0 ps on 2 endpoints behind a 71-load
@@ -37,32 +38,31 @@ ECO again because the script changed.
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
-  checks and synthesizes to 63,107 cells. On the base views of the routed
-  partitions it is routed in detail with no violation (run 69, 90,360
-  cells). The timing groups of the sign-off command find setup -50.9 ps at
-  SS on 10 endpoints (`cw_ready` into the merge's head flags), hold -8.0 ps
-  at FF and -39.8 ps on `rst_n` in shift mode, and 1,029 pins over the slew
-  limit at SS, against -340.5 ps of setup before the stages (run 35). The
-  clocks, placement, grid, power, macros, routing, lvs and drc groups pass
-  on it (drc on a sample of 318 of its 1,587 windows), and its static drop
-  is 1.14% on VDD and 1.31% on VSS against 1.5%. The lanes' port registers
-  lie -23.6 to +11.1 ps from the top's register mean at SS, against the
-  specification's 15 ps (`flow/vicosa_cmp/clock_report.tcl`).
-- Flat timing of runs 69, 72 and 61 finds no setup miss across any partition
-  pin (worst +114.4 ps) and hold misses at FF on the lanes' data outputs
-  into the strip stages (-44.9 ps, `u_lane2` worst), which the lanes' budget
-  revision is to pad. A trial revision from it was not applied
-  (`runs/budget_revision.rst`): the revision is to be made once from flat
-  timing on the top's ECO result.
-- The top's ECO now repairs slew and hold on the partitions' ECO views. Its
-  first attempt showed that the functional and shift constraints, read in
-  turn in one session, left each other's settings on the reset inputs
-  (run 74); its setup repair made the `cw_ready` path worse and is left out.
-  Run 75 is that ECO, routed again with no violation (93,869 cells, 3 h 30
-  min, 34.3 GB). Its timing groups find setup -47.5 ps at SS on 13
-  endpoints (the same `cw_ready` path), hold -8.1 ps at FF on 4 endpoints
-  and 174 pins over the slew limit at SS; the shift hold of `rst_n` is
-  repaired. No whole sign-off run of it has been made.
+  checks and synthesizes to 63,102 cells (the sign-off command's count). Routed on the base views of the
+  partitions (run 69) and then repaired by its ECO on their ECO views and
+  routed again with no violation (run 75, 93,869 cells), its whole
+  `signoff run` passes 25 groups, among them clocks, sdc, constrained,
+  exceptions, placement, grid, power (199.0 mW), macros, routing, lvs, ir
+  (1.14% on VDD, 1.31% on VSS) and drc (on 318 of its 1,587 windows), and
+  leaves slack, electrical and levels open: setup -47.5 ps at SS on 13
+  endpoints (`cw_ready` into the merge's head flags), hold -8.1 ps at FF on 4
+  endpoints, 174 pins over the slew limit at SS, and the lane's own run not
+  passing.
+- Flat timing of that top with the lane of run 72 and the decoder of run 61
+  finds no setup miss across any partition pin (worst +125.0 ps) and hold
+  misses on the lanes' data outputs into the strip stages: -37.4 ps at FF on
+  2,068 endpoints and -26.6 ps at SS on 945. The top's own timing cannot see
+  them, because the partitions' Liberty views give each clocked output the
+  latest path's delay (`signoff/pending`, row `view_hold`).
+- The budget revision made from that flat run asked each lane for 4,740 hold
+  buffers on its data outputs. The lane's ECO against it overflowed the
+  global route in the 15 um band along its south edge, where those buffers
+  and its 1,146 data pins lie (run 76), so the revision is not applied. A
+  flat what-if shows the skew can be taken out at the top instead: with the
+  pad buffers in front of the output stages' 80 ring gates at 0 ps and
+  `u_lane2`'s feed one buffer slower, FF hold comes to -8.4 ps and every lane
+  output is within 1.2 ps of meeting it. The top's ECO now makes those clock
+  edits (`flow/vicosa_cmp/eco_clock.tcl`); its run is the next step.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -84,10 +84,10 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -12.0, decoder +6.6, top -47.5 (timing groups, after its ECO) | runs 72, 61, 75 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -12.0, decoder +6.6, top -47.5 (whole run, after its ECO) | runs 72, 61, 75 |
 | Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -8.1 at FF in both modes | runs 72, 61, 75 |
 | Slew at every pin | at most 0.32 ns | lane none, decoder none, top 174 pins at SS (1,029 before its ECO) | runs 72, 61, 75 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -50.9 (inside the top, none across a partition pin) / -44.9 (lane data outputs into the strip stages), top before its ECO (`runs/budget_revision.rst`) | runs 69, 72, 61 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -47.5 (inside the top, none across a partition pin) / -37.4 (lane data outputs into the strip stages, -26.6 at SS), top after its ECO (`runs/budget_acceptance.rst`) | runs 75, 72, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
@@ -95,11 +95,11 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 39.5 (before the stages) | runs 72, 61, 35 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (routed top before its ECO, each lane at 28.1 mW) | runs 72, 61, 69 |
-| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW | runs 72, 61 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 72, 61, 75 |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 199.0 mW with its partitions | runs 72, 61, 75 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the top's drc on 318 of its 1,587 windows, the top before its ECO) | runs 72, 61, 69 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the top's drc on 318 of its 1,587 windows) | runs 72, 61, 75 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
@@ -164,9 +164,12 @@ from a clean checkout in one go. Measured stage times with these thread
 counts, on a shared machine (runs 45 to 52, `scripts/stage_memory.py`, GB of
 2^30 bytes): the lane's base flow 118 minutes (21.7 GB in detailed routing)
 and its ECO 87 minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its
-ECO 74 minutes (19.0 GB); the top 21 minutes from synthesis to placement. The
-whole sign-off runs took 13 minutes (decoder), 14 (lane) and 66 (top, run
-35).
+ECO 74 minutes (19.0 GB); the top 21 minutes from synthesis to placement,
+its detailed route 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 30 min
+(34.3 GB, run 75). The whole sign-off runs took 13 minutes (decoder), 14
+(lane) and 105 (top, run 75, 6 cores). From the top's route and ECO alone,
+`make signoff` cannot end within 6 hours on this machine; it has not been
+run from a clean checkout.
 
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
 `final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
@@ -182,5 +185,4 @@ writes the delivery for chip integration under `build/handoff` from the
 finished ECO layouts and runs no flow stage: each level's GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
-file, when an input is missing. It has not yet run, because the top has no
-ECO result.
+file, when an input is missing. It has not yet been run.
