@@ -24,6 +24,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/flow/$(1)/results/asap7/$(1)/base
 stamp   = build/flow/$(1)/stamps/$(2)
 
+# The routed result of each partition that the top is timed on, assembled
+# with, signed off and handed off: the lane's flavour swap of its ECO result
+# (make vt-cmp_lane), the decoder's ECO result. The variant is also the name
+# of the stage's stamp.
+final_variant_cmp_lane    := vt
+final_variant_cmp_decoder := eco
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -186,7 +193,7 @@ $(2)-$(1):
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level),view-base,base/6_final,$(TOP_BUILD_VIEWS))))
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level),view,eco/6_final,$(TOP_VIEWS))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level),view,$(final_variant_$(level))/6_final,$(TOP_VIEWS))))
 
 .PHONY: views-base-$(TOP) views-$(TOP)
 views-base-$(TOP): $(addprefix view-base-,$(PARTITIONS))
@@ -300,17 +307,18 @@ signoff:
 # Hand-off for chip integration
 # ============================================================================
 
-# Copies the ECO layouts and the views that the top was re-timed and signed
-# off on, and writes the top's abstract and the standalone constraints. It
+# Copies the partitions' final layouts and the views that the top was
+# re-timed and signed off on, and writes the top's abstract and the standalone constraints. It
 # runs no flow stage and stops, naming the file, when an input is missing.
 .PHONY: handoff handoff-check
+handoff_env = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_WORK=$(TOP_WORK) \
+              VIEW_CORNERS='$(VIEW_CORNERS)' LANE_VARIANT=$(final_variant_cmp_lane) \
+              DECODER_VARIANT=$(final_variant_cmp_decoder)
 handoff:
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_WORK=$(TOP_WORK) \
-	  VIEW_CORNERS='$(VIEW_CORNERS)' bash scripts/handoff.sh
+	$(handoff_env) bash scripts/handoff.sh
 
 handoff-check:
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) TOP_WORK=$(TOP_WORK) \
-	  VIEW_CORNERS='$(VIEW_CORNERS)' bash scripts/handoff.sh --check
+	$(handoff_env) bash scripts/handoff.sh --check
 
 include scripts/physical.mk
 

@@ -226,7 +226,7 @@ block for the partitions' views.
        at FF
      - ``cmp_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
        (``min_clock_tree_path``, ``max_clock_tree_path``)
-     - lane run 72
+     - lane run 72; the views of run 81 are the same files
    * - ``cmp_decoder`` view latency on ``clk``, rising, earliest to latest
        register
      - 195.9 to 237.2 ps at SS, 147.1 to 180.3 ps at TT, 119.2 to 148.5 ps
@@ -235,8 +235,8 @@ block for the partitions' views.
      - decoder run 61
    * - ``cmp_lane`` and ``cmp_decoder`` mean register insertion at SS
      - 264.9 ps (lane), 235.6 ps (decoder)
-     - the flow's final reports of the ECO results
-     - lane run 72, decoder run 61
+     - the flow's final reports of the final results
+     - lane run 81, decoder run 61
 
 The target for the mean insertion of the top's registers is given in the
 specification, section 13.1.
@@ -364,9 +364,11 @@ against sign-off figures:
 =================
 
 ``make handoff`` writes the delivery under ``build/handoff``. It runs no
-flow stage and stops, naming the file, when any input is missing. Every
-level is delivered from its ECO result. The partitions' files are copies of
-their ECO databases and of the views written from them, and the script
+flow stage and stops, naming the file, when any input is missing. Each
+level is delivered from its final result: the lane from the flavour swap of
+its ECO result (variant ``vt``), the decoder and the top from their ECO
+results. The partitions' files are copies of those databases and of the
+views written from them, and the script
 checks that the views' record still names that database before it copies
 anything. The top was placed and routed on views of the partitions' routed
 base databases, and its ECO repaired and timed it on the delivered views,
@@ -403,7 +405,8 @@ below.
      - ``constraints/vicosa_cmp_func.sdc``, ``_shift.sdc``
    * - ``LEVEL/LEVEL.gds``
      - Partition layout
-     - ``build/flow/LEVEL/results/asap7/LEVEL/eco/6_final.gds``
+     - ``build/flow/LEVEL/results/asap7/LEVEL/VARIANT/6_final.gds``, where
+       VARIANT is ``vt`` for the lane and ``eco`` for the decoder
    * - ``LEVEL/LEVEL.lef``
      - Partition LEF view
      - ``build/topflow/views/LEVEL.lef``
@@ -412,10 +415,10 @@ below.
      - ``build/topflow/views/LEVEL_slow.lib`` and the others
    * - ``LEVEL/LEVEL.v``
      - Partition final netlist
-     - ``eco/6_final.v`` of the partition
+     - ``VARIANT/6_final.v`` of the partition
    * - ``LEVEL/LEVEL.spef``
      - Partition parasitics
-     - ``eco/6_final.spef`` of the partition
+     - ``VARIANT/6_final.spef`` of the partition
    * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Partition constraints by mode
      - ``constraints/LEVEL_func.sdc``, ``_shift.sdc``

@@ -333,8 +333,8 @@ one minute, and fails if either check cannot run. They are listed below.
 database and shifts a 16-bit fixed pattern and 64 random bits through every
 chain at zero delay in Icarus, with ``scan_en`` high. A partition's chain
 lengths are checked against the lengths that the stitch step logged. For the
-top, each partition's netlist comes from its newest database (``eco/6_final``,
-then ``base/6_final``, else the stage written last), and chain i is expected
+top, each partition's netlist comes from its newest database (``vt/6_final``,
+``eco/6_final``, then ``base/6_final``, else the stage written last), and chain i is expected
 to be the top segment plus chain i of the four lanes and the decoder. Flop
 outputs get 50 ps of delay in the simulation, because clock buffers and gates
 add delta cycles only and could otherwise let a later-clocked flop take the

@@ -226,3 +226,72 @@ runs, so ``make`` runs both ECOs again; by runs 78 and 79 they give the
 results of runs 72 and 61. A ``make eco-cmp_decoder`` started by mistake in
 the build folder was stopped after 32 minutes, before it had written a
 result.
+
+The stamps were written later from ``make``'s own hash of each ECO's inputs,
+once the results in the build folder had been compared with those of runs 78
+and 79: netlist and DEF are the same, and the SPEF differs only in its date
+line.
+
+7. The lane's setup by flavour swap (run 81)
+============================================
+
+The lane's last miss was setup at SS, -12.0 ps on 2 endpoints behind the
+71-load select net of ``u_compress/u_select`` (run 72). Of the 13 cells on
+that path after the launching register, 12 were LVT. ``make vt-cmp_lane``
+runs ``flow/common/eco_vt.tcl`` on the ECO result: it gives LVT cells on
+setup paths under 5 ps their SLVT twins, which share footprint and pins, so
+the routing stays as it is and only the GDS is written again. That stage had
+been tried once (runs 41 and 44) and left unused, because its GDS lacked M2
+shapes of its database and failed lvs.
+
+Four tries, with the flow of this commit's ``eco_vt.tcl`` at the end:
+
+- a. With the old script, reading the ECO's filled database: 21 cells
+  swapped, setup +10.0 ps. The path's pins come from the endpoint back to
+  the clock port, so 8 of the 21 were clock buffers on the launch path, and
+  the lane's mean clock arrival at SS moved from 264.9 to 259.8 ps and its FF
+  hold from 11.9 to 6.9 ps. Its whole GDS, checked by
+  ``signoff run --only routing,drc,lvs``, lacked 9 M2 shapes of the
+  database (lvs fails ``gds/wires``). Its DEF, 40 MB against the ECO's 75 MB,
+  held every routed wire re-encoded as connected paths: the session's
+  ``extract_parasitics`` had rewritten the wires in its own order, and dropped
+  patch shapes, before ``write_db``. The sign-off command's routing check
+  gives the same cause in its note ("extract_parasitics drops them, so write
+  the database and the DEF before it"). The flow's own final report writes
+  its database before it extracts.
+- b. Cells taken only after the launching register and off clock nets: 0
+  swapped, since the pins were still read in the listed order and the
+  registers' escaped names were not found.
+- c. Stopped while running, once the parasitics fix below was found.
+- d. This commit's script: the pins are read from the launch side, clock
+  cells and registers are left alone, names with brackets are looked up in
+  their escaped form, and the session reads the ECO's own SPEF instead of
+  extracting. 13 cells swapped on the 2 paths, none for slew::
+
+    [INFO FLW-0980] Round 1: 2 setup paths under 5 ps, 13 cells swapped.
+    [INFO FLW-0940] 6_0_vt_func slow  setup     11.5 ps  tns        0.0 ps  hold     33.9 ps
+    [INFO FLW-0940] 6_final  fast  setup    152.8 ps  tns        0.0 ps  hold      8.0 ps
+
+  The DEF differs from the ECO's in the 13 component lines alone, and the
+  clock tree is untouched (mean 264.9 ps at SS). The lane's views written
+  from this database (LEF and Liberty at SS, TT and FF) are byte for byte
+  those of the ECO result, since every swapped cell is on a path between two
+  of the lane's registers.
+
+The whole sign-off run of run 81 (``signoff run signoff/cmp_lane.toml``)
+passed every group but slack, which failed only on the stale pending row of
+the lane's setup miss; setup was +11.5 ps at SS and hold +2.3 ps. With that
+row removed, the whole run was made again with ``--record``:
+
+    SIGNOFF PASS cmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +11.5 ps at SS on 35,370 timed endpoints, hold +2.3 ps, lvs 7 of
+7, routing 6 of 6, and drc on 37 of the die's 182 windows. Its figures are in
+``runs/signoff.csv``.
+
+The lane's final result is therefore the flavour swap of its ECO result
+(variant ``vt``). The Makefile names it (``final_variant_cmp_lane``), and the
+top's views, its assembled GDS, flat timing, ``make handoff`` and the
+sign-off configurations read it. The top's GDS step is now a stage of its
+own (``gds-vicosa_cmp``), since the top's ECO database does not depend on
+the partitions' layouts.

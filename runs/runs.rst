@@ -89,6 +89,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 77   cmp_decoder  ECO           +5.6      0           +9.2    .         0       42,434    again, script of 1a82213, same result
 78   cmp_lane     ECO           -12.0     -24         +8.0    .         0       59,534    again, 6 threads, same as run 72
 79   cmp_decoder  ECO           +5.6      0           +9.2    .         0       42,434    again, this script, same as run 61
+81   cmp_lane     flavour swap  +11.5     0           +2.3    .         0       59,534    13 SLVT swaps, SIGNOFF PASS
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -105,8 +106,8 @@ of the staged RTL with the lane's ECO attempts (runs 69 to 72,
 ``runs/top_detail_route.rst``), and the flat timing of those runs, the trial
 budget revision and the top's ECO (runs 73 to 75,
 ``runs/budget_revision.rst``), and the acceptance flow's flat timing of the
-top's ECO result, the budget revision and the lane's ECO against it, and the partitions' ECOs run again (runs 76
-to 79, ``runs/budget_acceptance.rst``).
+top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
+the lane's flavour swap (runs 76 to 81, ``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

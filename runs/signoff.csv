@@ -20,8 +20,8 @@ cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
 cmp_lane,hold_slack_ns,0.002346
 cmp_lane,period_ns,0.888
-cmp_lane,power_mw,29.0349
-cmp_lane,setup_slack_ns,-0.012023
+cmp_lane,power_mw,29.0351
+cmp_lane,setup_slack_ns,0.011534
 cmp_lane,synth_cells,53194
 cmp_lane,timed_endpoints,35370
 cmp_lane,wire_length_um,396597

@@ -9,8 +9,9 @@ FLAT_THREADS ?= 2
 # Inputs
 # ----------------------------------------------------------------------------
 
-# Each level is read from its eco variant once that has a final netlist
-flat_variant = $(if $(wildcard build/flow/$(1)/results/asap7/$(1)/eco/6_final.v),eco,base)
+# Each partition is read from its final variant (final_variant_LEVEL in the
+# Makefile) once that has a final netlist, else from its base result
+flat_variant = $(if $(wildcard build/flow/$(1)/results/asap7/$(1)/$(final_variant_$(1))/6_final.v),$(final_variant_$(1)),base)
 flat_results = build/flow/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))
 flat_reports = build/flow/$(1)/reports/asap7/$(1)/$(call flat_variant,$(1))
 

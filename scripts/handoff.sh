@@ -22,6 +22,7 @@ OUT=${HANDOFF_OUT:-build/handoff}
 
 top=vicosa_cmp
 partitions="cmp_lane cmp_decoder"
+declare -A variant=([cmp_lane]=${LANE_VARIANT:-vt} [cmp_decoder]=${DECODER_VARIANT:-eco})
 top_views=$TOP_WORK/views
 top_stamps=$TOP_WORK/stamps
 top_results=$TOP_WORK/$top/results/asap7/$top/eco
@@ -46,13 +47,15 @@ require() {
 # Partition databases and their views
 # ----------------------------------------------------------------------------
 
-# Every level is handed off from its ECO result. A stage's stamp is removed
+# Every partition is handed off from its final result (the lane's flavour
+# swap of its ECO result, the decoder's ECO result), the top from its ECO
+# result. A stage's stamp is removed
 # when it starts and written when it ends, so it stands only for a finished
 # run, and the view record names the database that the views came from.
 declare -A database
 for level in $partitions; do
-  database[$level]=$FLOW_WORK/$level/results/asap7/$level/eco/6_final
-  require "$level ECO stamp" "$FLOW_WORK/$level/stamps/eco"
+  database[$level]=$FLOW_WORK/$level/results/asap7/$level/${variant[$level]}/6_final
+  require "$level ${variant[$level]} stamp" "$FLOW_WORK/$level/stamps/${variant[$level]}"
   require "$level view record" "$top_stamps/view-$level"
   for kind in odb gds v spef; do
     require "$level $kind" "${database[$level]}.$kind"
@@ -71,6 +74,7 @@ for kind in odb gds v spef; do
   require "$top $kind" "$top_results/6_final.$kind"
 done
 require "$top ECO stamp" "$top_stamps/eco"
+require "$top assembled GDS stamp" "$top_stamps/eco_gds"
 for file in constraints/port_drivers.sdc flow/$top/view.sdc scripts/standalone_sdc.tcl \
             "${STANDALONE_HELPER:-/opt/signoff/sdc.tcl}"; do
   require "constraint input" "$file"
@@ -85,15 +89,15 @@ if [ $missing -ne 0 ]; then
   fail "$missing input files are missing"
 fi
 
-# The views must still be those of the ECO database: the record holds the
+# The views must still be those of the final database: the record holds the
 # source and the hash that the view rule took over the database and the
 # view constraints
 for level in $partitions; do
   hash=$({ sha256sum "${database[$level]}.odb" flow/$top/view.sdc constraints/${level}_func.sdc;
            echo "$VIEW_CORNERS"; } | sha256sum | cut -c1-32)
   recorded=$(cat "$top_stamps/view-$level")
-  if [ "$recorded" != "eco/6_final $hash" ]; then
-    fail "$level: the views record '$recorded', not eco/6_final $hash"
+  if [ "$recorded" != "${variant[$level]}/6_final $hash" ]; then
+    fail "$level: the views record '$recorded', not ${variant[$level]}/6_final $hash"
   fi
 done
 

@@ -3,7 +3,8 @@
 # ============================================================================
 
 PHYSICAL_LEVELS := cmp_lane cmp_decoder vicosa_cmp
-PHYSICAL_STAGES := eco/6_final base/6_final base/5_route base/4_cts base/3_place
+# The lane's flavour swap (vt) comes first; the other levels have none
+PHYSICAL_STAGES := vt/6_final eco/6_final base/6_final base/5_route base/4_cts base/3_place
 PHYSICAL_DIR    := build/physical
 PHYSICAL_VIEWS  ?= build/topflow/views
 

@@ -24,11 +24,12 @@ lane_results=build/flow/cmp_lane/results/asap7/cmp_lane
 decoder_results=build/flow/cmp_decoder/results/asap7/cmp_decoder
 top_results=build/topflow/vicosa_cmp/results/asap7/vicosa_cmp
 
-# An ECO result comes first, then the routed base, else the stage written last
+# A flavour swap (the lane's vt variant) comes first, then an ECO result, then
+# the routed base, else the stage written last
 newest_database() {
   local results=$1
   local final
-  for final in "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
+  for final in "$results/vt/6_final.odb" "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
     if [ -f "$final" ]; then
       echo "$final"
       return

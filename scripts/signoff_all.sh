@@ -47,8 +47,10 @@ decoder_chain() {
     step signoff-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4
 }
 
+# The lane's final result is the flavour swap of its ECO result (vt variant)
 lane_chain() {
   step layout-lane-eco make NUM_CORES=6 eco-cmp_lane &&
+    step layout-lane-vt make NUM_CORES=4 vt-cmp_lane &&
     step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
 }
 
@@ -68,7 +70,7 @@ step layout-top make NUM_CORES=8 final-vicosa_cmp
 
 wait $lane
 wait $decoder
-step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp
+step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp gds-vicosa_cmp
 step signoff-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 8
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,15 @@
 include = "signoff/cmp_lane.limits.toml"
 design  = "designs/cmp_lane.json"
 
+# The routed result signed off: the flavour swap of the ECO result (make
+# vt-cmp_lane); -D variant=eco reads the ECO result itself
+[vars]
+variant = "vt"
+
 [files]
 synth = "build/flow/cmp_lane/results/asap7/cmp_lane/base/1_2_yosys.v"
-odb   = "build/flow/cmp_lane/results/asap7/cmp_lane/eco/6_final.odb"
-gds   = "build/flow/cmp_lane/results/asap7/cmp_lane/eco/6_final.gds"
+odb   = "build/flow/cmp_lane/results/asap7/cmp_lane/$variant/6_final.odb"
+gds   = "build/flow/cmp_lane/results/asap7/cmp_lane/$variant/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_128x64"

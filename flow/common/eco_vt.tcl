@@ -9,17 +9,21 @@ source flow/common/stage_report.tcl
 # new routing, only a new GDS. This round takes the last setup and slew
 # misses that the ECO's reroute left, where another full reroute would cost
 # some 90 minutes.
+#
+# The session takes its parasitics from the ECO's own SPEF and runs no
+# extraction: extract_parasitics rewrites the routed wires in its own order,
+# and a database written after it lost M2 shapes that the GDS then lacked
+# (4 in run 44 and 9 in the first try of run 81, both failing lvs). The flow's
+# final report writes its database before it extracts. The session reads the
+# ECO's filled database, the input of that final report.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db $::env(ECO_SOURCE)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set spef_file $::env(OBJECTS_DIR)/6_0_vt_source.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_file
+set spef_file $::env(ECO_SOURCE)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_file
 }
@@ -46,6 +50,27 @@ proc faster_twin {inst} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# The database keeps the brackets of flattened register names escaped
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# A cell that drives a clock net belongs to the tree
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_to_twin {inst} {
   set twin [faster_twin $inst]
   if {$twin eq ""} {
@@ -59,19 +84,43 @@ proc swap_to_twin {inst} {
 # that the reading with one corner loaded also passes
 set margin 5e-12
 set swapped 0
+set sequential {^(SDF|DFF|ICG|DHL|DLL|fakeram|fakeregfile)}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 for {set round 1} {$round <= 6} {incr round} {
   set count 0
   set paths [find_timing_paths -path_delay max -group_path_count 2000 \
                                -endpoint_path_count 1 -slack_max $margin]
   foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
+    # With propagated clocks a path's pins begin with its launch clock
+    # path. Only cells after the launching register (or port) are swapped:
+    # a swapped clock buffer moves the level's insertion, which its views
+    # and the top's tree count on (the first try of run 81 took the lane's
+    # clock mean at SS from 264.9 to 259.8 ps and its FF hold from 11.9 to
+    # 6.9 ps).
+    # The path lists its pins from the endpoint back, so they are read in
+    # reverse.
+    set data_path 0
+    foreach pin [lreverse [[$path_end path] pins]] {
       set pin_name [get_full_name $pin]
       set slash [string last / $pin_name]
       if {$slash < 0} {
+        set data_path [expr {$pin_name ni $clock_ports}]
         continue
       }
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [string match SDFH* [[$inst getMaster] getName]]} {
+      set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 983 "No instance for path pin $pin_name."
+      }
+      if {[regexp $sequential [[$inst getMaster] getName]]} {
+        set data_path 1
+        continue
+      }
+      if {!$data_path || [is_clock_cell $inst]} {
         continue
       }
       incr count [swap_to_twin $inst]
@@ -98,10 +147,12 @@ foreach line [split $slew_report "\n"] {
   if {[llength $line] < 4 || ![string match */* $pin_name] || ![string match *VIOLATED* $line]} {
     continue
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    continue
+  set slash [string last / $pin_name]
+  set inst  [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 984 "No instance for slew pin $pin_name."
   }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   set net [$iterm getNet]
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
   if {$driver ne "NULL"} {

@@ -77,17 +77,15 @@ final-$(TOP): route-$(TOP)
 # ----------------------------------------------------------------------------
 
 # The top is routed on views of the partitions' base databases. Its ECO reads
-# the views of their ECO results and repairs slew, hold and setup on them,
-# as the partition ECOs do, and its GDS holds the partitions' ECO layouts.
+# the views of their final results and repairs slew, hold and setup on them,
+# as the partition ECOs do.
 # It leaves setup alone (ECO_SKIP_SETUP): the top's setup misses are long
 # strip wires from the cw_ready and rb_data pins, and the setup repair, which
 # moves the nets it touches from extracted parasitics to placement estimates,
 # took the worst of them from -50.7 to -62.9 ps (run 74, repairs only).
-top_eco_gds    = $(foreach level,$(PARTITIONS),$(call partition_results,$(level))/eco/6_final.gds)
 top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
-                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SKIP_SETUP=1 \
-                 ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
-top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) $(top_eco_gds) \
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SKIP_SETUP=1
+top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_clock.tcl \
                  flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
@@ -101,12 +99,29 @@ eco-$(TOP): final-$(TOP) views-$(TOP)
 	if [ -f $(TOP_STAMPS)/eco ] && [ "$$(cat $(TOP_STAMPS)/eco)" = "$$hash" ]; then \
 	  echo "eco-$(TOP): inputs unchanged"; \
 	else \
-	  rm -f $(TOP_STAMPS)/eco && \
+	  rm -f $(TOP_STAMPS)/eco $(TOP_STAMPS)/eco_gds && \
 	  mkdir -p $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/eco && \
 	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
 	    -o $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/eco/6_0_eco.time \
 	    $(top_orfs) $(top_eco_vars) run && \
 	  $(top_orfs) $(top_eco_vars) do-6_report && \
-	  $(top_orfs) $(top_eco_vars) do-gds && \
 	  echo $$hash > $(TOP_STAMPS)/eco; \
+	fi
+
+# The assembled GDS of the ECO result holds the partitions' final layouts,
+# which the database does not depend on, so a partition's flavour swap
+# redoes only this step.
+top_eco_gds        = $(foreach level,$(PARTITIONS),$(call partition_results,$(level))/$(final_variant_$(level))/6_final.gds)
+top_eco_gds_vars   = $(top_eco_vars) ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
+top_eco_gds_inputs = $(TOP_STAMPS)/eco $(top_eco_gds)
+
+.PHONY: gds-$(TOP)
+gds-$(TOP): eco-$(TOP)
+	@hash=$$({ sha256sum $(top_eco_gds_inputs); echo '$(top_eco_gds_vars)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/eco_gds ] && [ "$$(cat $(TOP_STAMPS)/eco_gds)" = "$$hash" ]; then \
+	  echo "gds-$(TOP): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/eco_gds && \
+	  $(top_orfs) $(top_eco_gds_vars) do-gds && \
+	  echo $$hash > $(TOP_STAMPS)/eco_gds; \
 	fi

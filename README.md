@@ -28,13 +28,16 @@ has not been made.
   ECO script, gave the same netlist, DEF and SPEF (run 79,
   `runs/budget_acceptance.rst`, section 6), and so did the lane's (run 78,
   against run 72).
-- The lane, rebuilt from the RTL with the read pointer copies of commit
-  4a88569 (review row R35), passes every check of its whole run but setup
-  (run 72). Setup at SS misses by 12.0 ps on 2 endpoints behind a 71-load
-  select net: the ECO repairs it to its 40 ps aim, and its full reroute lays
-  that net slower again (52 ps in run 72, 30 ps in run 60). A fanout limit
-  (run 67) and keeping the wires of unchanged nets (run 70) failed
-  (`runs/top_detail_route.rst`), so it stands as a listed miss.
+- The lane's whole `signoff run` ends in SIGNOFF PASS on its final result,
+  the flavour swap of its ECO result (run 81, variant `vt`): 13 LVT cells on
+  the 2 setup paths behind a 71-load select net took their SLVT twins on the
+  routed database, with no new routing, and setup at SS went from -12.0 to
+  +11.5 ps; hold is +2.3 ps. The swap stage had lost M2 shapes from its GDS
+  before (runs 41 and 44), because the session extracted parasitics, which
+  rewrites the routed wires, before writing its database; it now reads the
+  ECO's own SPEF (`runs/budget_acceptance.rst`, section 7). The lane's views
+  written from the swapped database are the same files as those of its ECO
+  result.
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
@@ -84,22 +87,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane -12.0, decoder +6.6, top -47.5 (whole run, after its ECO) | runs 72, 61, 75 |
-| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -8.1 at FF in both modes | runs 72, 61, 75 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 174 pins at SS (1,029 before its ECO) | runs 72, 61, 75 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -47.5 (whole run, after its ECO) | runs 81, 61, 75 |
+| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -8.1 at FF in both modes | runs 81, 61, 75 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 174 pins at SS (1,029 before its ECO) | runs 81, 61, 75 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -47.5 (inside the top, none across a partition pin) / -37.4 (lane data outputs into the strip stages, -26.6 at SS), top after its ECO (`runs/budget_acceptance.rst`) | runs 75, 72, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 592.8 | runs 72, 61, 69 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 39.5 (before the stages) | runs 72, 61, 35 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 592.8 | runs 81, 61, 69 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 39.5 (before the stages) | runs 81, 61, 35 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 72, 61, 75 |
-| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 199.0 mW with its partitions | runs 72, 61, 75 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 75 |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 199.0 mW with its partitions | runs 81, 61, 75 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the top's drc on 318 of its 1,587 windows) | runs 72, 61, 75 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the lane's drc on 37 of its 182 windows, the top's on 318 of its 1,587) | runs 81, 61, 75 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
@@ -173,7 +176,8 @@ run from a clean checkout.
 
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
 `final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
-every level, `vt-LEVEL` for flavour swaps on an ECO result (not used), and
+every level, `vt-LEVEL` for flavour swaps on an ECO result (the lane's final
+result), `gds-vicosa_cmp` for the top's assembled GDS, and
 `views-base-vicosa_cmp` and `views-vicosa_cmp` for the partition views (LEF
 and Liberty at SS, TT and FF) of the routed base and the ECO databases. Each
 stage runs again only when the content of its inputs changes. `build/` holds
