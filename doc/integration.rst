@@ -216,10 +216,17 @@ block for the partitions' views.
      - 70.2 ps at SS, 52.2 ps at TT, 41.8 ps at FF
      - the sign-off command's clocks group (port register mean)
      - top run 69
-   * - ``vicosa_cmp`` view latency on ``clk`` and ``pclk``, SS, TT and FF
-     - not yet measured
+   * - ``vicosa_cmp`` view latency on ``clk`` and ``pclk``, rising,
+       earliest to latest register
+     - ``clk`` 290.1 to 615.1 ps at SS, 231.6 to 474.7 ps at TT, 318.2 to
+       394.2 ps at FF; ``pclk`` 54.9 to 60.2 ps at SS, 41.9 to 46.1 ps at TT,
+       34.5 to 38.0 ps at FF. The earliest ``clk`` figure at SS and TT lies
+       below the one at FF, which no register of the top's own report shows
+       (542.0 ps at SS, 325.4 ps at FF); its cause was not looked into, and the
+       figure is given as the view carries it
      - ``vicosa_cmp_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make handoff`` on the top's ECO result, not yet run
+       (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - ``make handoff`` on the top's ECO result of run 80
    * - ``cmp_lane`` view latency on ``clk``, rising, earliest to latest
        register
      - 209.3 to 279.2 ps at SS, 159.1 to 208.9 ps at TT, 130.2 to 170.2 ps

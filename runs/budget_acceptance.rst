@@ -295,3 +295,120 @@ top's views, its assembled GDS, flat timing, ``make handoff`` and the
 sign-off configurations read it. The top's GDS step is now a stage of its
 own (``gds-vicosa_cmp``), since the top's ECO database does not depend on
 the partitions' layouts.
+
+8. The top's ECO with the clock edits (run 80)
+==============================================
+
+Run 80 is the top's ECO of run 75 with the clock edits of
+``flow/vicosa_cmp/eco_clock.tcl`` made first (section 5), on the same routed
+base database (run 69) and the partitions' final views. The edits, as the
+ECO logged them::
+
+    [INFO FLW-0978] Feed of u_decoder  offset  -15.6 ps at fast, one buffer to add.
+    [INFO FLW-0978] Feed of u_lane2    offset  -12.1 ps at fast, one buffer to add.
+    [INFO FLW-0976] Ring gates of the output stages: 80 pad buffers taken out, 0 gates with none.
+
+The three other partitions' feeds were left alone (+8.5, +12.2 and +12.1 ps
+at FF). The incremental global route took the deleted pad buffers and nets
+without complaint (3 s). Before the reroute the functional repair read::
+
+    [INFO FLW-0940] 6_0_eco_func slow  setup    -45.6 ps  tns     -258.2 ps  hold      7.7 ps
+    [INFO FLW-0940] 6_0_eco_func fast  setup     71.0 ps  tns        0.0 ps  hold     -7.5 ps
+    [INFO FLW-0940] 6_0_eco_func cells 99134  buffers 36888  clock buffers 3694
+
+with 2,336 hold buffers in shift mode (1,647 in run 75), since the ring
+registers now capture earlier. The detailed route took 9,823 s and ended
+with no violation; the whole ECO took 2 h 53 min with a peak of 33.9 GB
+(32.4 GiB). The flow's final report::
+
+    [INFO FLW-0940] 6_final  slow  setup    -45.1 ps  tns     -229.5 ps  hold      3.7 ps
+    [INFO FLW-0940] 6_final  fast  setup     85.7 ps  tns        0.0 ps  hold     -7.7 ps
+
+The lanes now land 6.0 to 14.5 ps after the top's register mean at FF
+(``u_lane1`` +14.5, over the 10 ps of the specification, section 13.1), and
+``u_decoder`` +2.8 ps.
+
+The GDS was then assembled with the lane's swapped layout
+(``make gds-vicosa_cmp``), and the lane's views were written again from
+its swapped database; they are the same files.
+
+Flat timing (``make flat-timing flat-timing-shift`` with
+``FLAT_DIR=build/flat_run80``, the lane of run 81 and the decoder of run
+61), the script's own lines::
+
+    func SS   setup   -43.5 ps  TNS  -215.0 ps  16 failing   hold    2.7 ps  0 failing
+    func FF   setup   +84.8 ps                   0 failing   hold   -8.0 ps  21 failing, TNS -25.8 ps
+    shift SS  setup +5420.8 ps                   0 failing   hold   14.5 ps  0 failing
+    shift FF  setup +5561.1 ps                   0 failing   hold   11.9 ps  0 failing
+
+No setup path across a partition pin misses (worst +114.0 ps, out of
+``u_lane3``). At FF, 17 lane output pins still miss hold, by 1.8 ps at most
+(``u_lane0`` out_data[297] and its neighbours into ``u_lane_out0``'s fifth
+copy, and one of ``u_lane2``), against 2,068 endpoints and -37.4 ps in run
+75; the other four misses are the top's own scan inputs behind lane port
+nets (-8.0 ps on ``u_merge/pair_beat[1178]``). At SS no endpoint misses
+hold, against 945 in run 75. The table of budgets against flat arrivals of
+this run, written by ``scripts/budget_table.py``, is
+``runs/budget_table_run80.rst``: at FF the lanes' data outputs see -20.9 to
+-25.6 ps outside against the minimum of 0 ps (-34.3 to -61.5 ps in run 75),
+and their path slack is -1.8 to +7.7 ps.
+
+The acceptance's last step, flat timing with no violation through any lane
+port, is therefore missed by 1.8 ps on 17 pins. No budget revision was
+applied: the two revisions tried (runs 73 and 76) asked the lane for
+thousands of hold buffers at its south edge, and the skew was taken out at
+the top instead. A revision from run 80 would ask the lanes' data outputs
+for some 2 ps more at FF, which is the next step.
+
+9. Repairs for the top's next ECO (runs 82 to 85, repairs only)
+===============================================================
+
+Run 80 leaves three classes of miss at the top: setup at SS on the
+``cw_ready`` and ``rb_data`` paths, hold at FF on scan inputs behind lane
+port nets, and slew. Each was traced to its cause on run 75's sign-off
+parasitics and on the ECO's own log, and each fix was tried in a copy of the
+ECO that stops before placement, from the same base database (runs 82 to 85,
+``FLOW_VARIANT`` of their own).
+
+- Setup. The 13 setup misses at SS of run 75 all end on registers in the
+  eighth copies of ``u_merge``'s and ``u_read``'s input stages and on
+  ``u_merge/u_buffer/head_flags``, whose own launched paths have 274 to 726
+  ps to spare, with hold into them of 41 to 62 ps at SS and 16 to 26 ps at
+  FF (an sta session on the sign-off command's database and parasitics of
+  run 75). ``eco_clock.tcl`` now gives such a register a chain of one to
+  three tree buffers in front of its clock pin, where its launched paths
+  keep twice the added delay (run 82: 14 registers, 24 buffers). With these
+  registers later, the worst path became the output stages' ring gate
+  enables behind ``u_lane_out3/lane_ready`` (-39.2 ps), whose gates the ring
+  pad removal had clocked earlier, and an ``AO21x1`` drives the enable with a
+  153 ps slew there. The setup repair, left out since run 74 made the
+  ``cw_ready`` path worse, was therefore switched on again: it reached
+  +10.1 ps at SS before the reroute (run 83).
+- Hold. The hold repair holds every lane port net untouchable, and a top
+  scan input that follows an ingress register whose output also drives a
+  lane pin sits on such a net: ``u_merge/pair_beat[1178]`` kept -7.5 ps at
+  FF through every round. ``eco_repairs.tcl`` puts each such top pin that is
+  short of the repair's margin behind a buffer of its own and repairs again.
+  Run 82's version found none, because the database escapes the brackets of
+  flattened names and the timer does not; with that fixed, 4 pins were
+  split in shift mode and the hold at FF came to +0.4 ps (run 84).
+- Slew. Under the functional constraints ``scan_en`` is a constant and its
+  nets get no slew, so the scan enable trees were never repaired: the slew
+  repair now also runs in shift mode (132 nets in run 82) and once more after
+  the last hold repair (36 nets).
+
+Run 85 is the same with the repairs wired through hooks of the ECO script
+(``eco_shift_repairs``, ``eco_after_hold``, ``eco_final_repairs``, which do
+nothing at the partitions), the form that this commit's ``make
+eco-vicosa_cmp`` runs::
+
+    [INFO FLW-0987] Late capture registers: 14, clock buffers added: 24.
+    [INFO FLW-0959] Top pins on lane port nets put behind a buffer for hold: 4.
+    [INFO FLW-0940] 6_0_eco_func slow  setup     10.1 ps  tns        0.0 ps  hold     15.3 ps
+    [INFO FLW-0940] 6_0_eco_func fast  setup     97.9 ps  tns        0.0 ps  hold      0.4 ps
+    [INFO FLW-0940] 6_0_eco_func cells 99347  buffers 37100  clock buffers 3694
+
+These are figures before the reroute; the whole ECO with them, 3 hours by
+run 80, has not been run. The late capture registers and the hold split are
+measured here on the top's views only, and their flat timing has not been
+made.

@@ -124,3 +124,84 @@ worse (-101 ps at FF against -54 ps). The top balanced and repaired hold
 against the lanes' clock tree views, whose clock arrives about 40 ps earlier
 than the routed lane's, so each lane captures that much later than the top
 assumed. The partitions' own paths are again no worse flat than alone.
+
+5. Run 80
+=========
+
+The top's ECO with its clock edits (run 80), with the lane's flavour swap
+(run 81) and the decoder's ECO result (run 61), timed by ``make
+flat-timing flat-timing-shift FLAT_DIR=build/flat_run80``, about 5 minutes
+a corner. The script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -43.5         -215.0         16
+    hold            2.7            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          84.8            0.0          0
+    hold           -8.0          -25.8         21
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5420.8            0.0          0
+    hold           14.5            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5561.1            0.0          0
+    hold           11.9            0.0          0
+
+Worst setup path into and out of each instance, functional mode at SS::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    in        129.6  scan_in[0]                                                   u_lane0/u_ingress/port_data[275]$_DFF_P_/SI
+    u_lane0    out       234.8  u_lane0/u_ingress/in_ready$_SDFF_PP0_/QN                     u_lane_in0/u_buffer/g_copy[5].g_group.u_head_gate/u_icg/ENA
+    u_lane1    in        341.2  u_lane_out1/lane_ready$_SDFF_PP0_/QN                         u_lane1/u_compress/u_egress/read_pointer[6]$_SDFF_PP0_/D
+    u_lane1    out       244.9  u_lane1/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out1/u_buffer/g_copy[0].g_group.u_head_gate/u_icg/ENA
+    u_lane2    in        358.7  u_lane_in2/lane_rst_n$_DFF_P_/QN                             u_lane2/u_compress/u_egress/out_valid$_SDFF_PP0_/D
+    u_lane2    out       210.8  u_lane2/u_ingress/in_ready$_SDFF_PP0_/QN                     u_lane_in2/u_buffer/g_copy[0].g_group.u_head_gate/u_icg/ENA
+    u_lane3    in        158.5  u_lane_in3/lane_rst_n$_DFF_P_/QN                             u_lane3/u_compress/u_egress/out_valid$_SDFF_PP0_/D
+    u_lane3    out       114.0  u_lane3/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out3/u_buffer/g_copy[0].g_group.g_ring[0].g_gated.u_gate/u_icg/ENA
+    u_decoder  in        316.4  u_read/u_input/g_copy[0].g_group.head_group_n[6]$_DFF_P_/QN  u_decoder/u_input/landing_data[6]$_DFF_P_/D
+    u_decoder  out       267.3  u_decoder/u_output/out_valid$_SDFFE_PP0P_/QN                 u_read/u_output/g_copy[7].g_group.u_head_gate/u_icg/ENA
+
+Worst hold path into and out of each instance, functional mode at FF::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    in         14.4  scan_in[7]                                                   u_lane0/u_compress/u_evaluate/candidates[58]$_DFF_P_/SI
+    u_lane0    out        -1.8  u_lane0/u_compress/u_egress/g_entry[0].stored[297]$_DFF_P_/QN u_lane_out0/u_buffer/g_copy[4].g_group.g_ring[1].entry[297]$_DFF_P_/D
+    u_lane1    in         52.1  u_lane0/u_ingress/g_entry[1].data[237]$_DFF_P_/QN            u_lane1/u_compress/u_pack/g_byte[60].stored[4]$_DFF_P_/SI
+    u_lane1    out         7.7  u_lane1/u_compress/u_egress/g_entry[0].stored[280]$_DFF_P_/QN u_lane_out1/u_buffer/g_copy[4].g_group.g_ring[1].entry[280]$_DFF_P_/D
+    u_lane2    in         45.9  u_lane_in2/u_buffer/g_copy[1].g_group.head_group_n[104]$_DFF_P_/QN u_lane2/u_ingress/port_data[104]$_DFF_P_/D
+    u_lane2    out        -1.1  u_lane2/u_compress/u_egress/g_entry[0].stored[391]$_DFF_P_/QN u_lane_out2/u_buffer/g_copy[6].g_group.g_ring[1].entry[391]$_DFF_P_/D
+    u_lane3    in         56.1  u_lane2/u_ingress/g_entry[1].data[237]$_DFF_P_/QN            u_lane3/u_compress/u_pack/g_byte[60].stored[4]$_DFF_P_/SI
+    u_lane3    out         1.8  u_lane3/u_compress/u_egress/g_entry[0].stored[391]$_DFF_P_/QN u_lane_out3/u_buffer/g_copy[6].g_group.g_ring[0].entry[391]$_DFF_P_/D
+    u_decoder  in         60.0  u_reset/partition_rst_n[4]$_DFF_P_/QN                        u_decoder/reset$_DFF_P_/D
+    u_decoder  out        22.3  u_decoder/u_output/out_data[340]$_DFFE_PP_/QN                u_read/u_output/g_copy[5].g_group.g_ring[0].entry[340]$_DFF_P_/D
+
+Worst hold path into and out of each instance, shift mode at FF::
+
+    Instance   Way  Slack (ps)  Startpoint                                                   Endpoint
+    u_lane0    in         39.8  scan_in[0]                                                   u_lane0/u_ingress/port_data[275]$_DFF_P_/SI
+    u_lane0    out        38.0  u_lane0/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out0/pushed$_SDFF_PP0_/D
+    u_lane1    in         71.1  u_lane_in1/lane_close_idle[1]$_DFF_P_/QN                     u_lane1/close_idle[1]$_DFF_P_/D
+    u_lane1    out        34.3  u_lane1/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out1/pushed$_SDFF_PP0_/D
+    u_lane2    in         67.3  u_lane_in2/lane_close_idle[1]$_DFF_P_/QN                     u_lane2/close_idle[1]$_DFF_P_/D
+    u_lane2    out        72.5  u_lane2/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out2/u_buffer/g_copy[8].valid$_SDFF_PP0_/D
+    u_lane3    in         75.7  u_lane_in3/lane_force_raw$_DFF_P_/QN                         u_lane3/force_raw$_DFF_P_/D
+    u_lane3    out        83.9  u_lane3/u_compress/u_egress/out_valid$_SDFF_PP0_/QN          u_lane_out3/u_buffer/g_copy[8].valid$_SDFF_PP0_/D
+    u_decoder  in         60.0  u_reset/partition_rst_n[4]$_DFF_P_/QN                        u_decoder/reset$_DFF_P_/D
+    u_decoder  out        71.9  u_decoder/u_input/in_ready$_SDFF_PP0_/QN                     u_read/u_input/g_copy[8].read_at$_SDFF_PP0_/D
+
+Against run 75 (``runs/budget_acceptance.rst``, section 1), functional hold
+at FF went from -37.4 ps on 2,068 endpoints to -8.0 ps on 21, of which 17
+are lane data outputs within 1.8 ps of meeting it, and at SS from -26.6 ps
+on 945 endpoints to none. The setup misses, all inside the top, are the
+sign-off command's own (section 8 of that record). The budget table of this
+run is ``runs/budget_table_run80.rst``.

@@ -89,7 +89,12 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 77   cmp_decoder  ECO           +5.6      0           +9.2    .         0       42,434    again, script of 1a82213, same result
 78   cmp_lane     ECO           -12.0     -24         +8.0    .         0       59,534    again, 6 threads, same as run 72
 79   cmp_decoder  ECO           +5.6      0           +9.2    .         0       42,434    again, this script, same as run 61
+80   vicosa_cmp   ECO           -43.5     -215        -7.7    .         0       99,134    clock edits, 2 h 53, 33.9 GB
 81   cmp_lane     flavour swap  +11.5     0           +2.3    .         0       59,534    13 SLVT swaps, SIGNOFF PASS
+82   vicosa_cmp   ECO           -39.2     -148        -7.5    .         .       99,339    late capture registers, repairs only
+83   vicosa_cmp   ECO           +10.1     0           -7.5    .         .       99,340    setup repair on, repairs only
+84   vicosa_cmp   ECO           +10.1     0           +0.4    .         .       99,347    hold split of lane port nets, repairs only
+85   vicosa_cmp   ECO           +10.1     0           +0.4    .         .       99,347    the same as hooks, repairs only
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -107,7 +112,8 @@ of the staged RTL with the lane's ECO attempts (runs 69 to 72,
 budget revision and the top's ECO (runs 73 to 75,
 ``runs/budget_revision.rst``), and the acceptance flow's flat timing of the
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
-the lane's flavour swap (runs 76 to 81, ``runs/budget_acceptance.rst``).
+the lane's flavour swap, the top's ECO with its clock edits and the repairs
+for its next ECO (runs 76 to 85, ``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

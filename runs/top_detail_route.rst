@@ -68,7 +68,8 @@ pattern and activity and not the specification's bumps, gives 53.8 mV worst
 on VDD and 49.8 mV on VSS. It is no sign-off figure.
 
 The picture ``doc/images/vicosa_cmp_routed.png`` was drawn by
-``flow/vicosa_cmp/picture.py`` from this run's ``6_final.odb``.
+``flow/vicosa_cmp/picture.py`` from this run's ``6_final.odb``; it has since
+been drawn again from the ECO result of run 80.
 
 2. Lane, keeping the wires of unchanged nets (run 70)
 =====================================================

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top of run 69, drawn by
+The picture shows the routed top after its ECO (run 80), drawn by
 `flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
 the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
