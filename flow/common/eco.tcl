@@ -31,17 +31,23 @@ proc source_func_sdc {} {
 # its tree and global-route repairs do.
 #
 # A level whose modes constrain different ports defines the two mode-change
-# hooks (the top, in flow/vicosa_cmp/eco_modes.tcl), and a level whose tree
-# is edited on the routed database defines the clock hook (the top, in
-# flow/vicosa_cmp/eco_clock.tcl); for the others they do nothing.
+# hooks (the top, in flow/vicosa_cmp/eco_modes.tcl), a level whose tree is
+# edited on the routed database defines the clock hook (the top, in
+# flow/vicosa_cmp/eco_clock.tcl), and a level with repairs of its own defines
+# the repair hooks (the top, in flow/vicosa_cmp/eco_repairs.tcl); for the
+# others they do nothing.
 proc eco_before_shift {} {}
 proc eco_after_shift {} {}
 proc eco_clock_edits {spef} {}
 proc eco_clock_report {} {}
+proc eco_shift_repairs {} {}
+proc eco_after_hold {margin} {}
+proc eco_final_repairs {margin} {}
 if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
   source flow/vicosa_cmp/lane_hops.tcl
   source flow/vicosa_cmp/eco_modes.tcl
   source flow/vicosa_cmp/eco_clock.tcl
+  source flow/vicosa_cmp/eco_repairs.tcl
 }
 proc eco_repair_hold {margin} {
   if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
@@ -49,6 +55,7 @@ proc eco_repair_hold {margin} {
   } else {
     repair_timing -hold -hold_margin $margin
   }
+  eco_after_hold $margin
 }
 
 proc cell_count {block} {
@@ -184,6 +191,7 @@ source constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+eco_shift_repairs
 
 # Timing here runs on the source's parasitics, and the full reroute below
 # took up to 4 ps off the worst hold, so the repair aims 5 ps above the flow
@@ -226,6 +234,7 @@ if {[info exists ::env(ECO_SKIP_SETUP)] && $::env(ECO_SKIP_SETUP) eq "1"} {
 # at a 40 ps margin (run 71, repairs only), below the hold aim, so hold is
 # repaired once more after it.
 eco_repair_hold $hold_margin
+eco_final_repairs $hold_margin
 report_stage 6_0_eco_func
 report_elapsed func_repair
 

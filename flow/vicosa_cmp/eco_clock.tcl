@@ -24,12 +24,28 @@
 #    front of its clock pin, which delays it by about 13 ps at FF and 21 ps
 #    at SS. In run 75 that is u_lane2 (-10.9 ps at FF, -21.0 ps at SS) and
 #    u_decoder (-13.3 ps at FF, -7.0 ps at SS).
+#
+# 3. Late capture registers. The top's setup misses at SS in run 75 (13
+#    endpoints, worst -47.5 ps from cw_ready into u_merge/u_buffer/head_flags,
+#    the rest from cw_ready and rb_data into the eighth copies of u_merge's
+#    and u_read's input stages) end on registers whose own paths have 274 to
+#    726 ps to spare at SS; hold into them was 41 to 62 ps at SS and 16 to 26
+#    ps at FF (sign-off's parasitics of run 75). A register whose data input
+#    misses setup at the slow corner, and whose launched paths have more than
+#    twice the added delay to spare, gets a chain of tree buffers in front of
+#    its clock pin, each about ECO_LATE_STEP ps at SS, enough to bring it
+#    ECO_LATE_AIM ps above zero and at most ECO_LATE_MAX of them. The hold
+#    repair that follows mends the hold paths into it. Clock gates are left
+#    alone, since a later gate moves every register behind it.
 
 source flow/vicosa_cmp/clock_report.tcl
 
 set ::eco_ring_gate_pattern {^u_lane_out[0-3]/.*g_ring\[[0-9]+\]\.g_gated\.u_gate/u_icg$}
 set ::eco_feed_bound 10.0
 set ::eco_feed_corner fast
+set ::eco_late_step 21.0
+set ::eco_late_aim  10.0
+set ::eco_late_max  3
 
 proc eco_remove_ring_pads {} {
   set block [ord::get_db_block]
@@ -115,6 +131,69 @@ proc eco_pad_partition_feeds {names} {
   utl::info FLW 979 "Partition feeds padded: [llength $names]."
 }
 
+# Registers to clock later, with the number of buffers each, as
+# {instance count} pairs. Every query runs before any edit: timing read after
+# an edit of the database falls back to estimates (EST-0104).
+proc eco_late_captures {} {
+  set block [ord::get_db_block]
+  set failing {}
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set chosen {}
+  foreach item $failing {
+    lassign $item pin_name slack
+    if {![string match */D $pin_name]} {
+      utl::info FLW 985 [format "Late capture: %s misses by %.1f ps, not a register's data input." $pin_name $slack]
+      continue
+    }
+    set name  [string range $pin_name 0 end-2]
+    set inst  [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      utl::error FLW 986 "Late capture: no register with a CLK pin for $pin_name."
+    }
+    set count [expr {int(ceil(($::eco_late_aim - $slack) / $::eco_late_step))}]
+    set count [expr {min($count, $::eco_late_max)}]
+    set launched [sta::find_timing_paths -path_delay max -from [sta::find_pin $name/CLK] \
+                    -group_path_count 1 -endpoint_path_count 1]
+    set spare [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e12 : 1e6}]
+    if {$spare <= 2 * $count * $::eco_late_step} {
+      utl::info FLW 985 [format "Late capture: %s misses by %.1f ps, launches with %.1f ps, left alone." $name $slack $spare]
+      continue
+    }
+    utl::info FLW 985 [format "Late capture: %s misses by %.1f ps, launches with %.1f ps, %d buffers." $name $slack $spare $count]
+    lappend chosen [list $name $inst $count]
+  }
+  return $chosen
+}
+
+proc eco_delay_captures {chosen} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set buffer [lindex $::env(CTS_BUF_LIST) 0]
+  set added  0
+  foreach item $chosen {
+    lassign $item name inst count
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $buffer -load_pins [sta::find_pin $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_late_pad -net_name clk_late_pad_net
+      incr added
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clk_late_pad_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  utl::info FLW 987 "Late capture registers: [llength $chosen], clock buffers added: $added."
+}
+
 proc eco_clock_edits {spef} {
   set ::clock_tree_built 1
   source_func_sdc
@@ -122,8 +201,10 @@ proc eco_clock_edits {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  set late [eco_late_feeds]
+  set late     [eco_late_feeds]
+  set captures [eco_late_captures]
   eco_pad_partition_feeds $late
+  eco_delay_captures $captures
   eco_remove_ring_pads
 }
 

@@ -78,16 +78,19 @@ final-$(TOP): route-$(TOP)
 
 # The top is routed on views of the partitions' base databases. Its ECO reads
 # the views of their final results and repairs slew, hold and setup on them,
-# as the partition ECOs do.
-# It leaves setup alone (ECO_SKIP_SETUP): the top's setup misses are long
-# strip wires from the cw_ready and rb_data pins, and the setup repair, which
-# moves the nets it touches from extracted parasitics to placement estimates,
-# took the worst of them from -50.7 to -62.9 ps (run 74, repairs only).
+# as the partition ECOs do, with the clock edits of eco_clock.tcl and the
+# repairs of eco_repairs.tcl ahead of and between them.
+# Its setup repair was left out in runs 75 and 80, since on the long strip
+# wires from the cw_ready and rb_data pins it took the worst path from -50.7
+# to -62.9 ps (run 74, repairs only). With the capturing registers of those
+# paths clocked later (eco_clock.tcl), the repair reached +10.1 ps at SS
+# before the reroute (run 83, repairs only).
 top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
-                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SKIP_SETUP=1
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_clock.tcl \
+                 flow/$(TOP)/eco_repairs.tcl \
                  flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
                  flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
                  constraints/port_drivers.sdc
