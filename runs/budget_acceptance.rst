@@ -332,6 +332,25 @@ The GDS was then assembled with the lane's swapped layout
 (``make gds-vicosa_cmp``), and the lane's views were written again from
 its swapped database; they are the same files.
 
+The top's whole sign-off run on this result (``signoff run
+signoff/vicosa_cmp.toml -j 8 --record``, 84 minutes)::
+
+    SIGNOFF FAIL vicosa_cmp (not signed off): 26 passed; failed: levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check found the passed whole runs of the lane (run 81) and the
+decoder (run 61) on the layouts that the top's GDS holds, and failed only on
+its stale pending row, which was removed; ``--only levels`` then passed
+(SIGNOFF PARTIAL, 1 passed). The open groups: setup -43.5 ps at SS on 16
+endpoints (``cw_ready`` into ``u_merge/u_buffer/head_flags`` and the
+eighth copies' input stages), hold -7.7 ps at FF on 5 endpoints and -2.7 ps
+at TT on one, in both modes, and 247 pins over the slew limit at SS (2 at TT,
+1 at FF; worst 0.380 ns at ``input381/A``), against 174 in run 75. Among
+the passing groups: drc on 318 of the die's 1,587 windows, lvs, routing, ir
+(1.14% on VDD, 1.31% on VSS), power 198.7 mW at TT, clocks (port registers
+within 27.6 ps of the mean at SS, clock slew 25.4 ps).
+
+``make handoff`` was then run on these results and wrote its 27 files.
+
 Flat timing (``make flat-timing flat-timing-shift`` with
 ``FLAT_DIR=build/flat_run80``, the lane of run 81 and the decoder of run
 61), the script's own lines::

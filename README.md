@@ -18,16 +18,13 @@ stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
-Runs 69 to 75 were made with the flow of commits 9d9f707 to 1a82213. This
-commit's ECO script adds a clock hook that only the top uses (section 5 of
-`runs/budget_acceptance.rst`), so `make` runs the top's ECO again; that run
-has not been made.
+Run 81 was made with the flow of commit 861a665, and run 80 with the ECO
+scripts of b7eb27c, its GDS assembled by 861a665. This commit's ECO scripts
+add the top's late capture registers, its hold split and its slew repair in
+shift mode, tried in repairs-only runs 82 to 85
+(`runs/budget_acceptance.rst`, section 9), so `make` runs every level's ECO
+again; the top's full ECO with them has not been run.
 
-- The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
-  (run 61). Its ECO, run again in a folder of its own with this commit's
-  ECO script, gave the same netlist, DEF and SPEF (run 79,
-  `runs/budget_acceptance.rst`, section 6), and so did the lane's (run 78,
-  against run 72).
 - The lane's whole `signoff run` ends in SIGNOFF PASS on its final result,
   the flavour swap of its ECO result (run 81, variant `vt`): 13 LVT cells on
   the 2 setup paths behind a 71-load select net took their SLVT twins on the
@@ -38,34 +35,43 @@ has not been made.
   ECO's own SPEF (`runs/budget_acceptance.rst`, section 7). The lane's views
   written from the swapped database are the same files as those of its ECO
   result.
+- The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
+  (run 61). Its ECO, run again in a folder of its own, gave the same
+  netlist, DEF and SPEF (run 79), and so did the lane's (run 78, against run
+  72).
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
-  checks and synthesizes to 63,102 cells (the sign-off command's count). Routed on the base views of the
-  partitions (run 69) and then repaired by its ECO on their ECO views and
-  routed again with no violation (run 75, 93,869 cells), its whole
-  `signoff run` passes 25 groups, among them clocks, sdc, constrained,
-  exceptions, placement, grid, power (199.0 mW), macros, routing, lvs, ir
-  (1.14% on VDD, 1.31% on VSS) and drc (on 318 of its 1,587 windows), and
-  leaves slack, electrical and levels open: setup -47.5 ps at SS on 13
-  endpoints (`cw_ready` into the merge's head flags), hold -8.1 ps at FF on 4
-  endpoints, 174 pins over the slew limit at SS, and the lane's own run not
-  passing.
-- Flat timing of that top with the lane of run 72 and the decoder of run 61
-  finds no setup miss across any partition pin (worst +125.0 ps) and hold
-  misses on the lanes' data outputs into the strip stages: -37.4 ps at FF on
-  2,068 endpoints and -26.6 ps at SS on 945. The top's own timing cannot see
-  them, because the partitions' Liberty views give each clocked output the
-  latest path's delay (`signoff/pending`, row `view_hold`).
-- The budget revision made from that flat run asked each lane for 4,740 hold
-  buffers on its data outputs. The lane's ECO against it overflowed the
-  global route in the 15 um band along its south edge, where those buffers
-  and its 1,146 data pins lie (run 76), so the revision is not applied. A
-  flat what-if shows the skew can be taken out at the top instead: with the
-  pad buffers in front of the output stages' 80 ring gates at 0 ps and
-  `u_lane2`'s feed one buffer slower, FF hold comes to -8.4 ps and every lane
-  output is within 1.2 ps of meeting it. The top's ECO now makes those clock
-  edits (`flow/vicosa_cmp/eco_clock.tcl`); its run is the next step.
+  checks and synthesizes to 63,102 cells (the sign-off command's count).
+  Routed on the base views of the partitions (run 69), then repaired by its
+  ECO on their final views, with the output stages' ring gates clocked
+  earlier and two partition feeds padded, and routed again with no violation
+  (run 80, 99,134 cells), its whole `signoff run` (with `--record`) ended
+  in SIGNOFF FAIL only on the pending row of the levels check, which now
+  finds the passed runs of both partitions on the layouts that the top's GDS
+  holds; the row is removed, and `--only levels` passes. The run passes 26
+  groups, among them clocks, sdc, constrained, exceptions, placement, grid,
+  power (198.7 mW), macros, routing, lvs, ir (1.14% on VDD, 1.31% on VSS)
+  and drc (on 318 of its 1,587 windows), and leaves slack and electrical
+  open: setup -43.5 ps at SS on 16
+  endpoints (`cw_ready` and `rb_data` into registers clocked from the
+  decoder's taps), hold -7.7 ps at FF on 5 endpoints (scan inputs behind
+  lane port nets) and -2.7 ps at TT on one, and 247 pins over the slew limit
+  at SS (the scan enable trees, which no repair saw, and nets the reroute
+  moved).
+- Flat timing of that top with the lane of run 81 and the decoder of run 61
+  finds no setup miss across any partition pin (worst +114.0 ps). The
+  lanes' data outputs into the strip stages now miss hold at FF on 17 pins by
+  1.8 ps at most, against 2,068 endpoints and -37.4 ps before the clock edits
+  (run 75), and no endpoint misses hold at SS (945 before). The top's own
+  timing cannot see these paths, because the partitions' Liberty views give
+  each clocked output the latest path's delay (`signoff/pending`, row
+  `view_hold`). The table of budgets against flat arrivals is
+  `runs/budget_table_run80.rst`.
+- No budget revision has been applied: the two tried (runs 73 and 76) asked
+  each lane for thousands of hold buffers at its south edge, and the skew was
+  taken out at the top's clock instead. The acceptance's last step, no
+  violation through any lane port, is missed by those 1.8 ps.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -87,22 +93,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -47.5 (whole run, after its ECO) | runs 81, 61, 75 |
-| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -8.1 at FF in both modes | runs 81, 61, 75 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 174 pins at SS (1,029 before its ECO) | runs 81, 61, 75 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -47.5 (inside the top, none across a partition pin) / -37.4 (lane data outputs into the strip stages, -26.6 at SS), top after its ECO (`runs/budget_acceptance.rst`) | runs 75, 72, 61 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -43.5 (whole run, after its ECO) | runs 81, 61, 80 |
+| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -7.7 at FF and -2.7 at TT in both modes | runs 81, 61, 80 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 247 pins at SS (1,029 before its ECO) | runs 81, 61, 80 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -43.5 (inside the top, none across a partition pin) / -8.0 (17 lane data outputs within 1.8 ps, the rest scan inputs inside the top; none at SS), top after its ECO (`runs/flat_timing.rst`, section 5) | runs 80, 81, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 592.8 | runs 81, 61, 69 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 39.5 (before the stages) | runs 81, 61, 35 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 586.8 | runs 81, 61, 80 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.6 | runs 81, 61, 80 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 75 |
-| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 199.0 mW with its partitions | runs 81, 61, 75 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 81, 61, 80 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the lane's drc on 37 of its 182 windows, the top's on 318 of its 1,587) | runs 81, 61, 75 |
+| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the lane's drc on 37 of its 182 windows, the top's on 318 of its 1,587) | runs 81, 61, 80 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
@@ -161,16 +167,18 @@ chains of every level), `check-floorplan-LEVEL`, `physical-LEVEL`
 `flat-timing` and `budget-table`. It ends non-zero if any of them fails. The
 lane (8 threads) and the decoder (4 threads, then its ECO) run side by side;
 once both have a routed base database the top is built on their views (8
-threads) while the lane's ECO runs, and the top's ECO (`eco-vicosa_cmp`) then
-re-times it on the views of the partition ECO results. It has not yet run
+threads) while the lane's ECO and flavour swap run, and the top's ECO
+(`eco-vicosa_cmp`, then `gds-vicosa_cmp` for its assembled GDS) re-times it
+on the views of the partitions' final results. It has not yet run
 from a clean checkout in one go. Measured stage times with these thread
 counts, on a shared machine (runs 45 to 52, `scripts/stage_memory.py`, GB of
 2^30 bytes): the lane's base flow 118 minutes (21.7 GB in detailed routing)
 and its ECO 87 minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its
 ECO 74 minutes (19.0 GB); the top 21 minutes from synthesis to placement,
-its detailed route 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 30 min
-(34.3 GB, run 75). The whole sign-off runs took 13 minutes (decoder), 14
-(lane) and 105 (top, run 75, 6 cores). From the top's route and ECO alone,
+its detailed route 3 h 35 min (28.1 GB, run 69) and its ECO 2 h 53 min
+(33.9 GB, run 80, 10 threads). The lane's flavour swap took about 10 minutes
+(run 81). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run
+81, 3 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
 `make signoff` cannot end within 6 hours on this machine; it has not been
 run from a clean checkout.
 
@@ -186,7 +194,9 @@ every result and is never committed.
     make handoff
 
 writes the delivery for chip integration under `build/handoff` from the
-finished ECO layouts and runs no flow stage: each level's GDS, LEF, Liberty
+levels' final layouts and runs no flow stage: each level's GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
-file, when an input is missing. It has not yet been run.
+file, when an input is missing. It was run on the results of runs 80, 81
+and 61 and wrote 27 files; the lane's functional SDC carries its first port
+budgets, since no revision has been applied.
