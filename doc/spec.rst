@@ -1079,9 +1079,27 @@ output stages that capture them are clocked about 50 ps after the top's
 register mean at FF on the routed top. The revised minimum of -82 ps asks
 the lane for 4,740 hold buffers on its 591 data outputs, all at its south
 edge beside the 1,146 port pins, and the lane's ECO could not route them
-(runs 73 and 76). The revision is therefore not applied: the skew is to be
-taken out where it arises, in the top's tree, and the revision made again
-from flat timing on that top.
+(runs 73 and 76). That revision was not applied: the skew was taken out
+where it arose, in the top's tree (the clock edits of its ECO, run 80), and
+the revision made again from flat timing on that top.
+
+The revision was made again from the flat timing of run 80, the top's ECO
+with its clock edits, with the lane of run 81 and the decoder of run 61. Its
+data-output minimum is -46 ps (``u_lane2``, -25.6 ps at FF) and its
+data-input minimum -5 ps (``u_lane2``, 15.1 ps), so both directions of
+the short hops between a lane and its stages come out below the first
+budgets at FF. The revision's minimums hold its 20 ps margin, so the lane's ECO repairs the paths
+from its inputs and to its outputs to 10 ps (up to 4 ps lost in the reroute
+and up to 5 ps to sign-off's reference register) and its other paths to the
+ECO's own margin of 15 ps. Before routing that took 1,698 functional hold
+buffers, against 2,529 with the ECO's margin on every path, and the
+incremental global route of the changed nets took 3 s against 156 s (runs
+88b and 88a). The lane's maximums all give it more time inside than the
+first budgets, except at ``out_valid`` (574 ps outside, 127.6 ps of slack at
+SS on the lane of run 81). The lane's ECO against this revision (run 89)
+was still in detailed routing, with violations falling slowly, when it was
+stopped, so the revision is not yet in the tree; ``scripts/rebudget.py``
+writes it again from the pin files of run 80.
 
 The table of budget against flat arrival for each lane instance and port
 group, at SS and at FF, before and after that revision, is kept in ``runs/``.

@@ -431,3 +431,162 @@ These are figures before the reroute; the whole ECO with them, 3 hours by
 run 80, has not been run. The late capture registers and the hold split are
 measured here on the top's views only, and their flat timing has not been
 made.
+
+10. The revision from run 80 (runs 87, 88a and 88b)
+===================================================
+
+``python3 scripts/rebudget.py --setup build/flat_run80/ports_func_SS.tsv
+--hold build/flat_run80/ports_func_FF.tsv --run 80`` wrote
+``constraints/cmp_lane_budget.sdc`` and ``signoff/cmp_lane_budget.toml``
+from the flat timing of run 80 (section 8), the "before" result of the
+acceptance::
+
+    in_*         input  min    -5 max   441
+    in_ready     output min    44 max   473
+    out_* data   output min   -46 max   340
+    out_valid    output min   -32 max   574
+    out_ready    input  min    33 max   394
+    cfg_*        input  min    15 max   253
+    rst_n        input  min    15 max   409
+    scan_in      input  min    50 max   533
+    scan_out     output min     0 max   533
+
+Against the revision of section 2 (from run 75) the data outputs' minimum
+rose from -82 to -46 ps, with the top's clock edits. The data inputs' minimum
+fell from +7 to -5 ps: the smallest FF figure is ``u_lane2/in_data[24]`` at
+15.1 ps, against the first budget of 50 ps.
+
+Timed alone at FF in an sta session on the lane of run 81, with its
+parasitics and both files read:
+
+- 217 of the 512 ``out_data`` pins and the 7 ``out_bytes`` pins miss hold,
+  worst -7.7 ps (``out_data[348]``, from an egress register clocked 9.9 ps
+  before the reference register), 787 ps short in all; every data output
+  lies below 15 ps.
+- 223 input pins lie below 15 ps, one of them below 0 (``in_data``, -2.7 ps).
+- At SS every group keeps positive setup slack; the smallest is
+  ``out_valid``, +127.6 ps against its 574 ps outside.
+
+Three copies of the lane's ECO script, run from the lane's base database
+with the revised files and stopped before detailed routing
+(``FLOW_VARIANT`` of their own):
+
+=====  =====================================  ============  ============  ============
+Run    Hold margin                            Func hold     Cells added   Incremental
+                                              buffers                     global route
+=====  =====================================  ============  ============  ============
+87     15 ps on every path (the ECO's own)    2,529         5,418         not run
+88a    15 ps on every path                    2,529         5,418         156 s
+88b    15 ps inside, 10 ps on port paths      1,698         4,609         3 s
+=====  =====================================  ============  ============  ============
+
+All three end at +40.0 ps setup at SS before the reroute, the lane's aim.
+The ECO of run 72 added 2,889 cells, 62 of them functional hold buffers.
+In run 88b the hold buffers on the chain from each data output back to its
+driving gate are 1 on 310 outputs and 2 on 174, and the input trees gained
+197; the south band within 10 um of the edge holds 2,771 of the lane's 4,998
+hold buffers, against 2,001 in the ECO of run 72.
+
+Run 88b's split is what the ECO now does where ECO_PORT_HOLD_MARGIN is set
+(the lane with revised budgets): the revision's minimums already hold its
+20 ps margin, and the port paths need only the reroute's loss (up to 4 ps)
+and the reference register's shift (up to 5 ps).
+
+11. The top's ECO with the repairs of run 85 (run 86)
+=====================================================
+
+``make NUM_CORES=10 eco-vicosa_cmp gds-vicosa_cmp`` with the ECO scripts of
+commit b6d7909, on the lane of run 81 and the decoder of run 61. The repairs
+before the reroute gave the figures of run 85 (section 9) line for line: 14
+late capture registers with 24 clock buffers, 4 top pins split off lane port
+nets, +10.1 ps setup at SS and +0.4 ps hold at FF, 99,347 cells. Detailed
+route 10,611 s with 0 violations; the whole ECO took 3 h 10 min, with a
+peak of 34.1 GB. The flow's final report: setup -9.4 ps at SS (-16.6 ps in
+all), hold -6.5 ps at FF.
+
+The lane's ECO of run 89 (section 12) ran beside it from its second hour,
+at 4 threads. The two together used up to 6 GB of swap, with no paging
+seen in ``vmstat`` once the cold pages had gone out, and a script of the
+run stood ready to end the lane's router at 9 GB.
+
+The sign-off command's timing groups on this result (``signoff run
+signoff/vicosa_cmp.toml --only slack,electrical,clocks``, so no sign-off):
+
+- slack: setup -9.4 ps at SS on 3 of 56,463 endpoints (16.9 ps in all),
+  ``u_lane_out3/lane_ready`` into the enables of the output stage's ring
+  gates (``g_copy[0]``), where run 80 had -43.5 ps on 16 (the ``cw_ready``
+  and ``rb_data`` captures, now clocked later). Hold -6.5 ps at FF on 3
+  endpoints and -3.5 ps at TT on 1, in both modes: ``u_lane3/scan_out[6]``
+  into the scan input of ``u_lane_out3``'s ``head_group_n[503]``, a lane port
+  net that the top's hold repair leaves to the lanes (their ``scan_out``
+  keeps its first minimum of 0 ps), read on the lane's view, whose arc
+  is the latest path's (``signoff/pending``, row ``view_hold``).
+- electrical: 41 pins over the slew limit at SS (247 in run 80), 3 at TT
+  and 1 at FF, worst 0.369 ns at ``input381/A``: input buffers far from
+  their pins, output buffers driving their pins, the scan enables of
+  ``u_merge/pair_beat[837:846]`` and stage registers' outputs on strip hops.
+- clocks: fails. Port register skew is 84.3 ps at SS against at most 44.4 ps
+  on 5 of the 3,364 port registers, and 55.5 ps at TT on 1; the worst is
+  ``u_merge/u_buffer/head_flags``, which captures ``cw_ready`` and took
+  three tree buffers as a late capture register. The late capture edit
+  bounds the added delay by the register's launched paths only, not by the
+  port-register bound of the specification, so the registers that capture a
+  port need another fix for their setup paths. The rest of the group passes.
+
+The three groups took 37 minutes at 6 cores. The other groups of the
+sign-off run were not run on this result, since the top is to be timed again
+on the lane's views once the lane is closed against its revised budgets
+(section 12), and the clocks failure above needs another ECO of the top.
+
+12. Lane ECO against the revision from run 80 (run 89, stopped)
+===============================================================
+
+The ECO of the lane's base database with the revised files of section 10
+and the ECO script of this commit (run 88b's port-path margin of 10 ps),
+run outside ``make`` through the flow's own targets at 4 threads, beside
+the top's ECO of run 86 (section 11) for its first two hours. The repairs
+gave run 88b's figures again: 948 shift-mode hold buffers, 1,698 functional
+ones, +40.0 ps setup at SS and +10.0 ps hold at FF before routing, 61,254
+cells (4,609 added); the incremental global route took 4 s.
+
+Detailed routing, with every signal wire destroyed and routed again from the
+guides, went much slower than in run 72, the lane's last ECO (2,889 cells
+added, 0 violations after 8 iterations, 91 minutes at 6 threads):
+
+=========  ============  ==========  ========
+Iteration  Violations    Wall time   Peak (GB)
+=========  ============  ==========  ========
+0          27,150        00:34:12    18.8
+1          6,640         00:49:26    20.6
+2          5,596         00:36:53    20.6
+3          1,816         00:21:19    20.6
+4          1,320         00:05:42    20.6
+5          1,149         00:03:54    20.6
+6          1,083         00:03:14    20.6
+7          1,061         00:03:54    20.6
+8          1,000         00:04:02    20.6
+9          990           00:05:16    20.6
+10         680           00:05:24    20.6
+11         568           00:06:08    20.6
+12         537           00:04:46    20.6
+=========  ============  ==========  ========
+
+It was stopped after its iteration 12, with 537 violations, about 3 h 10 min
+into the router, since it could not end in the time left for the run. No
+database was written. The violations had fallen by about a hundred an
+iteration, in iterations of 4 to 8 minutes, and were spread over M2 to M6,
+shorts and end-of-line keep-outs the most; where they lie was not read,
+since the router writes its marker file only at its end. This is the third
+attempt at closing the lane against a revised set (runs 73 and 76 stopped in
+global route), and the first to reach detailed routing. The next attempt is
+the same run alone on the machine at 8 threads, with the time the router
+needs, and the marker file read if it ends with violations.
+
+The revised files are not in the tree, so ``make`` builds the lane to its
+first budgets; ``python3 scripts/rebudget.py --setup
+build/flat_run80/ports_func_SS.tsv --hold build/flat_run80/ports_func_FF.tsv
+--run 80`` writes them again. The ECO script's port-path margin and the
+flavour swap's reading of the revised constraints act only where those
+files exist (``ECO_BUDGET_SDC``), so without them the lane's ECO and
+flavour swap take the same steps as in runs 72 and 81; they have not been
+run again to show it.

@@ -205,3 +205,46 @@ are lane data outputs within 1.8 ps of meeting it, and at SS from -26.6 ps
 on 945 endpoints to none. The setup misses, all inside the top, are the
 sign-off command's own (section 8 of that record). The budget table of this
 run is ``runs/budget_table_run80.rst``.
+
+6. Run 86
+=========
+
+The top's ECO with the repairs of run 85 (run 86), with the lane of run 81
+and the decoder of run 61, timed by ``make flat-timing flat-timing-shift
+FLAT_DIR=build/flat_run86`` at 2 threads, 4 to 6 minutes a corner. The
+script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          -9.4          -16.9          3
+    hold            2.0            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         103.2            0.0          0
+    hold           -2.3           -4.6          6
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5466.9            0.0          0
+    hold           16.7            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5596.0            0.0          0
+    hold           11.9            0.0          0
+
+The three setup misses are the sign-off command's own, inside the top
+(``u_lane_out3/lane_ready`` into its ring gates' enables). Across the
+partition pins, setup keeps +122.3 ps at least (out of ``u_lane3``) at SS,
+and hold at FF misses on 4 lane data outputs by 0.4 ps at most:
+``u_lane0``'s ``out_data[297]`` and ``[289]`` into ``u_lane_out0`` and
+``u_lane2``'s ``out_data[391]`` into ``u_lane_out2``, from egress registers
+of the lane of run 81, which was built to the first budgets. The other two
+FF hold misses, down to -2.3 ps, are inside the top; the script does not
+list them by name. Against run 80 (section 5), FF hold went from -8.0 ps on
+21 endpoints to -2.3 ps on 6.

@@ -95,6 +95,11 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 83   vicosa_cmp   ECO           +10.1     0           -7.5    .         .       99,340    setup repair on, repairs only
 84   vicosa_cmp   ECO           +10.1     0           +0.4    .         .       99,347    hold split of lane port nets, repairs only
 85   vicosa_cmp   ECO           +10.1     0           +0.4    .         .       99,347    the same as hooks, repairs only
+86   vicosa_cmp   ECO           -9.4      -17         -6.5    .         0       99,347    run 85's repairs in full, 3 h 10, 34.1 GB
+87   cmp_lane     ECO           +40.0     0           +15.0   .         .       62,063    revised budgets of run 80, repairs only
+88a  cmp_lane     ECO           +40.0     0           +15.0   .         .       62,063    the same to global route (156 s)
+88b  cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    port paths at 10 ps, to global route (3 s)
+89   cmp_lane     ECO           +40.0     0           +10.0   .         537     61,254    revised budgets in full, stopped in detailed route
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -113,7 +118,8 @@ budget revision and the top's ECO (runs 73 to 75,
 ``runs/budget_revision.rst``), and the acceptance flow's flat timing of the
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
-for its next ECO (runs 76 to 85, ``runs/budget_acceptance.rst``).
+for its next ECO, that ECO in full, and the second budget revision with the
+lane's ECO against it (runs 76 to 89, ``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

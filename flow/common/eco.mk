@@ -7,12 +7,16 @@
 # Once scripts/rebudget.py has written the lane's revised port budgets from
 # flat timing (specification, section 11.3), the lane's ECO reads them after
 # its functional constraints; until then it repairs against the first
-# budgets. The decoder keeps its first budgets. The lane's setup repair aims 40 ps above zero, since its full
+# budgets. Those budgets hold the revision's own 20 ps hold margin, so the
+# lane's port paths are repaired to ECO_PORT_HOLD_MARGIN (10 ps: up to 4 ps
+# lost in the reroute and up to 5 ps to sign-off's reference register), and
+# its other paths to the ECO's margin (see eco.tcl). The decoder keeps its
+# first budgets. The lane's setup repair aims 40 ps above zero, since its full
 # reroute took about 30 ps (run 60); the other levels' aim 10 ps.
 eco_budget = $(if $(filter cmp_lane,$(1)),$(wildcard constraints/$(1)_budget.sdc))
 eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
              RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-             $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1))) \
+             $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1)) ECO_PORT_HOLD_MARGIN=10) \
              $(if $(filter cmp_lane,$(1)),ECO_SETUP_MARGIN=40)
 eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
@@ -56,9 +60,10 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # result is the vt variant.
 vt_vars   = $(call late_vars,$(1)) FLOW_VARIANT=vt \
             ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/eco \
-            RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt
+            RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
+            $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1)))
 vt_inputs = $(call stamp,$(1),eco) flow/common/eco_vt.tcl flow/common/stage_report.tcl \
-            constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+            constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(call eco_budget,$(1))
 
 define vt_rules
 .PHONY: vt-$(1)

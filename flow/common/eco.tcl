@@ -58,6 +58,29 @@ proc eco_repair_hold {margin} {
   eco_after_hold $margin
 }
 
+# Functional hold repair. A level with revised port budgets (the lane) sets
+# ECO_PORT_HOLD_MARGIN: those budgets hold the revision's own 20 ps hold
+# margin (specification, section 11.3), so paths from its inputs and to its
+# outputs are repaired to that smaller margin, after the other paths have
+# been repaired to the ECO's margin with the port paths cut. At the ECO's
+# margin on every path, the lane took 2,529 hold buffers and the incremental
+# global route 156 s; with the ports at 10 ps, 1,698 buffers and 3 s (runs 88a
+# and 88b, repairs and global route only).
+proc eco_repair_func_hold {margin} {
+  if {![info exists ::env(ECO_PORT_HOLD_MARGIN)] || $::env(ECO_PORT_HOLD_MARGIN) eq ""} {
+    eco_repair_hold $margin
+    return
+  }
+  set inputs  [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set_false_path -hold -from $inputs
+  set_false_path -hold -to $outputs
+  eco_repair_hold $margin
+  unset_path_exceptions -hold -from $inputs
+  unset_path_exceptions -hold -to $outputs
+  eco_repair_hold $::env(ECO_PORT_HOLD_MARGIN)
+}
+
 proc cell_count {block} {
   set count 0
   foreach inst [$block getInsts] {
@@ -212,7 +235,7 @@ source_func_sdc
 eco_after_shift
 set_propagated_clock [all_clocks]
 
-eco_repair_hold $hold_margin
+eco_repair_func_hold $hold_margin
 
 # Setup repair keeps every buffer, so no hold buffer from above is undone.
 # The reroute below cost the decoder 9 ps of setup (+15.5 ps before it,
@@ -233,7 +256,7 @@ if {[info exists ::env(ECO_SKIP_SETUP)] && $::env(ECO_SKIP_SETUP) eq "1"} {
 # The setup repair's resizing took the lane's FF hold from 13.7 to 9.0 ps
 # at a 40 ps margin (run 71, repairs only), below the hold aim, so hold is
 # repaired once more after it.
-eco_repair_hold $hold_margin
+eco_repair_func_hold $hold_margin
 eco_final_repairs $hold_margin
 report_stage 6_0_eco_func
 report_elapsed func_repair

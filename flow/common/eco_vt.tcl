@@ -28,8 +28,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_file
 }
 
+# The functional constraints, followed by the level's revised port budgets
+# where it has them (ECO_BUDGET_SDC, as in the ECO)
 set ::clock_tree_built 1
 source constraints/$::env(DESIGN_NAME)_func.sdc
+if {[info exists ::env(ECO_BUDGET_SDC)] && $::env(ECO_BUDGET_SDC) ne ""} {
+  source $::env(ECO_BUDGET_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Sign-off holds every pin to 0.32 ns at every corner, while the fast

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top after its ECO (run 80), drawn by
+The picture shows the routed top after its second ECO (run 86), drawn by
 `flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
 the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
@@ -18,12 +18,10 @@ stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
-Run 81 was made with the flow of commit 861a665, and run 80 with the ECO
-scripts of b7eb27c, its GDS assembled by 861a665. This commit's ECO scripts
-add the top's late capture registers, its hold split and its slew repair in
-shift mode, tried in repairs-only runs 82 to 85
-(`runs/budget_acceptance.rst`, section 9), so `make` runs every level's ECO
-again; the top's full ECO with them has not been run.
+Run 81 was made with the flow of commit 861a665, and run 86 with the ECO
+scripts of b6d7909. This commit adds the lane's revised port budgets and a
+port-path hold margin to the ECO, so `make` runs the lane's ECO again, and
+with it the lane's views and the top's ECO.
 
 - The lane's whole `signoff run` ends in SIGNOFF PASS on its final result,
   the flavour swap of its ECO result (run 81, variant `vt`): 13 LVT cells on
@@ -44,34 +42,38 @@ again; the top's full ECO with them has not been run.
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
   checks and synthesizes to 63,102 cells (the sign-off command's count).
   Routed on the base views of the partitions (run 69), then repaired by its
-  ECO on their final views, with the output stages' ring gates clocked
-  earlier and two partition feeds padded, and routed again with no violation
-  (run 80, 99,134 cells), its whole `signoff run` (with `--record`) ended
-  in SIGNOFF FAIL only on the pending row of the levels check, which now
-  finds the passed runs of both partitions on the layouts that the top's GDS
-  holds; the row is removed, and `--only levels` passes. The run passes 26
-  groups, among them clocks, sdc, constrained, exceptions, placement, grid,
-  power (198.7 mW), macros, routing, lvs, ir (1.14% on VDD, 1.31% on VSS)
-  and drc (on 318 of its 1,587 windows), and leaves slack and electrical
-  open: setup -43.5 ps at SS on 16
-  endpoints (`cw_ready` and `rb_data` into registers clocked from the
-  decoder's taps), hold -7.7 ps at FF on 5 endpoints (scan inputs behind
-  lane port nets) and -2.7 ps at TT on one, and 247 pins over the slew limit
-  at SS (the scan enable trees, which no repair saw, and nets the reroute
-  moved).
-- Flat timing of that top with the lane of run 81 and the decoder of run 61
-  finds no setup miss across any partition pin (worst +114.0 ps). The
-  lanes' data outputs into the strip stages now miss hold at FF on 17 pins by
-  1.8 ps at most, against 2,068 endpoints and -37.4 ps before the clock edits
-  (run 75), and no endpoint misses hold at SS (945 before). The top's own
-  timing cannot see these paths, because the partitions' Liberty views give
-  each clocked output the latest path's delay (`signoff/pending`, row
-  `view_hold`). The table of budgets against flat arrivals is
-  `runs/budget_table_run80.rst`.
-- No budget revision has been applied: the two tried (runs 73 and 76) asked
-  each lane for thousands of hold buffers at its south edge, and the skew was
-  taken out at the top's clock instead. The acceptance's last step, no
-  violation through any lane port, is missed by those 1.8 ps.
+  ECO on their final views and routed again with no violation, its last
+  whole `signoff run` (run 80, with `--record`) passed 26 groups, among
+  them lvs, ir (1.14% on VDD, 1.31% on VSS), power (198.7 mW) and drc (on
+  318 of its 1,587 windows).
+- The top's next ECO (run 86: capture registers of the `cw_ready` and
+  `rb_data` paths clocked later, setup repair, scan inputs split off lane
+  port nets, slew repair in shift mode) routed with no violation, 99,347
+  cells. The sign-off command's slack, electrical and clocks groups on it
+  (`--only`, so no sign-off): setup -9.4 ps at SS on 3 endpoints (the
+  `lane_ready` enable of one output stage's ring gates; -43.5 ps on 16 in
+  run 80), hold -6.5 ps at FF and -3.5 ps at TT on a lane `scan_out` hop,
+  41 pins over the slew limit at SS (247 in run 80), and a new failure:
+  5 port registers, among them the late capture register of `cw_ready`,
+  lie up to 84.3 ps after the mean clock arrival against at most 44.4 ps.
+- Flat timing of run 86 with the lane of run 81 and the decoder of run 61
+  (`runs/flat_timing.rst`, section 6): setup -9.4 ps at SS (the same 3
+  endpoints, inside the top; every partition pin keeps at least +122.3
+  ps), hold -2.3 ps at FF on 6 endpoints, 4 of them lane data outputs
+  within 0.4 ps, and no hold miss at SS; shift mode passes at both corners.
+  The top's own timing cannot see the lane outputs' hold, because the
+  partitions' Liberty views give each clocked output the latest path's
+  delay (`signoff/pending`, row `view_hold`).
+- The lane's budgets were revised once more, from the flat timing of run 80
+  (`runs/budget_acceptance.rst`, section 10): data outputs at least -46 ps
+  and data inputs at least -5 ps outside at FF. The lane's ECO now repairs
+  its port paths to 10 ps, as the revision holds its own 20 ps margin,
+  which took 1,698 hold buffers before routing where the ECO's own margin
+  took 2,529. That ECO (run 89) was stopped in detailed routing with
+  violations still falling, after 13 iterations (537 violations left); the
+  revision is therefore not in the tree, and the acceptance's last steps
+  (the lane closed against it, flat timing with no violation through any
+  lane port, the table after the revision) are not done.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -93,15 +95,15 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -43.5 (whole run, after its ECO) | runs 81, 61, 80 |
-| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -7.7 at FF and -2.7 at TT in both modes | runs 81, 61, 80 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 247 pins at SS (1,029 before its ECO) | runs 81, 61, 80 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -43.5 (inside the top, none across a partition pin) / -8.0 (17 lane data outputs within 1.8 ps, the rest scan inputs inside the top; none at SS), top after its ECO (`runs/flat_timing.rst`, section 5) | runs 80, 81, 61 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -9.4 (slack group, after its second ECO) | runs 81, 61, 86 |
+| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -6.5 at FF and -3.5 at TT in both modes | runs 81, 61, 86 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 41 pins at SS (247 in run 80) | runs 81, 61, 86 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -9.4 (inside the top, none across a partition pin) / -2.3 (4 lane data outputs within 0.4 ps, 2 endpoints inside the top; none at SS), top after its second ECO (`runs/flat_timing.rst`, section 6) | runs 86, 81, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 586.8 | runs 81, 61, 80 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.6 | runs 81, 61, 80 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 587.8 | runs 81, 61, 86 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 84.3 (5 registers over; 27.6 in run 80) | runs 81, 61, 86 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
 | Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
@@ -199,4 +201,4 @@ at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
 file, when an input is missing. It was run on the results of runs 80, 81
 and 61 and wrote 27 files; the lane's functional SDC carries its first port
-budgets, since no revision has been applied.
+budgets, since no revision is in the tree.
