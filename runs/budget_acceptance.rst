@@ -1,6 +1,6 @@
-=================================================
+===================================================
 The budget revision and the lane's close against it
-=================================================
+===================================================
 
 Runs 76 and later of the run table: the acceptance flow of the
 specification (section 11.3). The flat timing before the revision is that of
@@ -569,18 +569,24 @@ Iteration  Violations    Wall time   Peak (GB)
 10         680           00:05:24    20.6
 11         568           00:06:08    20.6
 12         537           00:04:46    20.6
+13         425           00:06:05    20.6
+14         390           00:05:21    20.6
+15         367           00:06:41    20.6
+16         349           00:07:27    20.6
+17         1,148         00:07:03    20.6
 =========  ============  ==========  ========
 
-It was stopped after its iteration 12, with 537 violations, about 3 h 10 min
-into the router, since it could not end in the time left for the run. No
-database was written. The violations had fallen by about a hundred an
-iteration, in iterations of 4 to 8 minutes, and were spread over M2 to M6,
-shorts and end-of-line keep-outs the most; where they lie was not read,
-since the router writes its marker file only at its end. This is the third
-attempt at closing the lane against a revised set (runs 73 and 76 stopped in
-global route), and the first to reach detailed routing. The next attempt is
-the same run alone on the machine at 8 threads, with the time the router
-needs, and the marker file read if it ends with violations.
+It was stopped after its iteration 17, about 3 h 45 min into the router,
+since it could not end in the time left for the run. No database was
+written. The violations had fallen by 30 to 300 an iteration down to 349, in
+iterations of 3 to 8 minutes, and rose to 1,148 in the last one. In
+iteration 5 they were spread over M2 to M6, shorts and end-of-line keep-outs
+the most; where they lie was not read, since the router writes its marker
+file only at its end. This is the third attempt at closing the lane against
+a revised set (runs 73 and 76 stopped in global route), and the first to
+reach detailed routing. The next attempt is the same run alone on the
+machine at 8 threads, with the time the router needs, and the marker file
+read if it ends with violations.
 
 The revised files are not in the tree, so ``make`` builds the lane to its
 first budgets; ``python3 scripts/rebudget.py --setup

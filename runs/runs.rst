@@ -99,7 +99,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 87   cmp_lane     ECO           +40.0     0           +15.0   .         .       62,063    revised budgets of run 80, repairs only
 88a  cmp_lane     ECO           +40.0     0           +15.0   .         .       62,063    the same to global route (156 s)
 88b  cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    port paths at 10 ps, to global route (3 s)
-89   cmp_lane     ECO           +40.0     0           +10.0   .         537     61,254    revised budgets in full, stopped in detailed route
+89   cmp_lane     ECO           +40.0     0           +10.0   .         1,148   61,254    revised budgets in full, stopped in detailed route
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this

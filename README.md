@@ -69,11 +69,11 @@ with it the lane's views and the top's ECO.
   and data inputs at least -5 ps outside at FF. The lane's ECO now repairs
   its port paths to 10 ps, as the revision holds its own 20 ps margin,
   which took 1,698 hold buffers before routing where the ECO's own margin
-  took 2,529. That ECO (run 89) was stopped in detailed routing with
-  violations still falling, after 13 iterations (537 violations left); the
-  revision is therefore not in the tree, and the acceptance's last steps
-  (the lane closed against it, flat timing with no violation through any
-  lane port, the table after the revision) are not done.
+  took 2,529. That ECO (run 89) was stopped in detailed routing after 18
+  iterations, its violations down to 349 and then up to 1,148 in the last;
+  the revision is therefore not in the tree, and the acceptance's last
+  steps (the lane closed against it, flat timing with no violation through
+  any lane port, the table after the revision) are not done.
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -170,19 +170,19 @@ chains of every level), `check-floorplan-LEVEL`, `physical-LEVEL`
 lane (8 threads) and the decoder (4 threads, then its ECO) run side by side;
 once both have a routed base database the top is built on their views (8
 threads) while the lane's ECO and flavour swap run, and the top's ECO
-(`eco-vicosa_cmp`, then `gds-vicosa_cmp` for its assembled GDS) re-times it
-on the views of the partitions' final results. It has not yet run
-from a clean checkout in one go. Measured stage times with these thread
-counts, on a shared machine (runs 45 to 52, `scripts/stage_memory.py`, GB of
-2^30 bytes): the lane's base flow 118 minutes (21.7 GB in detailed routing)
-and its ECO 87 minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its
-ECO 74 minutes (19.0 GB); the top 21 minutes from synthesis to placement,
-its detailed route 3 h 35 min (28.1 GB, run 69) and its ECO 2 h 53 min
-(33.9 GB, run 80, 10 threads). The lane's flavour swap took about 10 minutes
-(run 81). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run
-81, 3 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
-`make signoff` cannot end within 6 hours on this machine; it has not been
-run from a clean checkout.
+(`eco-vicosa_cmp`, then `gds-vicosa_cmp` for its assembled GDS) re-times it on
+the views of the partitions' final results. It has not yet run from a clean
+checkout in one go. Measured stage times with these thread counts, on a shared
+machine (runs 45 to 52, `scripts/stage_memory.py`, GB of 2^30 bytes): the
+lane's base flow 118 minutes (21.7 GB in detailed routing) and its ECO 87
+minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its ECO 74 minutes
+(19.0 GB); the top 21 minutes from synthesis to placement, its detailed route
+3 h 35 min (28.1 GB, run 69) and its ECO 3 h 10 min (34.1 GB, run 86, 10
+threads, beside the lane's ECO). The lane's flavour swap took about 10 minutes
+(run 81). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
+3 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
+`make signoff` cannot end within 6 hours on this machine; it has not been run
+from a clean checkout.
 
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
 `final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
