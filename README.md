@@ -19,9 +19,10 @@ stages and repair cells grey).
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, and run 86 with the ECO
-scripts of b6d7909. This commit adds the lane's revised port budgets and a
-port-path hold margin to the ECO, so `make` runs the lane's ECO again, and
-with it the lane's views and the top's ECO.
+scripts of b6d7909. Since then the ECO script repairs a level's port paths to
+a hold margin of their own where revised port budgets exist; the lane's are
+not in the tree, so the step acts nowhere, but `make` runs every level's ECO
+again because the script changed.
 
 - The lane's whole `signoff run` ends in SIGNOFF PASS on its final result,
   the flavour swap of its ECO result (run 81, variant `vt`): 13 LVT cells on
