@@ -596,3 +596,96 @@ flavour swap's reading of the revised constraints act only where those
 files exist (``ECO_BUDGET_SDC``), so without them the lane's ECO and
 flavour swap take the same steps as in runs 72 and 81; they have not been
 run again to show it.
+
+13. Lane ECO against the revision, new cells off the south band (runs 90, 90b and 90c, stopped)
+===============================================================================================
+
+The placement that run 89's router could not finish was read first
+(``openroad`` on run 88b's database after its global route, cell area per
+5 um band from the core's south edge, where all the lane's pins are): the
+base's own ECO result (run 72) already fills 83% of the first 5 um and 75%
+of the next 5 um, and the revision's hold buffers, placed by their port
+pins, took those bands to 91% and 83%; from 20 um north the rows stay at
+41% to 62%.
+
+Three attempts, each at 5 threads beside the top's work:
+
+- Run 90: the ECO script mirrors every new cell that lies within
+  ``ECO_SOUTH_BAND`` (10 um) of the south edge to twice its depth north of
+  the band before legalisation, port buffers excepted. 3,216 new cells
+  moved; the repairs were those of run 89 (61,254 cells). The incremental
+  global route then ran for 20 minutes on one thread, in FastRoute's maze
+  routing of the changed nets around the kept ones (a stack read with
+  ``gdb``), and the run was stopped there.
+- Run 90b: with ``ECO_FULL_GLOBAL_ROUTE``, every net routed globally again
+  after the placement, as the lane's own route stage does (28 s on the base
+  database). The old detailed wires were still in the database at that
+  point and counted as blockages: the router found 234,158 M2 resources
+  against the base's 530,768 and overflowed for 30 extra iterations. This
+  was an error in the script, and the run was stopped.
+- Run 90c: the signal wires destroyed ahead of the full global route. The
+  resources then equalled the base's (530,856 on M2), but the overflow
+  stayed at about 32,500 over about 7,300 global-route cells from the fifth
+  to the 25th extra iteration of each round (congestion reports every five
+  iterations), in the rows 3 to 19 um from the south edge between x = 58
+  and 84 um, where the moved buffers' nets now cross the pin rows; the
+  base's route had none after 3 extra iterations. It was stopped after 75
+  extra iterations (55 minutes in global route).
+
+Moving the buffers out of the pin rows relieves the cells' density there,
+which stopped run 89's detailed route, but moves each buffer up to 30 um
+from its port pin and its driver, and its two nets then cross the same pin
+rows, which the global router cannot fit. Neither setting is used by any level (``flow/common/eco.mk``).
+
+14. The top's third ECO: port-register bound, setup aim 30 ps, scan hops (runs 91a and 91)
+==========================================================================================
+
+The top's ECO scripts of this commit, on the lane of run 81 and the decoder
+of run 61, with four changes against run 86, each from a miss of section 11:
+
+- The late capture edit (``flow/vicosa_cmp/eco_clock.tcl``) now counts a
+  port register's room under the sign-off bound on port registers (5% of
+  the period, 44.4 ps, from the mean register arrival) at each loaded
+  corner, at 26 ps a buffer at SS and 16 ps at FF (what ``head_flags`` took
+  once routed in run 86), less a 5 ps guard. All 14 late capture registers
+  are port registers; ``head_flags`` stood +6.6 ps from the mean at SS and
+  -6.5 ps at FF before the edit; each register had room for one buffer
+  (``take_entry[2]`` for two, and it needed one), 14 buffers in all, where
+  run 86 gave 24.
+- The setup repair aims 30 ps above zero (``ECO_SETUP_MARGIN``), since the
+  reroute of run 86 took 19.5 ps from its pre-route +10.1 ps.
+- The lanes' ``scan_out`` nets leave the set of lane port nets that the
+  top's hold repair leaves alone (``flow/vicosa_cmp/eco_repairs.tcl``):
+  4,663 nets and 4,680 pins stay alone, where run 86 left 4,695 and 4,712.
+- The top's last slew repairs aim 25% under the limit, where the ECO's first
+  keeps 15%; the shift-mode repair then put 975 buffers on 658 nets.
+
+A repairs-only copy with a 15 ps guard and 21 and 13 ps a buffer (run 91a,
+4 threads) chose the same 14 buffers, and the full run repeated its figures
+line for line: setup -38.6 ps at SS (-140.3 ps in all), the
+eight worst endpoints all on ``cw_ready`` paths into ``u_merge/u_buffer`` (``head_flags``, then the
+eighth copy's head gate enable, ``take_push``, ``take_entry`` and ``held``
+registers, -38.6 to -8.1 ps); hold +0.4 ps at FF; 100,197 cells. The late
+capture registers then stood at most +37.2 ps from the mean at SS
+(``head_flags``; placement estimates of the new clock nets) and +23.3 ps
+at FF.
+
+The path into ``head_flags`` runs from the ``cw_ready`` pin at x = 328 um
+west to the merge buffer's control logic at x = 77 um and back east to the
+register at x = 279 um (positions read from the top's routed base): about
+450 um of the path's wire is the control logic's place, 250 um west of the
+pin, which only the top's placement can change.
+
+The full ECO (run 91, ``make NUM_CORES=10 eco-vicosa_cmp``, beside the
+lane's runs 90c and 92 at 5 threads, with up to 7.5 GB of swap and no
+paging seen in ``vmstat``) routed with 0 violations in 10,080 s; the ECO
+step took 3 h 6 min at a peak of 32.5 GB, and 3 h 17 min with the final
+report. The flow's final report: setup -25.7 ps at SS (-62.9 ps in all) on
+``cw_ready`` into ``head_flags`` (-25.7), the eighth copy's head gate enable
+(-17.2) and ``take_push`` (-3.0), ``rb_data[449]`` into its capture register
+(-11.4) and ``u_lane_out3/lane_ready`` into a ring gate enable (-2.3); hold
+-6.6 ps at FF on ``u_lane3/scan_out[6]`` into the scan input of
+``u_lane_out3``'s ``head_group_n[503]``, the hop that run 86 missed too, and
+-1.4 ps inside ``u_lane_in0``. The scan hop was above the repair's 8 ps
+reporting line in the repairs-only run, so the reroute took more than 14 ps
+from it; why was not traced.

@@ -100,6 +100,10 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 88a  cmp_lane     ECO           +40.0     0           +15.0   .         .       62,063    the same to global route (156 s)
 88b  cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    port paths at 10 ps, to global route (3 s)
 89   cmp_lane     ECO           +40.0     0           +10.0   .         1,148   61,254    revised budgets in full, stopped in detailed route
+90   cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    new cells off the south band, GRT stopped
+90b  cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    full GRT over the old wires, stopped
+90c  cmp_lane     ECO           +40.0     0           +10.0   32,500    .       61,254    wires destroyed, full GRT, stopped
+91a  vicosa_cmp   ECO           -38.6     -140        +0.4    .         .       100,197   port-register bound, repairs only
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this

@@ -22,7 +22,7 @@ OUT=${HANDOFF_OUT:-build/handoff}
 
 top=vicosa_cmp
 partitions="cmp_lane cmp_decoder"
-declare -A variant=([cmp_lane]=${LANE_VARIANT:-vt} [cmp_decoder]=${DECODER_VARIANT:-eco})
+declare -A variant=([cmp_lane]=${LANE_VARIANT:-rev} [cmp_decoder]=${DECODER_VARIANT:-eco})
 top_views=$TOP_WORK/views
 top_stamps=$TOP_WORK/stamps
 top_results=$TOP_WORK/$top/results/asap7/$top/eco

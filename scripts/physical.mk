@@ -3,8 +3,9 @@
 # ============================================================================
 
 PHYSICAL_LEVELS := cmp_lane cmp_decoder vicosa_cmp
-# The lane's flavour swap (vt) comes first; the other levels have none
-PHYSICAL_STAGES := vt/6_final eco/6_final base/6_final base/5_route base/4_cts base/3_place
+# The lane's hold ECO on its revised budgets (rev), then its flavour swap (vt)
+# come first; the other levels have none
+PHYSICAL_STAGES := rev/6_final vt/6_final eco/6_final base/6_final base/5_route base/4_cts base/3_place
 PHYSICAL_DIR    := build/physical
 PHYSICAL_VIEWS  ?= build/topflow/views
 

@@ -24,12 +24,13 @@ lane_results=build/flow/cmp_lane/results/asap7/cmp_lane
 decoder_results=build/flow/cmp_decoder/results/asap7/cmp_decoder
 top_results=build/topflow/vicosa_cmp/results/asap7/vicosa_cmp
 
-# A flavour swap (the lane's vt variant) comes first, then an ECO result, then
-# the routed base, else the stage written last
+# The lane's hold ECO on its revised budgets (rev) comes first, then a flavour
+# swap (the lane's vt variant), then an ECO result, then the routed base,
+# else the stage written last
 newest_database() {
   local results=$1
   local final
-  for final in "$results/vt/6_final.odb" "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
+  for final in "$results/rev/6_final.odb" "$results/vt/6_final.odb" "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
     if [ -f "$final" ]; then
       echo "$final"
       return

@@ -47,10 +47,12 @@ decoder_chain() {
     step signoff-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4
 }
 
-# The lane's final result is the flavour swap of its ECO result (vt variant)
+# The lane's final result is the hold ECO against its revised budgets (rev
+# variant) on the flavour swap of its ECO result (vt variant)
 lane_chain() {
   step layout-lane-eco make NUM_CORES=6 eco-cmp_lane &&
     step layout-lane-vt make NUM_CORES=4 vt-cmp_lane &&
+    step layout-lane-rev make NUM_CORES=5 rev-cmp_lane &&
     step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
 }
 

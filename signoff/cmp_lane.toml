@@ -2,13 +2,14 @@
 # cmp_lane.toml  Sign-off configuration of the cmp_lane partition
 # ============================================================================
 
-include = "signoff/cmp_lane.limits.toml"
+include = ["signoff/cmp_lane.limits.toml", "signoff/cmp_lane_budget.toml"]
 design  = "designs/cmp_lane.json"
 
-# The routed result signed off: the flavour swap of the ECO result (make
-# vt-cmp_lane); -D variant=eco reads the ECO result itself
+# The routed result signed off: the hold ECO against the revised budgets on
+# the flavour swap of the ECO result (make rev-cmp_lane); -D variant=vt reads
+# the flavour swap itself, which was closed against the first budgets
 [vars]
-variant = "vt"
+variant = "rev"
 
 [files]
 synth = "build/flow/cmp_lane/results/asap7/cmp_lane/base/1_2_yosys.v"
@@ -25,7 +26,7 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/cmp_lane_func.sdc"]
+sdc  = ["constraints/cmp_lane_func.sdc", "constraints/cmp_lane_budget.sdc"]
 
 [[mode]]
 name = "shift"
@@ -35,14 +36,12 @@ sdc  = ["constraints/cmp_lane_shift.sdc"]
 # Port budgets, functional mode
 # ----------------------------------------------------------------------------
 
-# 60% of the period outside; the shortest top-side path sets the minimum
-[[timing.port]]
-name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.050, 0.533]
-output_ns = [0.0, 0.533]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 2
+# The revised budgets of the specification, section 11.3, are in
+# signoff/cmp_lane_budget.toml, which scripts/rebudget.py writes from flat
+# timing (run 80) together with constraints/cmp_lane_budget.sdc. The first
+# budgets (60% of the period outside, inputs at least 50 ps) stay in
+# constraints/cmp_lane_func.sdc, to which the lane's stages up to its final
+# database were built.
 
 # Drivers and loads in scan shift; the budgets are the locked ones
 [[timing.port]]

@@ -6,11 +6,11 @@ include  = "signoff/vicosa_cmp.limits.toml"
 design   = "designs/vicosa_cmp.json"
 patience = 4
 
-# The partitions' final results: the lane's flavour swap of its ECO result,
-# the decoder's ECO result
+# The partitions' final results: the lane's hold ECO against its revised
+# budgets (on the flavour swap of its ECO result), the decoder's ECO result
 [vars]
 top_variant     = "eco"
-lane_variant    = "vt"
+lane_variant    = "rev"
 decoder_variant = "eco"
 
 [files]

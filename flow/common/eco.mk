@@ -3,24 +3,18 @@
 # ============================================================================
 
 # The ECO reads 6_final of the base variant and writes its own 6_final views
-# under FLOW_VARIANT eco. The report and GDS steps are the flow's own.
-# Once scripts/rebudget.py has written the lane's revised port budgets from
-# flat timing (specification, section 11.3), the lane's ECO reads them after
-# its functional constraints; until then it repairs against the first
-# budgets. Those budgets hold the revision's own 20 ps hold margin, so the
-# lane's port paths are repaired to ECO_PORT_HOLD_MARGIN (10 ps: up to 4 ps
-# lost in the reroute and up to 5 ps to sign-off's reference register), and
-# its other paths to the ECO's margin (see eco.tcl). The decoder keeps its
-# first budgets. The lane's setup repair aims 40 ps above zero, since its full
-# reroute took about 30 ps (run 60); the other levels' aim 10 ps.
+# under FLOW_VARIANT eco. The report and GDS steps are the flow's own. It
+# repairs against each level's first budgets; the lane's revised budgets are
+# applied by a later stage (rev, below). The lane's setup repair aims 40 ps
+# above zero, since its full reroute took about 30 ps (run 60); the other
+# levels' aim 10 ps.
 eco_budget = $(if $(filter cmp_lane,$(1)),$(wildcard constraints/$(1)_budget.sdc))
 eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
              RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-             $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1)) ECO_PORT_HOLD_MARGIN=10) \
              $(if $(filter cmp_lane,$(1)),ECO_SETUP_MARGIN=40)
 eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-             constraints/port_drivers.sdc $(call eco_budget,$(1))
+             constraints/port_drivers.sdc
 
 # The stamp rule of run_late_stage. The three steps run as separate calls, so
 # a parallel make never starts the report before the ECO has written its
@@ -60,10 +54,9 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # result is the vt variant.
 vt_vars   = $(call late_vars,$(1)) FLOW_VARIANT=vt \
             ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/eco \
-            RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt \
-            $(if $(call eco_budget,$(1)),ECO_BUDGET_SDC=$(call eco_budget,$(1)))
+            RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt
 vt_inputs = $(call stamp,$(1),eco) flow/common/eco_vt.tcl flow/common/stage_report.tcl \
-            constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(call eco_budget,$(1))
+            constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 define vt_rules
 .PHONY: vt-$(1)
@@ -81,3 +74,43 @@ vt-$(1): eco-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call vt_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# The lane's revised port budgets on its final result
+# ----------------------------------------------------------------------------
+
+# Once scripts/rebudget.py has written the lane's revised port budgets from
+# flat timing (specification, section 11.3), the ECO script runs once more on
+# the flavour swap's result (variant rev): with the revised constraints read
+# after the functional ones, it repairs hold on the port paths to
+# ECO_PORT_HOLD_MARGIN and on the others to its own margin, leaves setup
+# alone, and routes again. The revision holds its own 20 ps hold margin, so
+# the port margin is 10 ps: up to 4 ps lost in the reroute and up to 5 ps to
+# sign-off's reference register. The same repairs made from the base database
+# together with the first ECO's added 4,609 cells, most of them by the
+# lane's south pins, and no route of that placement finished (runs 89, 90
+# and 90c); from the final result they add 1,602 (run 92).
+rev_vars   = $(call late_vars,$(1)) FLOW_VARIANT=rev \
+             ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/vt \
+             RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+             ECO_BUDGET_SDC=$(call eco_budget,$(1)) ECO_PORT_HOLD_MARGIN=10 ECO_SKIP_SETUP=1
+rev_inputs = $(call stamp,$(1),vt) flow/common/eco.tcl flow/common/stage_report.tcl \
+             flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+             constraints/port_drivers.sdc $(call eco_budget,$(1))
+
+.PHONY: rev-cmp_lane
+rev-cmp_lane: vt-cmp_lane
+	@if [ -z "$(call eco_budget,cmp_lane)" ]; then echo "rev-cmp_lane: no revised budgets"; exit 1; fi
+	@hash=$$({ sha256sum $(call rev_inputs,cmp_lane); echo '$(DONT_USE) $(call rev_vars,cmp_lane)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,cmp_lane,rev) ] && [ "$$(cat $(call stamp,cmp_lane,rev))" = "$$hash" ]; then \
+	  echo "rev-cmp_lane: inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,cmp_lane,rev) && \
+	  mkdir -p build/flow/cmp_lane/logs/asap7/cmp_lane/rev && \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
+	    -o build/flow/cmp_lane/logs/asap7/cmp_lane/rev/6_0_eco.time \
+	    $(call orfs,cmp_lane) $(call rev_vars,cmp_lane) run && \
+	  $(call orfs,cmp_lane) $(call rev_vars,cmp_lane) do-6_report && \
+	  $(call orfs,cmp_lane) $(call rev_vars,cmp_lane) do-gds && \
+	  echo $$hash > $(call stamp,cmp_lane,rev); \
+	fi

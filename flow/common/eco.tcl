@@ -81,6 +81,19 @@ proc eco_repair_func_hold {margin} {
   eco_repair_hold $::env(ECO_PORT_HOLD_MARGIN)
 }
 
+# Every signal wire, before routing again (see Detailed routing)
+proc destroy_signal_wires {block} {
+  set signal_nets 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr signal_nets
+    }
+  }
+  utl::info FLW 972 "Signal nets to route: $signal_nets."
+}
+
 proc cell_count {block} {
   set count 0
   foreach inst [$block getInsts] {
@@ -115,7 +128,12 @@ foreach inst [$block getInsts] {
 set cells_before [cell_count $block]
 
 remove_fillers
-global_route -start_incremental
+# A level that routes all nets globally again (ECO_FULL_GLOBAL_ROUTE, see
+# below) starts no incremental route
+set full_global_route [expr {[info exists ::env(ECO_FULL_GLOBAL_ROUTE)] && $::env(ECO_FULL_GLOBAL_ROUTE) eq "1"}]
+if {!$full_global_route} {
+  global_route -start_incremental
+}
 report_elapsed load
 
 # ----------------------------------------------------------------------------
@@ -277,6 +295,41 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 
+# A level whose pins crowd one edge sets ECO_SOUTH_BAND (um). New cells that
+# the repairs put closer than that to the core's south edge are mirrored north
+# of the band, at twice their distance into it, before legalisation; the port
+# buffers stay at their pins. The lane's pins are all on its south edge: its
+# routed base already fills 83% of the first 5 um and 75% of the next 5 um,
+# and the hold buffers of the revised budgets, placed by their port pins,
+# took those bands to 91% and 83% (run 88b, repairs and global route only).
+# Detailed routing on that placement fell only to 349 violations in 16
+# iterations and rose again to 1,148 (run 89, stopped); the same router on
+# the base's own band finished clean after 7 iterations (run 72).
+proc eco_spread_from_south {block masters band} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set ylo   [[$block getCoreArea] yMin]
+  set limit [expr {round($band * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] || [string match eco_port_buffer* $name]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set depth [expr {$y - $ylo}]
+    if {$depth >= $limit} {
+      continue
+    }
+    $inst setLocation $x [expr {$ylo + $limit + 2 * ($limit - $depth)}]
+    incr moved
+  }
+  utl::info FLW 969 "New cells moved out of the south band of $band um: $moved."
+}
+if {[info exists ::env(ECO_SOUTH_BAND)] && $::env(ECO_SOUTH_BAND) ne ""} {
+  eco_spread_from_south $block $masters $::env(ECO_SOUTH_BAND)
+}
+
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -294,8 +347,32 @@ report_elapsed placement
 # Global routing of changed nets
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+# The incremental route keeps every unchanged net's route and fits the
+# changed ones around them. Where the new cells' nets must cross a crowded
+# band, it can run for an hour and more on one thread (the lane: run 73 with
+# the trial budgets, and run 90 with the new cells moved out of its south
+# band, stopped after 20 minutes). A level that sets ECO_FULL_GLOBAL_ROUTE
+# routes every net globally again, as its own route stage did (28 s for the
+# lane's base), and the detailed route below follows those guides.
+if {$full_global_route} {
+  # The old wires go first: left in place, they count as blockages, and the
+  # lane's router saw less than half the base route's resources on M2 and
+  # overflowed for 30 extra iterations (run 90b, stopped).
+  destroy_signal_wires $block
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$grt_args
+} else {
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+}
 report_elapsed global_route
 
 # ----------------------------------------------------------------------------
@@ -314,7 +391,8 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Every signal wire is destroyed and routed again from the guides, which are
-# the source's own except on changed nets. With the old wires in place the
+# the source's own except on changed nets (all new after a full global
+# route). With the old wires in place the
 # router read some back as zero-length segments, reported 1.3 million
 # markers in its first pass and crashed in checkConnectivity on an untouched
 # net. Keeping only the wires of nets whose pins and cells were unchanged
@@ -322,15 +400,9 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # Destroying the changed nets' wires ahead of the incremental global route
 # left that in maze routing for over 20 minutes; after it, no changed net
 # had a wire left.
-set signal_nets 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr signal_nets
-  }
+if {!$full_global_route} {
+  destroy_signal_wires $block
 }
-utl::info FLW 972 "Signal nets to route: $signal_nets."
 
 detailed_route {*}$route_args
 

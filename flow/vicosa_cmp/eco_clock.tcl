@@ -37,15 +37,30 @@
 #    ECO_LATE_AIM ps above zero and at most ECO_LATE_MAX of them. The hold
 #    repair that follows mends the hold paths into it. Clock gates are left
 #    alone, since a later gate moves every register behind it.
+#
+#    A register on a port path keeps its clock within ECO_PORT_SKEW_GUARD ps
+#    of the sign-off bound on port registers (5% of the period from the mean
+#    register arrival, at every corner). Run 86 gave u_merge/u_buffer/
+#    head_flags three buffers, and sign-off found it 84.3 ps after the mean at
+#    SS against 44.4 ps. The buffers that a port register may take are
+#    counted from its arrival at each loaded corner, at ECO_LATE_STEP ps a
+#    buffer at the slow corner and ECO_LATE_STEP_FAST at the fast one,
+#    less a guard for the reroute. head_flags stood +6.6 ps from the mean at
+#    SS and -6.5 ps at FF in the session, and sign-off measured +84.3 and
+#    +41.1 ps with its three buffers (run 86): about 26 ps a buffer at SS and
+#    16 ps at FF once routed, where the session's placement estimates of the
+#    new clock nets read 15 to 32 ps at SS (run 91c, repairs only).
 
 source flow/vicosa_cmp/clock_report.tcl
 
 set ::eco_ring_gate_pattern {^u_lane_out[0-3]/.*g_ring\[[0-9]+\]\.g_gated\.u_gate/u_icg$}
 set ::eco_feed_bound 10.0
 set ::eco_feed_corner fast
-set ::eco_late_step 21.0
+set ::eco_late_step 26.0
 set ::eco_late_aim  10.0
 set ::eco_late_max  3
+set ::eco_late_step_fast  16.0
+set ::eco_port_skew_guard 5.0
 
 proc eco_remove_ring_pads {} {
   set block [ord::get_db_block]
@@ -134,8 +149,53 @@ proc eco_pad_partition_feeds {names} {
 # Registers to clock later, with the number of buffers each, as
 # {instance count} pairs. Every query runs before any edit: timing read after
 # an edit of the database falls back to estimates (EST-0104).
+proc eco_is_port_register {name} {
+  set from_inputs [sta::find_timing_paths -path_delay max -from [all_inputs] \
+                     -to [sta::find_pin $name/D] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $from_inputs]} {
+    return 1
+  }
+  set to_outputs [sta::find_timing_paths -path_delay max -from [sta::find_pin $name/CLK] \
+                    -to [all_outputs] -group_path_count 1 -endpoint_path_count 1]
+  return [expr {[llength $to_outputs] > 0}]
+}
+
+# The most buffers that a port register may take, from its arrival against
+# the mean register arrival at each loaded corner
+proc eco_port_register_room {name registers period} {
+  set bound [expr {0.05 * $period - $::eco_port_skew_guard}]
+  set vertex [lindex [[sta::find_pin $name/CLK] vertices] 0]
+  set own   [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
+  set room  $::eco_late_max
+  set text  {}
+  foreach corner $::env(CORNERS) step [list $::eco_late_step $::eco_late_step_fast] {
+    set times {}
+    dict for {register corners} [dict get $registers clk] {
+      if {[dict exists $corners $corner]} {
+        lappend times [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+    set mean    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set arrival [sta::time_sta_ui [dict get $own $corner]]
+    set offset  [expr {$arrival - $mean}]
+    set fits    [expr {max(0, int(floor(($bound - $offset) / $step)))}]
+    set room    [expr {min($room, $fits)}]
+    append text [format " %s %+.1f ps," $corner $offset]
+  }
+  utl::info FLW 984 [format "Late capture: %s is a port register,%s room for %d buffers." $name $text $room]
+  return $room
+}
+
 proc eco_late_captures {} {
   set block [ord::get_db_block]
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  # In the SDC's units (ps); a value in seconds is converted
+  set period [get_property [get_clocks clk] period]
+  if {$period < 1e-3} {
+    set period [sta::time_sta_ui $period]
+  }
+  utl::info FLW 984 [format "Late capture: period %.1f ps, port-register bound %.1f ps less a guard of %.1f ps." \
+    $period [expr {0.05 * $period}] $::eco_port_skew_guard]
   set failing {}
   foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max 0] {
@@ -158,6 +218,13 @@ proc eco_late_captures {} {
     }
     set count [expr {int(ceil(($::eco_late_aim - $slack) / $::eco_late_step))}]
     set count [expr {min($count, $::eco_late_max)}]
+    if {[eco_is_port_register $name]} {
+      set count [expr {min($count, [eco_port_register_room $name $registers $period])}]
+      if {$count == 0} {
+        utl::info FLW 985 [format "Late capture: %s misses by %.1f ps, no room under the port-register bound, left alone." $name $slack]
+        continue
+      }
+    }
     set launched [sta::find_timing_paths -path_delay max -from [sta::find_pin $name/CLK] \
                     -group_path_count 1 -endpoint_path_count 1]
     set spare [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e12 : 1e6}]

@@ -6,13 +6,23 @@
 # eco_shift_repairs once the shift constraints are read, eco_after_hold after
 # each hold repair, and eco_final_repairs after the last one.
 
+# The top's slew repairs aim 25% under the limit. The ECO's 15% (eco.tcl)
+# left 41 pins at SS over the 0.32 ns limit after the full reroute of run 86
+# (up to 0.340 ns on nets that the repair had buffered, such as the load_slew
+# buffers and the stage registers' outputs on strip hops, and 0.336 ns on the
+# scan enables of u_merge/pair_beat[837:846]): the routed wires of the strip's
+# long nets came out up to about 25% slower than the placement estimates.
+# The functional repair of eco.tcl keeps 15%; the last repair below runs
+# after it at this margin.
+set ::eco_top_slew_margin 25
+
 # Slew in shift mode. Under the functional constraints scan_en is a
 # constant, and the nets behind it get no slew: the top's sign-off run after
 # its ECO found up to 0.357 ns on the scan enable pins of u_lane_in2's ring
 # registers (run 75), which no step had repaired. A repairs-only run of the
 # ECO (run 82) found 132 such nets in shift mode after the functional repair.
 proc eco_shift_repairs {} {
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin $::eco_top_slew_margin -cap_margin 10
 }
 
 # A top register's pin on a lane port net, such as the scan input that
@@ -63,6 +73,52 @@ proc split_lane_hop_loads {margin} {
   return $split
 }
 
+# The lanes' scan outputs leave the lane port hops in the ECO. Their budget
+# stays the first one (at least 0 ps outside; specification, section 11.3),
+# so the hold that the next chain segment at the top needs is the top's own:
+# in run 86, u_lane3/scan_out[6] into a scan input of u_lane_out3 kept
+# -6.5 ps at FF at sign-off, with its net left alone. The procedures of
+# lane_hops.tcl are wrapped here rather than changed, since the top's tree
+# and global-route stages were built with them as they are.
+rename lane_hop_nets lane_hop_nets_with_scan
+rename lane_hop_pins lane_hop_pins_with_scan
+
+proc lane_scan_out_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "cmp_lane"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  return $nets
+}
+
+proc lane_hop_nets {} {
+  set scan [lane_scan_out_nets]
+  set nets {}
+  foreach net [lane_hop_nets_with_scan] {
+    if {![dict exists $scan [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc lane_hop_pins {} {
+  set pins {}
+  foreach pin [lane_hop_pins_with_scan] {
+    if {![string match scan_out* [get_property $pin lib_pin_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc eco_after_hold {margin} {
   if {[split_lane_hop_loads $margin] > 0} {
     repair_hold_outside_lane_hops -hold_margin $margin
@@ -72,6 +128,7 @@ proc eco_after_hold {margin} {
 # Slew once more after the last hold repair, for the nets that hold buffers
 # changed, and hold again after it
 proc eco_final_repairs {margin} {
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design -slew_margin $::eco_top_slew_margin -cap_margin 10
   eco_repair_hold $margin
 }
+

@@ -84,9 +84,11 @@ final-$(TOP): route-$(TOP)
 # wires from the cw_ready and rb_data pins it took the worst path from -50.7
 # to -62.9 ps (run 74, repairs only). With the capturing registers of those
 # paths clocked later (eco_clock.tcl), the repair reached +10.1 ps at SS
-# before the reroute (run 83, repairs only).
+# before the reroute (run 83, repairs only). The full reroute of run 86 took
+# 19.5 ps of that (-9.4 ps at sign-off, on u_lane_out3/lane_ready into its
+# ring gates' enables), so the repair aims 30 ps above zero.
 top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
-                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=30
 top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_clock.tcl \
