@@ -689,3 +689,34 @@ report. The flow's final report: setup -25.7 ps at SS (-62.9 ps in all) on
 -1.4 ps inside ``u_lane_in0``. The scan hop was above the repair's 8 ps
 reporting line in the repairs-only run, so the reroute took more than 14 ps
 from it; why was not traced.
+
+The sign-off command's slack, electrical and clocks groups on this result,
+with the lane views that the ECO read (``signoff run signoff/vicosa_cmp.toml
+-D lane_variant=vt --only slack,electrical,clocks -j 10``, so no sign-off;
+about 31 minutes):
+
+- clocks: passes. The port registers lie at most 37.4 ps from the mean
+  clock arrival at SS (``head_flags``), 23.0 ps at TT and 24.8 ps at FF,
+  against 44.4 ps; run 86 had 84.3 ps.
+- slack: setup -25.6 ps at SS on 8 of 56,463 endpoints (61.9 ps in all):
+  ``cw_ready`` into ``head_flags`` (-25.6 ps), into the eighth copy's head
+  gate enable (-17.0 ps) and into ``take_push`` (-2.8 ps), ``rb_data[449]``
+  into its capture register (-11.2 ps), and ``u_lane_out3/lane_ready`` into a
+  ring gate enable (-2.3 ps). Hold -6.6 ps at FF on 2 endpoints and -3.7 ps
+  at TT on 1, in both modes, on the ``u_lane3/scan_out[6]`` hop as in run 86.
+- electrical: 38 pins over the slew limit at SS (41 in run 86), 3 at TT and
+  2 at FF, worst 0.385 ns at ``load_slew21489/A`` and at the output of
+  ``u_lane_in3``'s ``head_group_n[149]`` on a strip hop; the rest are input
+  buffers of ``rb_data`` far from their pins (``input680/A`` 0.346 ns at
+  TT), as in run 86. The 25% aim of the last repairs did not keep the
+  reroute's drift on these long nets under the limit.
+
+The bound moved the miss from the port registers' clock to the setup of
+the ``cw_ready`` and ``rb_data`` paths, whose cause is placement: the merge
+buffer's control logic 250 um from ``cw_ready``, and the ``rb_data`` input
+buffers up to 190 um from their pins. This is the third attempt on that
+class (run 80: no late capture, -43.5 ps; run 86: late capture without
+bound, port skew 84.3 ps; run 91: bounded, -25.6 ps), and it stays a
+listed miss: the next fix is a placement constraint that puts the
+``cw_ready`` control cone and the ``rb`` port registers by their pins, in a
+rebuild of the top from placement.
