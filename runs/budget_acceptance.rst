@@ -720,3 +720,51 @@ bound, port skew 84.3 ps; run 91: bounded, -25.6 ps), and it stays a
 listed miss: the next fix is a placement constraint that puts the
 ``cw_ready`` control cone and the ``rb`` port registers by their pins, in a
 rebuild of the top from placement.
+
+15. The revision as a stage of its own on the lane's final result (run 92)
+==========================================================================
+
+Timed alone on run 81's database with the revised constraints (``sta`` with
+the slow and fast corners loaded, as in the ECO session), 252 data outputs
+stay under the 10 ps port margin, worst -8.5 ps, and one input (-1.8 ps).
+The same count came out of the ECO session itself on that database, taken
+just before its port repair (a copy of the script that stops there). The
+repair then found 586 endpoints under its margin and put in 1,482 hold
+buffers; why it counts more endpoints than the paths that miss was not
+traced.
+
+``flow/common/eco.tcl`` on the flavour swap's result (variant ``rev``,
+``ECO_SOURCE`` the ``vt`` results, revised constraints, port paths to 10 ps,
+setup repair left out), at 5 threads beside the top's ECO of run 91 and
+through the flow's own targets: 88 shift-mode hold buffers and 1,504
+functional ones, 1,602 cells added (61,136), setup +11.5 ps at SS and hold
++10.0 ps at FF before the reroute, incremental global route 1 s. Detailed
+routing, against runs 72 and 89:
+
+=========  ==============  ==============  ==============
+Iteration  Run 72          Run 89          Run 92
+=========  ==============  ==============  ==============
+0          23,423          27,150          24,391
+1          3,849           6,640           4,708
+2          3,062           5,596           3,590
+3          167             1,816           583
+4          19              1,320           309
+7          0               1,061           250
+12         .               537             65
+17         .               1,148           2
+18         .               .               1
+=========  ==============  ==============  ==============
+
+From its 18th iteration on the router held one M2 short, in iterations of
+about one to four minutes, and it was still iterating (its 46th) when this
+record was written; the run had to end with the session, so it has no
+database. The route of the revision's placement from the final result comes
+within one violation of a clean route where the two attempts from the base
+database did not come near; the next run is the same stage, with the marker
+file read once the router ends.
+
+``make rev-cmp_lane`` is the stage (``flow/common/eco.mk``), and the lane's
+final variant is ``rev`` while the revised files are in the tree: its views,
+the top's sign-off configuration and ``scripts/signoff_all.sh`` read it. The
+first ECO and the flavour swap read the first budgets again, as in runs 72
+and 81.

@@ -248,3 +248,48 @@ of the lane of run 81, which was built to the first budgets. The other two
 FF hold misses, down to -2.3 ps, are inside the top; the script does not
 list them by name. Against run 80 (section 5), FF hold went from -8.0 ps on
 21 endpoints to -2.3 ps on 6.
+
+7. Run 91
+=========
+
+The top's third ECO (run 91), with the lane of run 81 (``vt``, built to the
+first budgets) and the decoder of run 61, timed by ``make flat-timing
+flat-timing-shift FLAT_DIR=build/flat_run91`` with the lane's netlist, SPEF
+and summary named on the command line (``FLAT_LANE_*``), since the lane's
+final variant is now ``rev`` and has no result yet; 2 threads, 4.5 to 6
+minutes a corner. The script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -25.6          -61.9          8
+    hold            1.7            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          89.9            0.0          0
+    hold           -1.7           -3.4          5
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5440.9            0.0          0
+    hold           15.4            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5573.4            0.0          0
+    hold           11.9            0.0          0
+
+The eight setup misses are the sign-off command's own, inside the top (the
+``cw_ready`` and ``rb_data`` captures and one ring gate enable). Across the
+partition pins setup keeps +128.1 ps at least (out of ``u_lane3``). Hold at
+FF misses on 3 lane data outputs by 0.7 ps at most (``u_lane0``'s
+``out_data[297]`` and ``[289]`` into ``u_lane_out0``, ``u_lane2``'s
+``out_data[391]`` into ``u_lane_out2``), the egress registers of the lane
+built to the first budgets, and on 2 endpoints inside the top, down to
+-1.7 ps, which the script does not list by name. The ``scan_out[6]`` hop that
+the sign-off command finds at -6.6 ps on the lane's view passes here (shift
+mode +11.9 ps at FF), as in run 86: the view's arc is the latest path's.

@@ -104,6 +104,8 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 90b  cmp_lane     ECO           +40.0     0           +10.0   .         .       61,254    full GRT over the old wires, stopped
 90c  cmp_lane     ECO           +40.0     0           +10.0   32,500    .       61,254    wires destroyed, full GRT, stopped
 91a  vicosa_cmp   ECO           -38.6     -140        +0.4    .         .       100,197   port-register bound, repairs only
+91   vicosa_cmp   ECO           -25.7     -63         -6.6    .         0       100,197   port-register bound, 3 h 17, 32.5 GB
+92   cmp_lane     ECO           +11.5     0           +10.0   .         1       61,136    revision on the flavour swap, unfinished
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this

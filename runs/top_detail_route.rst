@@ -69,7 +69,8 @@ on VDD and 49.8 mV on VSS. It is no sign-off figure.
 
 The picture ``doc/images/vicosa_cmp_routed.png`` was drawn by
 ``flow/vicosa_cmp/picture.py`` from this run's ``6_final.odb``; it has since
-been drawn again from the ECO result of run 80.
+been drawn again from the ECO results of runs 80, 86 and 91 (the last one
+shown now).
 
 2. Lane, keeping the wires of unchanged nets (run 70)
 =====================================================

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top after its second ECO (run 86), drawn by
+The picture shows the routed top after its third ECO (run 91), drawn by
 `flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
 the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
@@ -18,22 +18,35 @@ stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
-Run 81 was made with the flow of commit 861a665, and run 86 with the ECO
-scripts of b6d7909. Since then the ECO script repairs a level's port paths to
-a hold margin of their own where revised port budgets exist; the lane's are
-not in the tree, so the step acts nowhere, but `make` runs every level's ECO
-again because the script changed.
+Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
+of b6d7909, and runs 91 and 92 with those of a5550a1. The ECO script has changed
+since runs 72, 61 and 81 only in steps that those levels do not set, so
+`make` would run their ECOs again for the changed script; that has not been
+done to show that they repeat.
 
-- The lane's whole `signoff run` ends in SIGNOFF PASS on its final result,
-  the flavour swap of its ECO result (run 81, variant `vt`): 13 LVT cells on
-  the 2 setup paths behind a 71-load select net took their SLVT twins on the
-  routed database, with no new routing, and setup at SS went from -12.0 to
-  +11.5 ps; hold is +2.3 ps. The swap stage had lost M2 shapes from its GDS
-  before (runs 41 and 44), because the session extracted parasitics, which
-  rewrites the routed wires, before writing its database; it now reads the
-  ECO's own SPEF (`runs/budget_acceptance.rst`, section 7). The lane's views
-  written from the swapped database are the same files as those of its ECO
-  result.
+- The lane's whole `signoff run` ended in SIGNOFF PASS on the flavour swap
+  of its ECO result (run 81, variant `vt`), against its first budgets: setup
+  +11.5 ps at SS, hold +2.3 ps. Its configuration now reads the revised
+  budgets and the revision's variant, which has no result yet (below). The swap stage had lost M2 shapes from its
+  GDS before (runs 41 and 44), because the session extracted parasitics,
+  which rewrites the routed wires, before writing its database; it now reads
+  the ECO's own SPEF (`runs/budget_acceptance.rst`, section 7).
+- The lane's budgets were revised from the flat timing of run 80
+  (`runs/budget_acceptance.rst`, section 10; data outputs at least -46 ps
+  and data inputs at least -5 ps outside at FF), and the revised files are
+  now in the tree, written by `scripts/rebudget.py`. On run 81's database
+  they leave 252 data outputs under the 10 ps port margin (worst -8.5 ps) and
+  one input. Applied in the first ECO from the base database, the hold
+  buffers crowded the lane's south pin rows (91% of the first 5 um) and no
+  route of that placement finished: run 89 in detailed route, runs 90 and
+  90c (the new cells moved off those rows) in global route (section 13). The
+  revision is now a stage of its own (`make rev-cmp_lane`, variant `rev`) on
+  the flavour swap's result: the ECO script with the revised constraints,
+  port paths repaired to 10 ps, setup left alone (run 92, 1,602 cells added).
+  Its detailed route fell from 24,391 violations to 1 (an M2 short) in 18
+  iterations, and it was still iterating on that one when this commit was
+  made, so the lane has no result against the revision yet and the top has
+  not been timed on its views (section 15).
 - The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
   (run 61). Its ECO, run again in a folder of its own, gave the same
   netlist, DEF and SPEF (run 79), and so did the lane's (run 78, against run
@@ -47,34 +60,26 @@ again because the script changed.
   whole `signoff run` (run 80, with `--record`) passed 26 groups, among
   them lvs, ir (1.14% on VDD, 1.31% on VSS), power (198.7 mW) and drc (on
   318 of its 1,587 windows).
-- The top's next ECO (run 86: capture registers of the `cw_ready` and
-  `rb_data` paths clocked later, setup repair, scan inputs split off lane
-  port nets, slew repair in shift mode) routed with no violation, 99,347
-  cells. The sign-off command's slack, electrical and clocks groups on it
-  (`--only`, so no sign-off): setup -9.4 ps at SS on 3 endpoints (the
-  `lane_ready` enable of one output stage's ring gates; -43.5 ps on 16 in
-  run 80), hold -6.5 ps at FF and -3.5 ps at TT on a lane `scan_out` hop,
-  41 pins over the slew limit at SS (247 in run 80), and a new failure:
-  5 port registers, among them the late capture register of `cw_ready`,
-  lie up to 84.3 ps after the mean clock arrival against at most 44.4 ps.
-- Flat timing of run 86 with the lane of run 81 and the decoder of run 61
-  (`runs/flat_timing.rst`, section 6): setup -9.4 ps at SS (the same 3
-  endpoints, inside the top; every partition pin keeps at least +122.3
-  ps), hold -2.3 ps at FF on 6 endpoints, 4 of them lane data outputs
-  within 0.4 ps, and no hold miss at SS; shift mode passes at both corners.
-  The top's own timing cannot see the lane outputs' hold, because the
-  partitions' Liberty views give each clocked output the latest path's
-  delay (`signoff/pending`, row `view_hold`).
-- The lane's budgets were revised once more, from the flat timing of run 80
-  (`runs/budget_acceptance.rst`, section 10): data outputs at least -46 ps
-  and data inputs at least -5 ps outside at FF. The lane's ECO now repairs
-  its port paths to 10 ps, as the revision holds its own 20 ps margin,
-  which took 1,698 hold buffers before routing where the ECO's own margin
-  took 2,529. That ECO (run 89) was stopped in detailed routing after 18
-  iterations, its violations down to 349 and then up to 1,148 in the last;
-  the revision is therefore not in the tree, and the acceptance's last
-  steps (the lane closed against it, flat timing with no violation through
-  any lane port, the table after the revision) are not done.
+- The top's third ECO (run 91) holds the late capture registers of the
+  `cw_ready` and `rb_data` paths to the port-register bound, aims setup
+  repair 30 ps above zero, lets the top repair hold on the lanes' `scan_out`
+  hops and aims its last slew repairs 25% under the limit. It routed with no
+  violation, 100,197 cells, in 3 h 17 min. The sign-off command's slack,
+  electrical and clocks groups on it (`--only`, on the lane views of run 81):
+  clocks passes (port registers at most 37.4 ps from the mean at SS; 84.3 ps
+  in run 86); setup -25.6 ps at SS on 8 endpoints, the `cw_ready` and
+  `rb_data` captures, whose logic and input buffers lie 190 to 250 um from
+  their pins, which only a rebuild of the top from placement can change;
+  hold -6.6 ps at FF on the `u_lane3/scan_out[6]` hop, as in run 86; 38 pins
+  over the slew limit at SS (41 in run 86).
+- Flat timing of run 91 with the lane of run 81 and the decoder of run 61
+  (`runs/flat_timing.rst`, section 7): setup -25.6 ps at SS (the same 8
+  endpoints inside the top; every partition pin keeps at least +128.1 ps),
+  hold -1.7 ps at FF on 5 endpoints, 3 of them lane data outputs within
+  0.7 ps, and no hold miss at SS; shift mode passes at both corners. The top's own timing cannot see
+  the lane outputs' hold, because the partitions' Liberty views give each
+  clocked output the latest path's delay (`signoff/pending`, row
+  `view_hold`).
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -96,15 +101,15 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5, decoder +6.6, top -9.4 (slack group, after its second ECO) | runs 81, 61, 86 |
-| Hold in every mode and corner | 0 ps | lane +2.3, decoder +10.0, top -6.5 at FF and -3.5 at TT in both modes | runs 81, 61, 86 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 41 pins at SS (247 in run 80) | runs 81, 61, 86 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -9.4 (inside the top, none across a partition pin) / -2.3 (4 lane data outputs within 0.4 ps, 2 endpoints inside the top; none at SS), top after its second ECO (`runs/flat_timing.rst`, section 6) | runs 86, 81, 61 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5 (first budgets), decoder +6.6, top -25.6 on 8 endpoints (slack group, after its third ECO; -9.4 after its second, with the port-register bound broken) | runs 81, 61, 91 (86) |
+| Hold in every mode and corner | 0 ps | lane +2.3 (first budgets), decoder +10.0, top -6.6 at FF and -3.7 at TT in both modes (one `scan_out` hop) | runs 81, 61, 91 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 38 pins at SS (41 in run 86, 247 in run 80) | runs 81, 61, 91 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -25.6 (inside the top, none across a partition pin) / -1.7 (3 lane data outputs within 0.7 ps, 2 endpoints inside the top; none at SS), top after its third ECO (`runs/flat_timing.rst`, section 7) | runs 91, 81, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 587.8 | runs 81, 61, 86 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 84.3 (5 registers over; 27.6 in run 80) | runs 81, 61, 86 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 587.6 | runs 81, 61, 91 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 37.4 (84.3 in run 86) | runs 81, 61, 91 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
 | Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
