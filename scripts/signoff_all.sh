@@ -39,7 +39,8 @@ step() {
 # The top is routed on the partitions' base views while the partition ECOs
 # run, and re-timed by its own ECO on their ECO views. Thread counts are
 # fixed so that the runs repeat: the lane 8 and its ECO 6 (the count at which
-# its ECO repeats run 72 exactly, run 78), the decoder 4, the top 8. Peak
+# its ECO repeats run 72 exactly, run 78), its revision 6, the decoder 4,
+# the top 8. Peak
 # memory (GB): lane route 21.4, lane ECO 21.8, decoder ECO 19.5, top route
 # 20.2; the decoder's ECO runs while the lane routes, ahead of the top.
 decoder_chain() {
@@ -52,7 +53,7 @@ decoder_chain() {
 lane_chain() {
   step layout-lane-eco make NUM_CORES=6 eco-cmp_lane &&
     step layout-lane-vt make NUM_CORES=4 vt-cmp_lane &&
-    step layout-lane-rev make NUM_CORES=5 rev-cmp_lane &&
+    step layout-lane-rev make NUM_CORES=6 rev-cmp_lane &&
     step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
 }
 

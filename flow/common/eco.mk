@@ -89,11 +89,15 @@ $(foreach level,$(LEVELS),$(eval $(call vt_rules,$(level))))
 # sign-off's reference register. The same repairs made from the base database
 # together with the first ECO's added 4,609 cells, most of them by the
 # lane's south pins, and no route of that placement finished (runs 89, 90
-# and 90c); from the final result they add 1,602 (run 92).
+# and 90c); from the final result they add 1,602 (run 92). Run 92's detailed
+# route was down to one M2 short at iteration 18 and kept it past iteration
+# 53, so the first route ends at iteration 24 and the ECO script routes the
+# nets of any marker left once more.
 rev_vars   = $(call late_vars,$(1)) FLOW_VARIANT=rev \
              ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/vt \
              RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-             ECO_BUDGET_SDC=$(call eco_budget,$(1)) ECO_PORT_HOLD_MARGIN=10 ECO_SKIP_SETUP=1
+             ECO_BUDGET_SDC=$(call eco_budget,$(1)) ECO_PORT_HOLD_MARGIN=10 ECO_SKIP_SETUP=1 \
+             DETAILED_ROUTE_END_ITERATION=24
 rev_inputs = $(call stamp,$(1),vt) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
              constraints/port_drivers.sdc $(call eco_budget,$(1))

@@ -33,9 +33,12 @@ proc source_func_sdc {} {
 # A level whose modes constrain different ports defines the two mode-change
 # hooks (the top, in flow/vicosa_cmp/eco_modes.tcl), a level whose tree is
 # edited on the routed database defines the clock hook (the top, in
-# flow/vicosa_cmp/eco_clock.tcl), and a level with repairs of its own defines
-# the repair hooks (the top, in flow/vicosa_cmp/eco_repairs.tcl); for the
-# others they do nothing.
+# flow/vicosa_cmp/eco_clock.tcl), a level with repairs of its own defines
+# the repair hooks (the top, in flow/vicosa_cmp/eco_repairs.tcl), and a level
+# that moves placed cells defines the placement hook, which returns the
+# parasitics file that the rest reads (the top, in
+# flow/vicosa_cmp/eco_place.tcl); for the others they do nothing.
+proc eco_placement_edits {spef} {return $spef}
 proc eco_before_shift {} {}
 proc eco_after_shift {} {}
 proc eco_clock_edits {spef} {}
@@ -48,6 +51,7 @@ if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
   source flow/vicosa_cmp/eco_modes.tcl
   source flow/vicosa_cmp/eco_clock.tcl
   source flow/vicosa_cmp/eco_repairs.tcl
+  source flow/vicosa_cmp/eco_place.tcl
 }
 proc eco_repair_hold {margin} {
   if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
@@ -92,6 +96,33 @@ proc destroy_signal_wires {block} {
     }
   }
   utl::info FLW 972 "Signal nets to route: $signal_nets."
+}
+
+# Signal nets named by the detailed router's markers ("srcs: net:NAME"), with
+# their wires; power, ground and obstructions are left out
+proc drc_marker_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+          && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $stream
+  return $nets
 }
 
 proc cell_count {block} {
@@ -178,7 +209,10 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 970 "Port buffers inserted: $port_count."
 report_elapsed port_buffers
 
-# Clock edits of a level that has them, on the source's parasitics
+# Placement edits of a level that has them, then clock edits, on the
+# source's parasitics less the nets of moved cells
+set spef_file [eco_placement_edits $spef_file]
+report_elapsed placement_edits
 eco_clock_edits $spef_file
 report_elapsed clock
 
@@ -283,12 +317,19 @@ report_elapsed func_repair
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so only new and resized ones move
+# Unchanged cells are locked, so only new, resized and moved ones move
+set moved_cells [dict create]
+if {[info exists ::eco_moved]} {
+  foreach inst $::eco_moved {
+    dict set moved_cells [$inst getName] 1
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
-      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict exists $moved_cells $name]} {
     continue
   }
   $inst setPlacementStatus LOCKED
@@ -405,6 +446,23 @@ if {!$full_global_route} {
 }
 
 detailed_route {*}$route_args
+
+# Markers left after the router's last iteration: their nets' wires are
+# destroyed and those nets routed once more, around the others. The lane's
+# revision stage stalled on one M2 short from iteration 18 to past 53 (run
+# 92, stopped), so that stage ends the first route at
+# DETAILED_ROUTE_END_ITERATION and routes what is left from here.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set marker_nets [drc_marker_nets $block $drc_report]
+if {[llength $marker_nets] > 0} {
+  file copy -force $drc_report $::env(REPORTS_DIR)/6_0_eco_drc_first.rpt
+  foreach net $marker_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 975 "Markers after the first route on [llength $marker_nets] nets; their wires destroyed, routing again."
+  detailed_route {*}$route_args
+  utl::info FLW 976 "Nets on markers after the second route: [llength [drc_marker_nets $block $drc_report]]."
+}
 
 if {![design_is_routed]} {
   error "Design has unrouted nets."

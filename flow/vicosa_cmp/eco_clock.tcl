@@ -265,6 +265,8 @@ proc eco_clock_edits {spef} {
   set ::clock_tree_built 1
   source_func_sdc
   set_propagated_clock [all_clocks]
+  # Nets that the placement edits left out of the file take estimates
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

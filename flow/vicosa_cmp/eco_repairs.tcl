@@ -125,10 +125,65 @@ proc eco_after_hold {margin} {
   }
 }
 
+# The scan_out hops take a margin of their own. In runs 86 and 91 the hop
+# from u_lane3/scan_out[6] into a scan input of u_lane_out3 stood above the
+# repair's margin before the reroute and at -6.5 and -6.6 ps at FF in the
+# sign-off run after it, a drift of over 21 ps that no other hold path
+# showed. Each top pin on a lane's scan_out net whose hold slack lies under
+# the repair's margin plus ::eco_scan_hop_extra gets buffers of its own in
+# front of it, one at a time, up to ::eco_scan_hop_buffers.
+set ::eco_scan_hop_extra   25
+set ::eco_scan_hop_buffers 4
+
+proc eco_min_slack_ps {pin} {
+  set worst 1e6
+  foreach path_end [sta::find_timing_paths -to $pin -path_delay min \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+proc repair_scan_out_hops {margin} {
+  set target [expr {$margin + $::eco_scan_hop_extra}]
+  set buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  set block [ord::get_db_block]
+  set added 0
+  set pins 0
+  set worst 1e6
+  foreach name [dict keys [lane_scan_out_nets]] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "cmp_lane"} {
+        continue
+      }
+      set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL"} {
+        utl::error FLW 961 "No timer pin $pin_name."
+      }
+      incr pins
+      for {set count 0} {$count < $::eco_scan_hop_buffers} {incr count} {
+        set slack [eco_min_slack_ps $pin]
+        if {$slack >= $target} {
+          break
+        }
+        insert_buffer -buffer_cell $buffer -load_pins $pin \
+          -buffer_name hold_scan_hop -net_name hold_scan_hop_net
+        incr added
+      }
+      set worst [expr {min($worst, [eco_min_slack_ps $pin])}]
+    }
+  }
+  utl::info FLW 962 [format "Scan_out hop pins: %d, buffers added: %d, worst hold after: %.1f ps against %.1f." \
+    $pins $added $worst $target]
+}
+
 # Slew once more after the last hold repair, for the nets that hold buffers
-# changed, and hold again after it
+# changed, and hold again after it; then the scan_out hops' own margin
 proc eco_final_repairs {margin} {
   repair_design -slew_margin $::eco_top_slew_margin -cap_margin 10
   eco_repair_hold $margin
+  repair_scan_out_hops $margin
 }
 

@@ -92,7 +92,7 @@ top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP
 top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_clock.tcl \
-                 flow/$(TOP)/eco_repairs.tcl \
+                 flow/$(TOP)/eco_repairs.tcl flow/$(TOP)/eco_place.tcl flow/$(TOP)/spef_drop_nets.py \
                  flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
                  flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
                  constraints/port_drivers.sdc

@@ -84,6 +84,30 @@ expect_rebudget_failure rebudget_lane    "has no pins of u_lane3" \
 expect_rebudget_failure rebudget_line    "unparsed line" \
   --setup "$work/pins_short.tsv" --hold "$work/pins_good.tsv"
 
+# The top ECO's parasitics filter drops the named nets and stops on a net
+# that the file does not hold
+printf '*SPEF "ieee 1481-1999"\n*NAME_MAP\n*1 a\\[0\\]\n*2 b\n\n*D_NET *1 0.1\n*END\n\n*D_NET *2 0.2\n*END\n' \
+  > "$work/filter.spef"
+echo 'a[0]' > "$work/filter_good.txt"
+echo 'c' > "$work/filter_bad.txt"
+if python3 flow/vicosa_cmp/spef_drop_nets.py "$work/filter.spef" "$work/filter_good.txt" \
+     "$work/filter_good.spef" > "$work/filter_good.log" 2>&1 &&
+   ! grep -q 'D_NET \*1 ' "$work/filter_good.spef" && grep -q 'D_NET \*2 ' "$work/filter_good.spef"; then
+  echo "flat_bad_input: spef_filter dropped the named net"
+else
+  echo "flat_bad_input: spef_filter FAILED on a good list, log $work/filter_good.log"
+  failures=$((failures + 1))
+fi
+python3 flow/vicosa_cmp/spef_drop_nets.py "$work/filter.spef" "$work/filter_bad.txt" \
+  "$work/filter_bad.spef" > "$work/filter_bad.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "1 nets not in" "$work/filter_bad.log"; then
+  echo "flat_bad_input: spef_filter stopped as expected: $(cat "$work/filter_bad.log")"
+else
+  echo "flat_bad_input: spef_filter FAILED, exit $status, log $work/filter_bad.log"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "flat_bad_input: $failures cases FAILED"
   exit 1
