@@ -768,3 +768,54 @@ final variant is ``rev`` while the revised files are in the tree: its views,
 the top's sign-off configuration and ``scripts/signoff_all.sh`` read it. The
 first ECO and the flavour swap read the first budgets again, as in runs 72
 and 81.
+
+16. The revision stage again, with the router's markers routed once more (run 93)
+===============================================================================
+
+``make NUM_CORES=6 rev-cmp_lane`` with the ECO script of commit f12085b
+(its placement hook, added while the run went on, does nothing at the
+lane), at 6 threads beside the top's runs, with two changes against run 92: the first detailed route ends at iteration
+24 (``DETAILED_ROUTE_END_ITERATION``), and the nets named by any marker left
+after it lose their wires and are routed once more
+(``drc_marker_nets``, FLW-0975).
+
+The repairs repeated run 92 line for line (88 shift-mode and 1,504
+functional hold buffers, 61,136 cells), and so did the first route at 6
+threads against run 92's 5: 24,391 violations after iteration 0, 4,708,
+3,590, ..., 2 at iteration 16 and 1 from iteration 17 to 24, the M2 short
+between ``net11108`` and ``net11779`` at (58.39, 2.07) um. Both nets lie in
+the south pin row: ``net11108`` joins the hold buffers ``hold11117``
+(x = 60.2 um) and ``hold9249`` (x = 42.7 um) along the row at y = 1.89 um,
+and ``net11779`` drives the output buffer ``output1025`` at x = 58.4 um from
+``hold11788``, 3 um north of it; fifteen output buffers stand within 2 um of
+the marker. Routed once more, with the two nets' wires destroyed, the router
+ran its whole passes again (29 violations after the new iteration 0) and
+came back to the same short, reported twice, by iteration 17 of the second
+route; the stage ended there with 2 markers on the one short. Detailed
+routing took 10,799 s in all, the stage 3 h 3 min at a peak of 22.8 GB.
+
+The flow's final report reads the flavour swap's SDC, the first budgets,
+where the revision's hold buffers on the data outputs cost setup (-77.9 ps
+at SS on ``out_data[148]`` against 533 ps outside); against the revised
+budgets (340 ps outside) the sign-off command's slack group passes.
+
+The whole sign-off run on this result (``signoff run signoff/cmp_lane.toml
+-j 4 --record``, 21 minutes)::
+
+    SIGNOFF FAIL cmp_lane (not signed off): 26 passed; failed: routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +8.7 ps at SS on 35,370 timed endpoints and hold +8.0 ps against
+the revised budgets, drc passing on 37 of the die's 182 windows, and the one short
+failing both routing (``rules/Short/M2`` and ``shorts``: ``net11108`` and
+``net11779`` at 58.419, 2.079 um) and lvs. Its figures are in
+``runs/signoff.csv`` (cell area 8,409.7 um2, 29.10 mW). The short stands in
+``signoff/pending`` (rows ``cmp_lane:routing`` and ``cmp_lane:lvs``). Its
+cause is the placement of the revision's hold buffers in the pin row, which
+the router could not resolve in 25 passes and again in a second route; the
+next attempt moves the cells on the marker's nets before routing those nets
+again, which this stage does not do yet.
+
+The lane's views were written again from this result in a folder of their
+own (``make view-cmp_lane TOP_VIEWS=build/topflow/views_rev
+TOP_STAMPS=build/topflow/stamps_rev``), since the top's ECO of run 94 was
+then reading the view folder, and copied to it when that run ended.

@@ -293,3 +293,52 @@ built to the first budgets, and on 2 endpoints inside the top, down to
 -1.7 ps, which the script does not list by name. The ``scan_out[6]`` hop that
 the sign-off command finds at -6.6 ps on the lane's view passes here (shift
 mode +11.9 ps at FF), as in run 86: the view's arc is the latest path's.
+
+8. Run 93: the lane after its budget revision
+=============================================
+
+The lane's revision stage (run 93, variant ``rev``, closed against the
+revised budgets except for one routing short, ``runs/budget_acceptance.rst``,
+section 16) with the top of run 91 (its third ECO, timed and repaired on the
+lane views of run 81) and the decoder of run 61: ``make NUM_CORES=2
+FLAT_THREADS=2 FLAT_DIR=build/flat_run93 flat-timing flat-timing-shift
+budget-table`` with the top's netlist and SPEF of run 91 named on the
+command line (``FLAT_TOP_*``), since the top's ECO folder was then being
+written by run 94; 4.5 to 6 minutes a corner. This is the "after" result of
+the budget revision; its table is ``runs/budget_table_run93.rst``. The
+script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -25.6          -62.2          8
+    hold            2.4            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          89.9            0.0          0
+    hold           -1.6           -1.6          1
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5440.9            0.0          0
+    hold           15.4            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5573.4            0.0          0
+    hold           13.6            0.0          0
+
+No path through a lane port misses, at either corner or in either mode:
+setup keeps +129.0 ps at least across the partition pins (``u_lane3``'s
+``out_valid`` into ring gate enables of ``u_lane_out3``), and hold at FF
++5.0 ps (out of ``u_lane3`` into the scan input of ``u_lane_out3``'s
+``head_group_n[503]``, the hop that the sign-off command finds short on the
+lane's view in run 91), with every lane data output at +11.2 ps or
+more, where run 91 with the lane built to the first budgets had three at
+-0.7 ps. The eight setup misses are the top's own (row ``vicosa_cmp:slack``)
+and so is the one hold miss at FF (-1.6 ps, inside the top; the script does
+not list it by name).

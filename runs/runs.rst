@@ -106,6 +106,11 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 91a  vicosa_cmp   ECO           -38.6     -140        +0.4    .         .       100,197   port-register bound, repairs only
 91   vicosa_cmp   ECO           -25.7     -63         -6.6    .         0       100,197   port-register bound, 3 h 17, 32.5 GB
 92   cmp_lane     ECO           +11.5     0           +10.0   .         1       61,136    revision on the flavour swap, unfinished
+93   cmp_lane     ECO           +8.7      0           +8.0    .         1       61,136    revision again, one M2 short left
+93a  vicosa_cmp   ECO           -43.2     -359        +0.4    .         .       100,639   cone cells to medians, repairs only
+93b  vicosa_cmp   ECO           -66.4     -272        +0.4    .         .       100,681   worst paths laid, repairs only
+93c  vicosa_cmp   ECO           -65.9     -279        +0.4    .         .       100,660   16 paths, 3 rounds, repairs only
+93d  vicosa_cmp   ECO           -0.8      -1          +0.4    .         .       100,666   port cones laid, repairs only
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this

@@ -19,34 +19,32 @@ stages and repair cells grey).
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
-of b6d7909, and runs 91 and 92 with those of a5550a1. The ECO script has changed
-since runs 72, 61 and 81 only in steps that those levels do not set, so
-`make` would run their ECOs again for the changed script; that has not been
-done to show that they repeat.
+of b6d7909, runs 91 and 92 with those of a5550a1, and runs 93 and 94 with
+those of f12085b. The ECO script has changed since runs 72, 61 and 81 only in
+steps that those levels do not take, and their stage stamps were written
+again from `make`'s own hashes without running them, so `make` takes them as
+built; that they repeat has not been shown by running them again.
 
 - The lane's whole `signoff run` ended in SIGNOFF PASS on the flavour swap
   of its ECO result (run 81, variant `vt`), against its first budgets: setup
   +11.5 ps at SS, hold +2.3 ps. Its configuration now reads the revised
-  budgets and the revision's variant, which has no result yet (below). The swap stage had lost M2 shapes from its
+  budgets and the revision's variant (below). The swap stage had lost M2 shapes from its
   GDS before (runs 41 and 44), because the session extracted parasitics,
   which rewrites the routed wires, before writing its database; it now reads
   the ECO's own SPEF (`runs/budget_acceptance.rst`, section 7).
 - The lane's budgets were revised from the flat timing of run 80
   (`runs/budget_acceptance.rst`, section 10; data outputs at least -46 ps
   and data inputs at least -5 ps outside at FF), and the revised files are
-  now in the tree, written by `scripts/rebudget.py`. On run 81's database
-  they leave 252 data outputs under the 10 ps port margin (worst -8.5 ps) and
-  one input. Applied in the first ECO from the base database, the hold
-  buffers crowded the lane's south pin rows (91% of the first 5 um) and no
-  route of that placement finished: run 89 in detailed route, runs 90 and
-  90c (the new cells moved off those rows) in global route (section 13). The
-  revision is now a stage of its own (`make rev-cmp_lane`, variant `rev`) on
-  the flavour swap's result: the ECO script with the revised constraints,
-  port paths repaired to 10 ps, setup left alone (run 92, 1,602 cells added).
-  Its detailed route fell from 24,391 violations to 1 (an M2 short) in 18
-  iterations, and it was still iterating on that one when this commit was
-  made, so the lane has no result against the revision yet and the top has
-  not been timed on its views (section 15).
+  in the tree, written by `scripts/rebudget.py`. The revision is a stage of
+  its own (`make rev-cmp_lane`, variant `rev`) on the flavour swap's result:
+  the ECO script with the revised constraints, port paths repaired to 10 ps,
+  setup left alone. Its run 93 (1,602 cells added) routed down to one M2
+  short in the lane's south pin row, which the router kept through its last
+  passes and again after the two nets were routed once more. The lane's
+  whole `signoff run` on that result passes every group but routing and lvs,
+  which fail on that short: setup +8.7 ps at SS and hold +8.0 ps at FF
+  against the revised budgets (section 16). The lane is therefore not signed
+  off against the revision.
 - The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
   (run 61). Its ECO, run again in a folder of its own, gave the same
   netlist, DEF and SPEF (run 79), and so did the lane's (run 78, against run
