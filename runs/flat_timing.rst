@@ -342,3 +342,46 @@ more, where run 91 with the lane built to the first budgets had three at
 -0.7 ps. The eight setup misses are the top's own (row ``vicosa_cmp:slack``)
 and so is the one hold miss at FF (-1.6 ps, inside the top; the script does
 not list it by name).
+
+9. Run 94: the top's fourth ECO with the revised lane
+=====================================================
+
+The top's fourth ECO (run 94, its port-path cones laid out), the lane of run
+93 (``rev``) and the decoder of run 61: ``make NUM_CORES=2 FLAT_THREADS=2
+FLAT_DIR=build/flat_run94 flat-timing flat-timing-shift budget-table``, with
+every level's final variant as the Makefile names it; 4.5 to 7 minutes a
+corner. The script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -24.8          -81.7         11
+    hold            2.8            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          76.4            0.0          0
+    hold           -1.9           -2.6          3
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5468.4            0.0          0
+    hold           26.4            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5637.6            0.0          0
+    hold           13.6            0.0          0
+
+No path through a partition pin misses: setup keeps +129.5 ps at least
+across the partition pins at SS, and hold at FF +7.7 ps (``u_lane2``'s
+``out_data[394]`` into ``u_lane_out2``), with every lane output at +7.7 ps
+or more and every lane input at +21.3 ps or more. The eleven setup misses
+are the sign-off command's own, the ``rb_data`` captures inside the top
+(row ``vicosa_cmp:slack``); the three hold misses at FF (-1.9 ps at worst)
+lie inside the top as well, where the sign-off command finds its three strip
+register paths at -1.6 ps at most. The ``cw_ready`` misses of runs 86 and
+91 are gone here too.

@@ -111,6 +111,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 93b  vicosa_cmp   ECO           -66.4     -272        +0.4    .         .       100,681   worst paths laid, repairs only
 93c  vicosa_cmp   ECO           -65.9     -279        +0.4    .         .       100,660   16 paths, 3 rounds, repairs only
 93d  vicosa_cmp   ECO           -0.8      -1          +0.4    .         .       100,666   port cones laid, repairs only
+94   vicosa_cmp   ECO           -24.3     -77         -1.7    .         0       100,666   port cones laid, 2 h 58, 32.6 GB
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -130,7 +131,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it (runs 76 to 89, ``runs/budget_acceptance.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it (runs 76 to 94, ``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

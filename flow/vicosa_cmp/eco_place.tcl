@@ -19,12 +19,15 @@
 #    the merge buffer's first copy (x = 77 um) and back to head_flags
 #    (x = 279 um): about 450 um of wire on a path that starts 356 ps into
 #    the cycle (-25.6 ps at SS in sign-off, the third ECO on that class).
-#    Each such path's cells are laid on the straight line from its pin to
-#    its endpoint; the side inputs, launched from registers at the clock
-#    edge, take the longer wires. The repairs after the edit buffer what the
-#    moves made long. A first form of this edit, which moved each cell to the
-#    weighted median of its nets' pins, left the chain where it was (run 93a,
-#    repairs only: -43.2 ps).
+#    The cells between the port and each such endpoint are laid on the
+#    straight line from the pin to the endpoint, by logic depth; the side
+#    inputs, launched from registers at the clock edge, take the longer
+#    wires. The repairs after the edit buffer what the moves made long. A
+#    first form of this edit, which moved each cell to the weighted median of
+#    its nets' pins, left the chain where it was (run 93a, repairs only:
+#    -43.2 ps). Run 94 closed the cw_ready class with it; the first kind of
+#    move made the rb_data class worse (runs/budget_acceptance.rst,
+#    section 17).
 
 set ::eco_port_buffer_reach 20.0
 # Rounds of laying and timing again. An endpoint's cone is a net of paths

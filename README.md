@@ -10,7 +10,7 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top after its third ECO (run 91), drawn by
+The picture shows the routed top after its fourth ECO (run 94), drawn by
 `flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
 the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
@@ -58,24 +58,34 @@ built; that they repeat has not been shown by running them again.
   whole `signoff run` (run 80, with `--record`) passed 26 groups, among
   them lvs, ir (1.14% on VDD, 1.31% on VSS), power (198.7 mW) and drc (on
   318 of its 1,587 windows).
-- The top's third ECO (run 91) holds the late capture registers of the
-  `cw_ready` and `rb_data` paths to the port-register bound, aims setup
-  repair 30 ps above zero, lets the top repair hold on the lanes' `scan_out`
-  hops and aims its last slew repairs 25% under the limit. It routed with no
-  violation, 100,197 cells, in 3 h 17 min. The sign-off command's slack,
-  electrical and clocks groups on it (`--only`, on the lane views of run 81):
-  clocks passes (port registers at most 37.4 ps from the mean at SS; 84.3 ps
-  in run 86); setup -25.6 ps at SS on 8 endpoints, the `cw_ready` and
-  `rb_data` captures, whose logic and input buffers lie 190 to 250 um from
-  their pins, which only a rebuild of the top from placement can change;
-  hold -6.6 ps at FF on the `u_lane3/scan_out[6]` hop, as in run 86; 38 pins
-  over the slew limit at SS (41 in run 86).
-- Flat timing of run 91 with the lane of run 81 and the decoder of run 61
-  (`runs/flat_timing.rst`, section 7): setup -25.6 ps at SS (the same 8
-  endpoints inside the top; every partition pin keeps at least +128.1 ps),
-  hold -1.7 ps at FF on 5 endpoints, 3 of them lane data outputs within
-  0.7 ps, and no hold miss at SS; shift mode passes at both corners. The top's own timing cannot see
-  the lane outputs' hold, because the partitions' Liberty views give each
+- The top's fourth ECO (run 94) adds a placement step ahead of its repairs
+  (`flow/vicosa_cmp/eco_place.tcl`): the cells between each input port and
+  each endpoint that it reaches short of setup are laid on the line from the
+  pin to the endpoint, and input port nets' first buffers move to their pins;
+  the lanes' `scan_out` hops get 25 ps over the hold aim. It routed with no
+  violation, 100,666 cells, in 2 h 58 min. The sign-off command's slack and
+  electrical groups on it, with the lane views of run 93 (`--only`):
+  the `cw_ready` misses of runs 80, 86 and 91 are gone, and so is the
+  `scan_out` hop's hold miss; setup -24.8 ps at SS on 11 endpoints, the
+  `rb_data` captures, whose pins lie up to 240 um from their registers and
+  which the buffer move made worse (-11.2 ps in run 91); hold -1.6 ps at FF
+  on 3 strip register paths; 36 pins over the slew limit at SS (38 in run
+  91), worst on `rb_data[24]`'s input buffer. Its clocks group passes: port
+  registers at most 27.5 ps from the mean at SS (37.4 ps in run 91), with no
+  late capture register left. The ECO itself read the lane views of run 81,
+  as run 91 did, so its stage stamp does not match the lane's present views
+  and `make` would run the top's ECO again on them.
+- Flat timing of run 94 with the lane of run 93 and the decoder of run 61
+  (`runs/flat_timing.rst`, section 9): setup -24.8 ps at SS on the same 11
+  endpoints inside the top, hold -1.9 ps at FF on 3 endpoints inside the
+  top; no path through a partition pin misses (setup +129.5 ps, hold
+  +7.7 ps at FF), and shift mode passes at both corners. With the top of
+  run 91 the lane of run 93 gave the same (section 8): every path through a
+  lane port passes after the budget revision, where three lane data outputs
+  missed by up to 0.7 ps before it. The budget tables before and after the
+  revision are `runs/budget_table_run80.rst` and
+  `runs/budget_table_run93.rst`. The top's own timing cannot see the lane
+  outputs' hold exactly, because the partitions' Liberty views give each
   clocked output the latest path's delay (`signoff/pending`, row
   `view_hold`).
 
@@ -99,22 +109,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +11.5 (first budgets), decoder +6.6, top -25.6 on 8 endpoints (slack group, after its third ECO; -9.4 after its second, with the port-register bound broken) | runs 81, 61, 91 (86) |
-| Hold in every mode and corner | 0 ps | lane +2.3 (first budgets), decoder +10.0, top -6.6 at FF and -3.7 at TT in both modes (one `scan_out` hop) | runs 81, 61, 91 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 38 pins at SS (41 in run 86, 247 in run 80) | runs 81, 61, 91 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -25.6 (inside the top, none across a partition pin) / -1.7 (3 lane data outputs within 0.7 ps, 2 endpoints inside the top; none at SS), top after its third ECO (`runs/flat_timing.rst`, section 7) | runs 91, 81, 61 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +8.7 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -24.8 on 11 `rb_data` endpoints (slack group, after its fourth ECO; -25.6 after its third) | runs 93, 61, 94 (81, 91) |
+| Hold in every mode and corner | 0 ps | lane +8.0 (revised budgets), decoder +10.0, top -1.6 at FF in both modes (3 strip register paths; -6.6 on a `scan_out` hop in run 91) | runs 93, 61, 94 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 36 pins at SS, 8 at TT, 2 at FF (38 in run 91, 247 in run 80) | runs 93, 61, 94 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -24.8 / -1.9, all inside the top; none through a partition pin (+129.5 / +7.7), shift mode passes (`runs/flat_timing.rst`, section 9) | runs 94, 93, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 587.6 | runs 81, 61, 91 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 37.4 (84.3 in run 86) | runs 81, 61, 91 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 585.6 | runs 93, 61, 94 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.5 (37.4 in run 91, 84.3 in run 86) | runs 81, 61, 94 |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
 | Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
-| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 81, 61, 80 |
+| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 93, 61, 80 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | 0 at every level; drc and lvs pass at every level (the lane's drc on 37 of its 182 windows, the top's on 318 of its 1,587) | runs 81, 61, 80 |
+| Router violations, DRC and LVS | none | lane 1 M2 short after its revision (routing and lvs fail on it; drc passes on 37 of its 182 windows), decoder 0, top 0; the top's drc and lvs passed on run 80 (drc on 318 of its 1,587 windows) and have not been run on run 94 | runs 93, 61, 94 (80) |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
@@ -183,15 +193,17 @@ minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its ECO 74 minutes
 (19.0 GB); the top 21 minutes from synthesis to placement, its detailed route
 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 10 min (34.1 GB, run 86, 10
 threads, beside the lane's ECO). The lane's flavour swap took about 10 minutes
-(run 81). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
-3 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
+(run 81), and its revision stage (`rev-cmp_lane`, 6 threads) 3 h 3 min at
+22.8 GB (run 93, most of it in detailed routing). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
+3 cores; 21 minutes for run 93, 4 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
 `make signoff` cannot end within 6 hours on this machine; it has not been run
 from a clean checkout.
 
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
 `final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
-every level, `vt-LEVEL` for flavour swaps on an ECO result (the lane's final
-result), `gds-vicosa_cmp` for the top's assembled GDS, and
+every level, `vt-LEVEL` for flavour swaps on an ECO result, `rev-cmp_lane`
+for the lane's revised budgets on its flavour swap (the lane's final result),
+`gds-vicosa_cmp` for the top's assembled GDS, and
 `views-base-vicosa_cmp` and `views-vicosa_cmp` for the partition views (LEF
 and Liberty at SS, TT and FF) of the routed base and the ECO databases. Each
 stage runs again only when the content of its inputs changes. `build/` holds
