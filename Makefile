@@ -27,9 +27,10 @@ stamp   = build/flow/$(1)/stamps/$(2)
 # The routed result of each partition that the top is timed on, assembled
 # with, signed off and handed off: the lane's flavour swap of its ECO result
 # (make vt-cmp_lane), or with revised port budgets in the tree the hold ECO
-# on that (make rev-cmp_lane); the decoder's ECO result. The variant is also
-# the name of the stage's stamp.
-final_variant_cmp_lane    := $(if $(wildcard constraints/cmp_lane_budget.sdc),rev,vt)
+# on that (make rev-cmp_lane) with the router's last markers mended (make
+# fix-cmp_lane); the decoder's ECO result. The variant is also the name of
+# the stage's stamp.
+final_variant_cmp_lane    := $(if $(wildcard constraints/cmp_lane_budget.sdc),fix,vt)
 final_variant_cmp_decoder := eco
 
 # ----------------------------------------------------------------------------

@@ -372,15 +372,17 @@ against sign-off figures:
 
 ``make handoff`` writes the delivery under ``build/handoff``. It runs no
 flow stage and stops, naming the file, when any input is missing. Each
-level is delivered from its final result: the lane from the flavour swap of
-its ECO result (variant ``vt``), the decoder and the top from their ECO
-results. The partitions' files are copies of those databases and of the
+level is delivered from its final result: the lane from the stage that
+mends its router's last markers (variant ``fix``) after the revision of its
+port budgets (variant ``rev``) on the flavour swap of its ECO result, the
+decoder from its ECO result, and the top from the repairs on its routed ECO
+result (variant ``post``). The partitions' files are copies of those databases and of the
 views written from them, and the script
 checks that the views' record still names that database before it copies
 anything. The top was placed and routed on views of the partitions' routed
 base databases, and its ECO repaired and timed it on the delivered views,
 which are also the ones that sign-off reads. The top's LEF and Liberty are
-written from its ECO database, one corner in each session, as the
+written from its final database, one corner in each session, as the
 partitions' views are. ``build/handoff/MANIFEST`` lists each delivered file
 with its SHA-256 and the file it was copied from. The files are listed
 below.
@@ -394,26 +396,26 @@ below.
      - Copied or written from
    * - ``vicosa_cmp/vicosa_cmp.gds``
      - Assembled layout, partitions included
-     - ``build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/eco/6_final.gds``
+     - ``build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/post/6_final.gds``
    * - ``vicosa_cmp/vicosa_cmp.lef``
      - LEF abstract
-     - written from ``eco/6_final.odb`` of the top
+     - written from ``post/6_final.odb`` of the top
    * - ``vicosa_cmp/vicosa_cmp_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Liberty at SS, TT and FF
-     - written from ``eco/6_final.odb`` of the top
+     - written from ``post/6_final.odb`` of the top
    * - ``vicosa_cmp/vicosa_cmp.v``
      - Final netlist, partitions as instances
-     - ``eco/6_final.v`` of the top
+     - ``post/6_final.v`` of the top
    * - ``vicosa_cmp/vicosa_cmp.spef``
      - Parasitics of the top's own nets
-     - ``eco/6_final.spef`` of the top
+     - ``post/6_final.spef`` of the top
    * - ``vicosa_cmp/vicosa_cmp_func.sdc``, ``vicosa_cmp_shift.sdc``
      - Constraints by mode
      - ``constraints/vicosa_cmp_func.sdc``, ``_shift.sdc``
    * - ``LEVEL/LEVEL.gds``
      - Partition layout
      - ``build/flow/LEVEL/results/asap7/LEVEL/VARIANT/6_final.gds``, where
-       VARIANT is ``vt`` for the lane and ``eco`` for the decoder
+       VARIANT is ``fix`` for the lane and ``eco`` for the decoder
    * - ``LEVEL/LEVEL.lef``
      - Partition LEF view
      - ``build/topflow/views/LEVEL.lef``

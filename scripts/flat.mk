@@ -15,8 +15,8 @@ flat_variant = $(if $(wildcard build/flow/$(1)/results/asap7/$(1)/$(final_varian
 flat_results = build/flow/$(1)/results/asap7/$(1)/$(call flat_variant,$(1))
 flat_reports = build/flow/$(1)/reports/asap7/$(1)/$(call flat_variant,$(1))
 
-flat_top_results     = build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$(if $(wildcard \
-                         build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/eco/6_final.v),eco,base)
+flat_top_results     = build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$(firstword $(foreach variant,post eco,$(if \
+                         $(wildcard build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/$(variant)/6_final.v),$(variant))) base)
 
 FLAT_TOP_NETLIST     ?= $(flat_top_results)/6_final.v
 FLAT_TOP_SPEF        ?= $(flat_top_results)/6_final.spef

@@ -22,10 +22,10 @@ OUT=${HANDOFF_OUT:-build/handoff}
 
 top=vicosa_cmp
 partitions="cmp_lane cmp_decoder"
-declare -A variant=([cmp_lane]=${LANE_VARIANT:-rev} [cmp_decoder]=${DECODER_VARIANT:-eco})
+declare -A variant=([cmp_lane]=${LANE_VARIANT:-fix} [cmp_decoder]=${DECODER_VARIANT:-eco})
 top_views=$TOP_WORK/views
 top_stamps=$TOP_WORK/stamps
-top_results=$TOP_WORK/$top/results/asap7/$top/eco
+top_results=$TOP_WORK/$top/results/asap7/$top/post
 work=$OUT/work
 modes="func shift"
 
@@ -47,9 +47,9 @@ require() {
 # Partition databases and their views
 # ----------------------------------------------------------------------------
 
-# Every partition is handed off from its final result (the lane's flavour
-# swap of its ECO result, the decoder's ECO result), the top from its ECO
-# result. A stage's stamp is removed
+# Every partition is handed off from its final result (the lane's marker
+# repair after its budget revision, the decoder's ECO result), the top from
+# the repairs on its routed ECO result (post). A stage's stamp is removed
 # when it starts and written when it ends, so it stands only for a finished
 # run, and the view record names the database that the views came from.
 declare -A database
@@ -74,6 +74,7 @@ for kind in odb gds v spef; do
   require "$top $kind" "$top_results/6_final.$kind"
 done
 require "$top ECO stamp" "$top_stamps/eco"
+require "$top post-route repair stamp" "$top_stamps/post"
 require "$top assembled GDS stamp" "$top_stamps/eco_gds"
 for file in constraints/port_drivers.sdc flow/$top/view.sdc scripts/standalone_sdc.tcl \
             "${STANDALONE_HELPER:-/opt/signoff/sdc.tcl}"; do

@@ -3,9 +3,10 @@
 # ============================================================================
 
 PHYSICAL_LEVELS := cmp_lane cmp_decoder vicosa_cmp
-# The lane's hold ECO on its revised budgets (rev), then its flavour swap (vt)
-# come first; the other levels have none
-PHYSICAL_STAGES := rev/6_final vt/6_final eco/6_final base/6_final base/5_route base/4_cts base/3_place
+# The lane's marker repair after its revision (fix), its hold ECO on its
+# revised budgets (rev), then its flavour swap (vt) come first, then the
+# top's repairs on its routed ECO result (post); the decoder has none of them
+PHYSICAL_STAGES := fix/6_final rev/6_final vt/6_final post/6_final eco/6_final base/6_final base/5_route base/4_cts base/3_place
 PHYSICAL_DIR    := build/physical
 PHYSICAL_VIEWS  ?= build/topflow/views
 

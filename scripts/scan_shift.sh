@@ -24,13 +24,14 @@ lane_results=build/flow/cmp_lane/results/asap7/cmp_lane
 decoder_results=build/flow/cmp_decoder/results/asap7/cmp_decoder
 top_results=build/topflow/vicosa_cmp/results/asap7/vicosa_cmp
 
-# The lane's hold ECO on its revised budgets (rev) comes first, then a flavour
-# swap (the lane's vt variant), then an ECO result, then the routed base,
-# else the stage written last
+# The lane's marker repair after its revision (fix) comes first, then its
+# hold ECO on its revised budgets (rev), then a flavour swap (the lane's vt
+# variant), then the top's repairs on its routed ECO result (post), then an
+# ECO result, then the routed base, else the stage written last
 newest_database() {
   local results=$1
   local final
-  for final in "$results/rev/6_final.odb" "$results/vt/6_final.odb" "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
+  for final in "$results/fix/6_final.odb" "$results/rev/6_final.odb" "$results/vt/6_final.odb" "$results/post/6_final.odb" "$results/eco/6_final.odb" "$results/base/6_final.odb"; do
     if [ -f "$final" ]; then
       echo "$final"
       return

@@ -49,11 +49,13 @@ decoder_chain() {
 }
 
 # The lane's final result is the hold ECO against its revised budgets (rev
-# variant) on the flavour swap of its ECO result (vt variant)
+# variant) on the flavour swap of its ECO result (vt variant), with the
+# router's last markers mended (fix variant)
 lane_chain() {
   step layout-lane-eco make NUM_CORES=6 eco-cmp_lane &&
     step layout-lane-vt make NUM_CORES=4 vt-cmp_lane &&
     step layout-lane-rev make NUM_CORES=6 rev-cmp_lane &&
+    step layout-lane-fix make NUM_CORES=6 fix-cmp_lane &&
     step signoff-cmp_lane signoff run signoff/cmp_lane.toml -j 6
 }
 
@@ -73,7 +75,7 @@ step layout-top make NUM_CORES=8 final-vicosa_cmp
 
 wait $lane
 wait $decoder
-step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp gds-vicosa_cmp
+step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp post-vicosa_cmp gds-vicosa_cmp
 step signoff-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 8
 
 # ----------------------------------------------------------------------------

@@ -6,10 +6,12 @@ include = ["signoff/cmp_lane.limits.toml", "signoff/cmp_lane_budget.toml"]
 design  = "designs/cmp_lane.json"
 
 # The routed result signed off: the hold ECO against the revised budgets on
-# the flavour swap of the ECO result (make rev-cmp_lane); -D variant=vt reads
-# the flavour swap itself, which was closed against the first budgets
+# the flavour swap of the ECO result, with the router's last markers mended
+# (make fix-cmp_lane); -D variant=rev reads the revision before that stage,
+# and -D variant=vt the flavour swap, which was closed against the first
+# budgets
 [vars]
-variant = "rev"
+variant = "fix"
 
 [files]
 synth = "build/flow/cmp_lane/results/asap7/cmp_lane/base/1_2_yosys.v"

@@ -7,10 +7,11 @@ design   = "designs/vicosa_cmp.json"
 patience = 4
 
 # The partitions' final results: the lane's hold ECO against its revised
-# budgets (on the flavour swap of its ECO result), the decoder's ECO result
+# budgets (on the flavour swap of its ECO result) with the router's last
+# markers mended, the decoder's ECO result
 [vars]
-top_variant     = "eco"
-lane_variant    = "rev"
+top_variant     = "post"
+lane_variant    = "fix"
 decoder_variant = "eco"
 
 [files]

@@ -118,3 +118,38 @@ rev-cmp_lane: vt-cmp_lane
 	  $(call orfs,cmp_lane) $(call rev_vars,cmp_lane) do-gds && \
 	  echo $$hash > $(call stamp,cmp_lane,rev); \
 	fi
+
+# ----------------------------------------------------------------------------
+# Markers left by the revision's route
+# ----------------------------------------------------------------------------
+
+# The revision's route can end on a marker that neither its first route nor
+# the second route of the marker nets removes (run 93: one M2 short at a pin
+# of an output buffer in the lane's south pin row). This stage moves the
+# cells whose pins lie at a marker to the centre of their nets' other pins,
+# leaves every other cell and wire in place, and routes the moved cells'
+# nets again (flow/common/eco_markers.tcl). A revision without markers is
+# written through unchanged. The result is the fix variant.
+fix_vars   = $(call late_vars,$(1)) FLOW_VARIANT=fix \
+             ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/rev \
+             ECO_MARKER_REPORT=build/flow/$(1)/reports/asap7/$(1)/rev/6_0_eco_drc.rpt \
+             ECO_MARKER_REACH=0.2 DETAILED_ROUTE_END_ITERATION=24 \
+             RUN_SCRIPT=flow/common/eco_markers.tcl RUN_LOG_NAME_STEM=6_0_markers
+fix_inputs = $(call stamp,$(1),rev) flow/common/eco_markers.tcl \
+             constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+.PHONY: fix-cmp_lane
+fix-cmp_lane: rev-cmp_lane
+	@hash=$$({ sha256sum $(call fix_inputs,cmp_lane); echo '$(DONT_USE) $(call fix_vars,cmp_lane)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,cmp_lane,fix) ] && [ "$$(cat $(call stamp,cmp_lane,fix))" = "$$hash" ]; then \
+	  echo "fix-cmp_lane: inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,cmp_lane,fix) && \
+	  mkdir -p build/flow/cmp_lane/logs/asap7/cmp_lane/fix && \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
+	    -o build/flow/cmp_lane/logs/asap7/cmp_lane/fix/6_0_markers.time \
+	    $(call orfs,cmp_lane) $(call fix_vars,cmp_lane) run && \
+	  $(call orfs,cmp_lane) $(call fix_vars,cmp_lane) do-6_report && \
+	  $(call orfs,cmp_lane) $(call fix_vars,cmp_lane) do-gds && \
+	  echo $$hash > $(call stamp,cmp_lane,fix); \
+	fi

@@ -38,8 +38,11 @@ set ::eco_port_buffer_reach 20.0
 set ::eco_cone_rounds 3
 # Cells laid so far, by name
 set ::eco_laid [dict create]
-# Paths from input ports under this setup slack (ps) count as short
-set ::eco_cone_slack        30.0
+# Paths from input ports under this setup slack (ps) count as short. The
+# timer reads -slack_max in ps; runs 93d and 94 passed 30 ps as 30e-12, which
+# it read as 0 ps, so the cones they laid were those of endpoints below zero,
+# and that closed the cw_ready class. The threshold is therefore 0 ps.
+set ::eco_cone_slack        0.0
 # Instances moved here, which the legalisation of eco.tcl must not lock
 set ::eco_moved {}
 
@@ -211,7 +214,7 @@ proc eco_move_port_cones {block} {
   }
   set paths [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
                -group_path_count 10000 -endpoint_path_count 1 \
-               -slack_max [expr {$::eco_cone_slack * 1e-12}] -sort_by_slack]
+               -slack_max $::eco_cone_slack -sort_by_slack]
   set fanouts [dict create]
   set laid 0
   foreach path_end $paths {

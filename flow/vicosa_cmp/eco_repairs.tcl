@@ -46,9 +46,13 @@ proc split_lane_hop_loads {margin} {
   foreach net [lane_hop_nets] {
     dict set hop_nets [string map {\\ {}} [$net getName]] 1
   }
+  # -slack_max is read in the timer's unit, ps. Given in seconds up to run
+  # 94, it let only pins below zero through: a strip register's scan input
+  # on a lane port net stayed at +1.5 ps at FF against a 5 ps aim (run 97,
+  # repairs on the routed result of run 94).
   set ends {}
   foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+                      -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [get_full_name [$path_end pin]]
   }
   set buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]

@@ -113,15 +113,54 @@ eco-$(TOP): final-$(TOP) views-$(TOP)
 	  echo $$hash > $(TOP_STAMPS)/eco; \
 	fi
 
-# The assembled GDS of the ECO result holds the partitions' final layouts,
+# ----------------------------------------------------------------------------
+# Repairs on the routed ECO result
+# ----------------------------------------------------------------------------
+
+# The ECO repairs on placement estimates and routes every net again, and its
+# margins are sized for that drift; what the routed result still misses is
+# repaired here on its own extracted parasitics, at small margins, and only
+# the changed nets are routed again (flow/common/eco_post.tcl). Run 94's ECO
+# ended 1.6 ps short of hold at FF on 3 paths, 24.8 ps short of setup at SS
+# on rb_data captures and 36 pins over the slew limit at SS. The margins
+# cover the incremental route of the changed nets and the difference between
+# the flow's extraction and the sign-off command's. The result is the post
+# variant, which sign-off, flat timing and the hand-off read.
+top_post_vars   = $(top_late_vars) FLOW_VARIANT=post ECO_SOURCE=$(TOP_WORK)/$(TOP)/results/asap7/$(TOP)/eco \
+                  TOP_VIEW_DIR=$(TOP_VIEWS) RUN_SCRIPT=flow/common/eco_post.tcl RUN_LOG_NAME_STEM=6_0_post \
+                  ECO_POST_HOLD_MARGIN=5 ECO_POST_SETUP_MARGIN=10 ECO_POST_SLEW_MARGIN=15 \
+                  DETAILED_ROUTE_END_ITERATION=24
+top_post_inputs = $(TOP_STAMPS)/eco $(call view_files,$(TOP_VIEWS)) \
+                  flow/common/eco_post.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
+                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_repairs.tcl \
+                  flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
+                  flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
+                  constraints/port_drivers.sdc
+
+.PHONY: post-$(TOP)
+post-$(TOP): eco-$(TOP)
+	@hash=$$({ sha256sum $(top_post_inputs); echo '$(DONT_USE) $(top_post_vars)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(TOP_STAMPS)/post ] && [ "$$(cat $(TOP_STAMPS)/post)" = "$$hash" ]; then \
+	  echo "post-$(TOP): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/post $(TOP_STAMPS)/eco_gds && \
+	  mkdir -p $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/post && \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
+	    -o $(TOP_WORK)/$(TOP)/logs/asap7/$(TOP)/post/6_0_post.time \
+	    $(top_orfs) $(top_post_vars) run && \
+	  $(top_orfs) $(top_post_vars) do-6_report && \
+	  echo $$hash > $(TOP_STAMPS)/post; \
+	fi
+
+# The assembled GDS of the final result holds the partitions' final layouts,
 # which the database does not depend on, so a partition's flavour swap
 # redoes only this step.
 top_eco_gds        = $(foreach level,$(PARTITIONS),$(call partition_results,$(level))/$(final_variant_$(level))/6_final.gds)
-top_eco_gds_vars   = $(top_eco_vars) ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
-top_eco_gds_inputs = $(TOP_STAMPS)/eco $(top_eco_gds)
+top_eco_gds_vars   = $(top_post_vars) ADDITIONAL_GDS="$(top_eco_gds)" GDS_ALLOW_EMPTY="fake.*"
+top_eco_gds_inputs = $(TOP_STAMPS)/post $(top_eco_gds)
 
 .PHONY: gds-$(TOP)
-gds-$(TOP): eco-$(TOP)
+gds-$(TOP): post-$(TOP)
 	@hash=$$({ sha256sum $(top_eco_gds_inputs); echo '$(top_eco_gds_vars)'; } | sha256sum | cut -c1-32); \
 	if [ -f $(TOP_STAMPS)/eco_gds ] && [ "$$(cat $(TOP_STAMPS)/eco_gds)" = "$$hash" ]; then \
 	  echo "gds-$(TOP): inputs unchanged"; \

@@ -1,0 +1,216 @@
+# ============================================================================
+# eco_post.tcl  Repairs on the extracted parasitics of a routed level
+# ============================================================================
+#
+# Reads a routed result (ECO_SOURCE), extracts it, and repairs what is left
+# on the routed parasitics: slew, setup and hold in shift and functional
+# mode, each under a small margin. Unchanged cells are locked; new and
+# resized cells are legalised and their nets routed globally again
+# (incremental global route); every other net keeps its guides, from which
+# all nets are routed again. The repairs read routed parasitics, where those
+# of flow/common/eco.tcl read placement estimates, and the drift that its
+# margins were sized for:
+# the top's ECO of run 94 ended 1.6 ps short of hold at FF on 3 paths,
+# 24.8 ps short of setup at SS on rb_data captures and 36 pins over the slew
+# limit at SS, all of them on nets whose routed wires came out slower or
+# faster than the placement estimates that its repairs used.
+#
+# Margins (ps, percent): ECO_POST_HOLD_MARGIN, ECO_POST_SETUP_MARGIN and
+# ECO_POST_SLEW_MARGIN. The top's hooks (lane port hops, mode changes,
+# split lane hop loads, scan_out hops) are read from its own files.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/stage_report.tcl
+
+set ::step_start [clock seconds]
+proc report_elapsed {step} {
+  set now [clock seconds]
+  utl::info FLW 986 [format "%-14s %5d s" $step [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+proc is_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
+}
+
+proc source_func_sdc {} {
+  uplevel #0 [list source constraints/$::env(DESIGN_NAME)_func.sdc]
+  if {[info exists ::env(ECO_BUDGET_SDC)] && $::env(ECO_BUDGET_SDC) ne ""} {
+    uplevel #0 [list source $::env(ECO_BUDGET_SDC)]
+  }
+}
+
+proc eco_before_shift {} {}
+proc eco_after_shift {} {}
+proc eco_shift_repairs {} {}
+proc eco_after_hold {margin} {}
+proc eco_final_repairs {margin} {}
+if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
+  source flow/vicosa_cmp/lane_hops.tcl
+  source flow/vicosa_cmp/eco_modes.tcl
+  source flow/vicosa_cmp/eco_repairs.tcl
+}
+proc eco_repair_hold {margin} {
+  if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
+    repair_hold_outside_lane_hops -hold_margin $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+  eco_after_hold $margin
+}
+
+set hold_margin  $::env(ECO_POST_HOLD_MARGIN)
+set setup_margin $::env(ECO_POST_SETUP_MARGIN)
+set slew_margin  $::env(ECO_POST_SLEW_MARGIN)
+# The top's hooks repair slew at their own margin; here it is the stage's
+set ::eco_top_slew_margin $slew_margin
+
+# ----------------------------------------------------------------------------
+# Routed database and its parasitics
+# ----------------------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set spef_file $::env(OBJECTS_DIR)/6_0_post_source.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# Nets that the repairs touch take placement estimates, the rest the
+# extracted parasitics, read for each corner after the incremental route has
+# started (read before it, the slew repair stopped with EST-0104,
+# inconsistent parasitics state)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+report_elapsed load
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+
+# Shift mode: scan_en freed and its own paths cut, as in flow/common/eco.tcl
+set ::clock_tree_built 1
+eco_before_shift
+source constraints/$::env(DESIGN_NAME)_shift.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_stage 6_0_post_shift_before
+eco_shift_repairs
+eco_repair_hold $hold_margin
+report_elapsed shift
+
+# Functional mode
+unset_path_exceptions -from [get_ports scan_en]
+source_func_sdc
+eco_after_shift
+set_propagated_clock [all_clocks]
+report_stage 6_0_post_func_before
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+eco_repair_hold $hold_margin
+eco_final_repairs $hold_margin
+report_stage 6_0_post_func
+report_elapsed func
+
+# ----------------------------------------------------------------------------
+# Placement and routing of what changed
+# ----------------------------------------------------------------------------
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend changed $inst
+  }
+}
+set_placement_padding -global \
+  -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed: every net on a new or resized cell, which takes in
+# the nets that a new buffer split
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 987 "Cells added or resized: [llength $changed]; their nets: [dict size $nets]."
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_post_congestion.rpt
+report_elapsed global_route
+
+# Every signal wire is destroyed and routed again from the guides, which are
+# the source's own except on the changed nets. Routed around wires read back
+# from the database, the lane's router found 940 M1 and M2 spacing markers in
+# its first pass and none fewer in its second, and stopped in its third with
+# DRT-1231 (no access point) on a pin that no edit had touched (run 95).
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_nets
+  }
+}
+utl::info FLW 988 "Signal nets to route: $signal_nets."
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_post_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+report_elapsed detail_route
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+report_elapsed write
