@@ -112,6 +112,10 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 93c  vicosa_cmp   ECO           -65.9     -279        +0.4    .         .       100,660   16 paths, 3 rounds, repairs only
 93d  vicosa_cmp   ECO           -0.8      -1          +0.4    .         .       100,666   port cones laid, repairs only
 94   vicosa_cmp   ECO           -24.3     -77         -1.7    .         0       100,666   port cones laid, 2 h 58, 32.6 GB
+95   cmp_lane     ECO           .         .           .       .         940     61,136    marker cell moved, old wires kept, stopped
+95b  cmp_lane     ECO           +15.6     0           +6.3    .         0       61,136    marker cell moved, all nets routed, 1 h 55
+96   vicosa_cmp   ECO           -19.2     -46         +1.0    .         .       101,134   port-path wire limit, repairs only
+97a  vicosa_cmp   ECO           +6.2      0           +1.5    .         .       100,781   repairs on run 94 routed, stopped
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -131,7 +135,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it (runs 76 to 94, ``runs/budget_acceptance.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

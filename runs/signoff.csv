@@ -18,13 +18,13 @@ cmp_lane,core_area_um2,16288.4
 cmp_lane,die_area_um2,16844.4
 cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,0.007981
+cmp_lane,hold_slack_ns,0.006255
 cmp_lane,period_ns,0.888
-cmp_lane,power_mw,29.1019
-cmp_lane,setup_slack_ns,0.008691
+cmp_lane,power_mw,29.1039
+cmp_lane,setup_slack_ns,0.015636
 cmp_lane,synth_cells,53194
 cmp_lane,timed_endpoints,35370
-cmp_lane,wire_length_um,402734
+cmp_lane,wire_length_um,402802
 vicosa_cmp,bench_random_line_rate,998
 vicosa_cmp,bench_read_latency_cycles,7
 vicosa_cmp,bench_read_lines_per_kcycle,1000

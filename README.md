@@ -19,32 +19,25 @@ stages and repair cells grey).
 The design is **not signed off**, and release 1.0 has not been made. The
 layout figures below come from the runs named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
-of b6d7909, runs 91 and 92 with those of a5550a1, and runs 93 and 94 with
-those of f12085b. The ECO script has changed since runs 72, 61 and 81 only in
+of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
+those of f12085b, and runs 95b and 97 with the stage scripts of 0a41984. The ECO script has changed since runs 72, 61 and 81 only in
 steps that those levels do not take, and their stage stamps were written
 again from `make`'s own hashes without running them, so `make` takes them as
 built; that they repeat has not been shown by running them again.
 
-- The lane's whole `signoff run` ended in SIGNOFF PASS on the flavour swap
-  of its ECO result (run 81, variant `vt`), against its first budgets: setup
-  +11.5 ps at SS, hold +2.3 ps. Its configuration now reads the revised
-  budgets and the revision's variant (below). The swap stage had lost M2 shapes from its
-  GDS before (runs 41 and 44), because the session extracted parasitics,
-  which rewrites the routed wires, before writing its database; it now reads
-  the ECO's own SPEF (`runs/budget_acceptance.rst`, section 7).
-- The lane's budgets were revised from the flat timing of run 80
-  (`runs/budget_acceptance.rst`, section 10; data outputs at least -46 ps
-  and data inputs at least -5 ps outside at FF), and the revised files are
-  in the tree, written by `scripts/rebudget.py`. The revision is a stage of
-  its own (`make rev-cmp_lane`, variant `rev`) on the flavour swap's result:
-  the ECO script with the revised constraints, port paths repaired to 10 ps,
-  setup left alone. Its run 93 (1,602 cells added) routed down to one M2
-  short in the lane's south pin row, which the router kept through its last
-  passes and again after the two nets were routed once more. The lane's
-  whole `signoff run` on that result passes every group but routing and lvs,
-  which fail on that short: setup +8.7 ps at SS and hold +8.0 ps at FF
-  against the revised budgets (section 16). The lane is therefore not signed
-  off against the revision.
+- The lane is signed off against its revised port budgets: its whole
+  `signoff run` ends in SIGNOFF PASS on its final result (run 95b, with
+  `--record`): setup +15.6 ps at SS, hold +6.3 ps at FF, drc passing on 37
+  of its 182 windows. The budgets were revised once from the flat timing of
+  run 80 (`runs/budget_acceptance.rst`, section 10) and are in the tree,
+  written by `scripts/rebudget.py`. The final result comes from three stages
+  on the lane's ECO result: the flavour swap (`make vt-cmp_lane`, run 81,
+  which passed against the first budgets), the revision (`make rev-cmp_lane`,
+  run 93: port paths repaired to 10 ps, setup left alone, all nets routed
+  again), whose route kept one M2 short in the south pin row, and the marker
+  stage (`make fix-cmp_lane`, variant `fix`, run 95b), which moved the
+  output buffer under that short 5.4 um north and routed every net again
+  from the revision's guides, with no violation (sections 16 and 18).
 - The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
   (run 61). Its ECO, run again in a folder of its own, gave the same
   netlist, DEF and SPEF (run 79), and so did the lane's (run 78, against run
@@ -109,9 +102,9 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +8.7 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -24.8 on 11 `rb_data` endpoints (slack group, after its fourth ECO; -25.6 after its third) | runs 93, 61, 94 (81, 91) |
-| Hold in every mode and corner | 0 ps | lane +8.0 (revised budgets), decoder +10.0, top -1.6 at FF in both modes (3 strip register paths; -6.6 on a `scan_out` hop in run 91) | runs 93, 61, 94 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 36 pins at SS, 8 at TT, 2 at FF (38 in run 91, 247 in run 80) | runs 93, 61, 94 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -24.8 on 11 `rb_data` endpoints (slack group, after its fourth ECO; -25.6 after its third) | runs 95b, 61, 94 (81, 91) |
+| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +10.0, top -1.6 at FF in both modes (3 strip register paths; -6.6 on a `scan_out` hop in run 91) | runs 95b, 61, 94 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 36 pins at SS, 8 at TT, 2 at FF (38 in run 91, 247 in run 80) | runs 95b, 61, 94 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -24.8 / -1.9, all inside the top; none through a partition pin (+129.5 / +7.7), shift mode passes (`runs/flat_timing.rst`, section 9) | runs 94, 93, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
@@ -121,10 +114,10 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
 | Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
-| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 93, 61, 80 |
+| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 95b, 61, 80 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | lane 1 M2 short after its revision (routing and lvs fail on it; drc passes on 37 of its 182 windows), decoder 0, top 0; the top's drc and lvs passed on run 80 (drc on 318 of its 1,587 windows) and have not been run on run 94 | runs 93, 61, 94 (80) |
+| Router violations, DRC and LVS | none | lane 0 (drc passes on 37 of its 182 windows, lvs passes; the revision's one M2 short of run 93 is mended), decoder 0, top 0; the top's drc and lvs passed on run 80 (drc on 318 of its 1,587 windows) and have not been run on run 94 | runs 95b, 61, 94 (80) |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
