@@ -385,3 +385,45 @@ are the sign-off command's own, the ``rb_data`` captures inside the top
 lie inside the top as well, where the sign-off command finds its three strip
 register paths at -1.6 ps at most. The ``cw_ready`` misses of runs 86 and
 91 are gone here too.
+
+10. Run 97: the top's repairs on its routed result with the lane's marker stage
+===============================================================================
+
+The top's repairs on its routed ECO result (run 97, variant ``post``), the
+lane of run 95b (``fix``) and the decoder of run 61: ``make NUM_CORES=2
+FLAT_THREADS=2 FLAT_DIR=build/flat_run97 flat-timing flat-timing-shift
+budget-table``, with every level's final variant as the Makefile names it;
+5 to 6.5 minutes a corner. The script's own tables:
+
+Functional mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup         -15.0          -19.7          3
+    hold           14.5            0.0          0
+
+Functional mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup          80.6            0.0          0
+    hold            3.9            0.0          0
+
+Shift mode at SS::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5473.7            0.0          0
+    hold           28.3            0.0          0
+
+Shift mode at FF::
+
+    Check      WNS (ps)       TNS (ps)    Failing
+    setup        5640.0            0.0          0
+    hold           13.9            0.0          0
+
+No path through a partition pin misses: setup keeps +132.5 ps at least
+across the partition pins at SS (``scan_in[0]`` into ``u_lane0``), and hold
+at FF +7.5 ps (``u_lane2``'s ``stored[394]`` into ``u_lane_out2``), with
+every lane output at +7.5 ps or more and every lane input at +20.4 ps or
+more. The three setup misses are the sign-off command's own, the
+``rb_data`` captures inside the top (row ``vicosa_cmp:slack``); hold passes
+in both modes at both corners, where run 94 missed by 1.9 ps at FF on three
+strip register paths.

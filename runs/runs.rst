@@ -116,6 +116,7 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 95b  cmp_lane     ECO           +15.6     0           +6.3    .         0       61,136    marker cell moved, all nets routed, 1 h 55
 96   vicosa_cmp   ECO           -19.2     -46         +1.0    .         .       101,134   port-path wire limit, repairs only
 97a  vicosa_cmp   ECO           +6.2      0           +1.5    .         .       100,781   repairs on run 94 routed, stopped
+97   vicosa_cmp   ECO           -16.7     -26         +3.9    .         0       100,823   repairs on run 94 routed, 3 h 19, 30.0 GB
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this

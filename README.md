@@ -10,7 +10,8 @@ OpenROAD-flow-scripts as three levels: four hardened compress lanes
 
 ![Routed top level](doc/images/vicosa_cmp_routed.png)
 
-The picture shows the routed top after its fourth ECO (run 94), drawn by
+The picture shows the routed top after the repairs on its routed ECO result
+(run 97), drawn by
 `flow/vicosa_cmp/picture.py`: the five partitions along the north edge, and
 the top's own cells in the south strip, coloured by unit (ingress blue, merge
 and `cw` buffer green, read input orange, read output red, APB purple, strip
@@ -51,36 +52,38 @@ built; that they repeat has not been shown by running them again.
   whole `signoff run` (run 80, with `--record`) passed 26 groups, among
   them lvs, ir (1.14% on VDD, 1.31% on VSS), power (198.7 mW) and drc (on
   318 of its 1,587 windows).
-- The top's fourth ECO (run 94) adds a placement step ahead of its repairs
-  (`flow/vicosa_cmp/eco_place.tcl`): the cells between each input port and
-  each endpoint that it reaches short of setup are laid on the line from the
-  pin to the endpoint, and input port nets' first buffers move to their pins;
-  the lanes' `scan_out` hops get 25 ps over the hold aim. It routed with no
-  violation, 100,666 cells, in 2 h 58 min. The sign-off command's slack and
-  electrical groups on it, with the lane views of run 93 (`--only`):
-  the `cw_ready` misses of runs 80, 86 and 91 are gone, and so is the
-  `scan_out` hop's hold miss; setup -24.8 ps at SS on 11 endpoints, the
-  `rb_data` captures, whose pins lie up to 240 um from their registers and
-  which the buffer move made worse (-11.2 ps in run 91); hold -1.6 ps at FF
-  on 3 strip register paths; 36 pins over the slew limit at SS (38 in run
-  91), worst on `rb_data[24]`'s input buffer. Its clocks group passes: port
-  registers at most 27.5 ps from the mean at SS (37.4 ps in run 91), with no
-  late capture register left. The ECO itself read the lane views of run 81,
-  as run 91 did, so its stage stamp does not match the lane's present views
-  and `make` would run the top's ECO again on them.
-- Flat timing of run 94 with the lane of run 93 and the decoder of run 61
-  (`runs/flat_timing.rst`, section 9): setup -24.8 ps at SS on the same 11
-  endpoints inside the top, hold -1.9 ps at FF on 3 endpoints inside the
-  top; no path through a partition pin misses (setup +129.5 ps, hold
-  +7.7 ps at FF), and shift mode passes at both corners. With the top of
-  run 91 the lane of run 93 gave the same (section 8): every path through a
-  lane port passes after the budget revision, where three lane data outputs
-  missed by up to 0.7 ps before it. The budget tables before and after the
-  revision are `runs/budget_table_run80.rst` and
-  `runs/budget_table_run93.rst`. The top's own timing cannot see the lane
-  outputs' hold exactly, because the partitions' Liberty views give each
-  clocked output the latest path's delay (`signoff/pending`, row
-  `view_hold`).
+- The top's ECO (run 94) lays the cells between each input port and each
+  endpoint that it reaches short of setup on the line from the pin to the
+  endpoint (`flow/vicosa_cmp/eco_place.tcl`), moves input port nets' first
+  buffers to their pins, and gives the lanes' `scan_out` hops 25 ps over the
+  hold aim; that closed the `cw_ready` setup class of runs 80, 86 and 91.
+  A stage after it (`make post-vicosa_cmp`, `flow/common/eco_post.tcl`,
+  variant `post`, run 97) extracts the routed result and repairs slew, setup
+  and hold on those parasitics at small margins, then routes every net again
+  from the guides: 201 cells added or resized, no router violation, 3 h 19
+  min. The sign-off command's whole run on it (`--record`, with the lane
+  views of run 95b): hold passes in both modes at every corner (-1.6 ps at FF
+  in run 94); setup -15.0 ps at SS on 3 `rb_data` captures (-24.8 ps on 11 in
+  run 94); 3 pins over the slew limit at SS, 2 at TT and 2 at FF (36, 8 and 2
+  in run 94), on the same nets; TOP_WHOLE_RUN. The `rb_data` pins lie up to
+  240 um from their copies' capture registers, and every repair so far sized
+  those port nets by a placement estimate that passes them (five attempts;
+  `signoff/pending`, row `vicosa_cmp:slack`). The ECO of run 94 read the lane
+  views of run 81 and ran before the lane's revision, so its stage stamp does
+  not match the present views, and `make` would run the top's ECO and its
+  repairs again; run 97 was run by hand with `post-vicosa_cmp`'s command.
+- Flat timing of run 97 with the lane of run 95b and the decoder of run 61
+  (`runs/flat_timing.rst`, section 10): setup -15.0 ps at SS on 3 endpoints
+  inside the top, hold +3.9 ps at FF; no path through a partition pin misses
+  (setup +132.5 ps, hold +7.5 ps at FF), and shift mode passes. With the top
+  of run 91 the lane of run 93 gave the same at the lane ports (section 8):
+  every path through a lane port passes after the budget revision, where
+  three lane data outputs missed by up to 0.7 ps before it. The budget
+  tables before and after the revision are `runs/budget_table_run80.rst` and
+  `runs/budget_table_run93.rst`, with `runs/budget_table_run97.rst` for the
+  final lane and top. The top's own timing cannot see the lane outputs' hold
+  exactly, because the partitions' Liberty views give each clocked output the
+  latest path's delay (`signoff/pending`, row `view_hold`).
 
 The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
@@ -178,7 +181,8 @@ lane (8 threads) and the decoder (4 threads, then its ECO) run side by side;
 once both have a routed base database the top is built on their views (8
 threads) while the lane's ECO and flavour swap run, and the top's ECO
 (`eco-vicosa_cmp`, then `gds-vicosa_cmp` for its assembled GDS) re-times it on
-the views of the partitions' final results. It has not yet run from a clean
+the views of the partitions' final results; the top's repairs on its routed
+result (`post-vicosa_cmp`) follow it. It has not yet run from a clean
 checkout in one go. Measured stage times with these thread counts, on a shared
 machine (runs 45 to 52, `scripts/stage_memory.py`, GB of 2^30 bytes): the
 lane's base flow 118 minutes (21.7 GB in detailed routing) and its ECO 87
@@ -186,8 +190,11 @@ minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its ECO 74 minutes
 (19.0 GB); the top 21 minutes from synthesis to placement, its detailed route
 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 10 min (34.1 GB, run 86, 10
 threads, beside the lane's ECO). The lane's flavour swap took about 10 minutes
-(run 81), and its revision stage (`rev-cmp_lane`, 6 threads) 3 h 3 min at
-22.8 GB (run 93, most of it in detailed routing). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
+(run 81), its revision stage (`rev-cmp_lane`, 6 threads) 3 h 3 min at
+22.8 GB (run 93, most of it in detailed routing) and its marker stage
+(`fix-cmp_lane`, 6 threads) 1 h 55 min at 20.4 GB (run 95b); the top's
+repairs on its routed result (`post-vicosa_cmp`, 8 threads) 3 h 19 min at
+30.0 GB (run 97). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
 3 cores; 21 minutes for run 93, 4 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
 `make signoff` cannot end within 6 hours on this machine; it has not been run
 from a clean checkout.
@@ -195,7 +202,9 @@ from a clean checkout.
 Stage targets: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`,
 `final-LEVEL` for `cmp_lane`, `cmp_decoder` and `vicosa_cmp`, `eco-LEVEL` for
 every level, `vt-LEVEL` for flavour swaps on an ECO result, `rev-cmp_lane`
-for the lane's revised budgets on its flavour swap (the lane's final result),
+for the lane's revised budgets on its flavour swap, `fix-cmp_lane` for the
+router's last markers on that (the lane's final result), `post-vicosa_cmp`
+for the top's repairs on its routed ECO result (the top's final result),
 `gds-vicosa_cmp` for the top's assembled GDS, and
 `views-base-vicosa_cmp` and `views-vicosa_cmp` for the partition views (LEF
 and Liberty at SS, TT and FF) of the routed base and the ECO databases. Each
@@ -209,5 +218,7 @@ levels' final layouts and runs no flow stage: each level's GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
 file, when an input is missing. It was run on the results of runs 80, 81
-and 61 and wrote 27 files; the lane's functional SDC carries its first port
-budgets, since no revision is in the tree.
+and 61 and wrote 27 files. On the present results (runs 97, 95b and 61) it
+stops on the top's missing stamps (`post` and `eco_gds`): run 97 and the
+top's assembled GDS were made by hand with the stages' own commands, since
+`make` would first run the top's ECO again (above).
