@@ -29,16 +29,16 @@ vicosa_cmp,bench_random_line_rate,998
 vicosa_cmp,bench_read_latency_cycles,7
 vicosa_cmp,bench_read_lines_per_kcycle,1000
 vicosa_cmp,bench_write_lines_per_kcycle,1000
-vicosa_cmp,cell_area_um2,17757
+vicosa_cmp,cell_area_um2,18126.8
 vicosa_cmp,core_area_um2,155365
 vicosa_cmp,die_area_um2,157341
 vicosa_cmp,excepted_endpoints,200
 vicosa_cmp,exceptions,14
-vicosa_cmp,hold_slack_ns,-0.00766
+vicosa_cmp,hold_slack_ns,0.003938
 vicosa_cmp,max_delays_ns,10.888
 vicosa_cmp,period_ns,0.888
-vicosa_cmp,power_mw,198.706
-vicosa_cmp,setup_slack_ns,-0.043458
+vicosa_cmp,power_mw,199.216
+vicosa_cmp,setup_slack_ns,-0.015046
 vicosa_cmp,synth_cells,63102
 vicosa_cmp,timed_endpoints,115242
-vicosa_cmp,wire_length_um,1.60435e+06
+vicosa_cmp,wire_length_um,1.60906e+06

@@ -48,10 +48,9 @@ built; that they repeat has not been shown by running them again.
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
   checks and synthesizes to 63,102 cells (the sign-off command's count).
   Routed on the base views of the partitions (run 69), then repaired by its
-  ECO on their final views and routed again with no violation, its last
-  whole `signoff run` (run 80, with `--record`) passed 26 groups, among
-  them lvs, ir (1.14% on VDD, 1.31% on VSS), power (198.7 mW) and drc (on
-  318 of its 1,587 windows).
+  ECO on their final views and routed again with no violation; its whole
+  `signoff run` of run 80 passed 26 groups, with ir at 1.14% on VDD and
+  1.31% on VSS, and its last one is that of run 97 (below).
 - The top's ECO (run 94) lays the cells between each input port and each
   endpoint that it reaches short of setup on the line from the pin to the
   endpoint (`flow/vicosa_cmp/eco_place.tcl`), moves input port nets' first
@@ -65,7 +64,9 @@ built; that they repeat has not been shown by running them again.
   views of run 95b): hold passes in both modes at every corner (-1.6 ps at FF
   in run 94); setup -15.0 ps at SS on 3 `rb_data` captures (-24.8 ps on 11 in
   run 94); 3 pins over the slew limit at SS, 2 at TT and 2 at FF (36, 8 and 2
-  in run 94), on the same nets; TOP_WHOLE_RUN. The `rb_data` pins lie up to
+  in run 94), on the same nets; every other group passes, drc (318 of
+  1,587 windows), lvs, routing, ir, clocks and levels among them: SIGNOFF
+  OPEN, with slack and electrical on the pending list. The `rb_data` pins lie up to
   240 um from their copies' capture registers, and every repair so far sized
   those port nets by a placement estimate that passes them (five attempts;
   `signoff/pending`, row `vicosa_cmp:slack`). The ECO of run 94 read the lane
@@ -105,22 +106,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -24.8 on 11 `rb_data` endpoints (slack group, after its fourth ECO; -25.6 after its third) | runs 95b, 61, 94 (81, 91) |
-| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +10.0, top -1.6 at FF in both modes (3 strip register paths; -6.6 on a `scan_out` hop in run 91) | runs 95b, 61, 94 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 36 pins at SS, 8 at TT, 2 at FF (38 in run 91, 247 in run 80) | runs 95b, 61, 94 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -24.8 / -1.9, all inside the top; none through a partition pin (+129.5 / +7.7), shift mode passes (`runs/flat_timing.rst`, section 9) | runs 94, 93, 61 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 95b, 61, 97 (81, 94) |
+| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +10.0, top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 95b, 61, 97 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 3 pins at SS, 2 at TT, 2 at FF on the `rb_data` nets (36, 8 and 2 in run 94, 247 at SS in run 80) | runs 95b, 61, 97 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -15.0 / +3.9, the setup misses inside the top; none through a partition pin (+132.5 / +7.5), shift mode passes (`runs/flat_timing.rst`, section 10) | runs 97, 95b, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.9, decoder 235.6, top registers 585.6 | runs 93, 61, 94 |
-| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.5 (37.4 in run 91, 84.3 in run 86) | runs 81, 61, 94 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.8, decoder 235.6, top registers 586.5 (flow reports) | runs 95b, 61, 97 |
+| Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.5 (37.4 in run 91, 84.3 in run 86); the clocks group passes on run 97 | runs 81, 61, 94 (97) |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW) | runs 81, 61, 80 |
-| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 198.7 mW with its partitions | runs 95b, 61, 80 |
+| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW); the ir group passes on run 97 | runs 81, 61, 80 (97) |
+| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 199.2 mW with its partitions | runs 95b, 61, 97 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | lane 0 (drc passes on 37 of its 182 windows, lvs passes; the revision's one M2 short of run 93 is mended), decoder 0, top 0; the top's drc and lvs passed on run 80 (drc on 318 of its 1,587 windows) and have not been run on run 94 | runs 95b, 61, 94 (80) |
+| Router violations, DRC and LVS | none | lane 0 (drc passes on 37 of its 182 windows, lvs passes; the revision's one M2 short of run 93 is mended), decoder 0, top 0 from its router; the top's drc passes on 318 of its 1,587 windows and its lvs passes (run 97); the routing group passes (run 97) | runs 95b, 61, 97 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
