@@ -406,7 +406,9 @@ CTRL       25:16  ``close_idle``     64     Idle ``clk`` cycles before an open S
                                             0 disables the timer
 STATUS     0      ``core_in_reset``  none   Core reset as synchronized to ``pclk``
 STATUS     1      ``snap_valid``     0      The snapshot holds data from a completed SNAP
-STATUS     2      ``ctrl_busy``      1      A CTRL transfer to the core is open or queued
+STATUS     2      ``ctrl_busy``      1      A CTRL transfer to the core is open or queued,
+                                            which includes the time from a core reset until
+                                            the value sent after it has been received
 SNAP       0      ``snap``           none   Write 1 to copy the six counters into the snapshot
 COUNTn     31:0   ``count``          none   Snapshot of counter n, 32 bits, wrapping
 =========  =====  =================  =====  =================================================
@@ -423,7 +425,9 @@ write while ``ctrl_busy`` is 1 does not wait, and the newest value is sent when
 the open transfer ends. The core uses ``force_raw`` for an SB when it takes the
 SB for compression, and ``close_idle`` from the cycle it arrives. Which SBs in
 flight see a new value is free, so a testbench must wait for ``ctrl_busy`` to
-read 0 before relying on it. The transfer takes about eight ``pclk`` cycles.
+read 0 before relying on it. ``ctrl_busy`` reads 0 from the eighth ``pclk`` edge
+after the setup phase of the CTRL write. For a write made while ``ctrl_busy`` is
+1, the count starts when the open transfer ends.
 
 A SNAP write with bit 0 set waits until the core has copied the six counters
 into the snapshot, then sets ``snap_valid``. The copy is made at one ``clk``

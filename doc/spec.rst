@@ -169,7 +169,9 @@ act together.
    * - ``presetn`` alone
      - Work in flight continues and reads are unaffected. Counters and the
        snapshot are kept. ``wr_ready`` falls and stays low until the CTRL value
-       sent after the reset has been received.
+       sent after the reset has been received. After ``presetn`` falls at its
+       pin, ``wr_ready`` is low within 3 ``pclk`` and 5 ``clk`` cycles. Lines
+       accepted before then are work in flight.
      - CTRL returns to 0x0040_0000 and ``snap_valid`` to 0. All accesses end
        with ``pslverr`` while the domain is in reset. CTRL is sent to the core
        once the reset ends.
@@ -182,7 +184,9 @@ While the core is in reset ``wr_ready`` and ``rb_ready`` are low and
 ``wr_ready`` stays low until the first CTRL transfer that follows it has been
 received by the core. Writes wait for as long as the APB domain is in reset.
 ``wr_ready`` is high again within 8 ``pclk`` cycles (80 ns) after the later of
-the two resets is released at its pin.
+the two resets is released at its pin, once the ingress has room (after
+``presetn`` alone, lines accepted before the reset can keep it full while
+``cw_ready`` is low).
 
 The core copy of CTRL can lag the APB register. A line accepted while
 ``STATUS.ctrl_busy`` is 1 may be handled under the core's earlier value or
@@ -204,6 +208,10 @@ Release      Access      Ends with pslverr    Either  Served from
 ``presetn``  Any         Edges 1 to 3         Edge 4  Edge 5
 ``rst_n``    SNAP write  Edges 1 and 2        Edge 3  Edge 4
 ===========  ==========  ===================  ======  ===========
+
+After ``presetn`` falls, an access whose setup phase is sampled at edge 1 or 2
+is served (one still waiting at edge 3 ends with ``pslverr``), edge 3 can end
+either way, and from edge 4 every access ends with ``pslverr`` and no wait.
 
 After a core reset a COUNTn read ends with ``pslverr`` until a SNAP write has
 completed, because the reset clears ``snap_valid``.
@@ -331,7 +339,7 @@ verbatim in the coder and taken verbatim in the decoder, with no base added.
 4.3 Base selection
 ------------------
 
-Candidate k is word k of the SB, for k below ``cmp_pkg::CANDIDATES`` (C). C is 8
+Candidate k is word k of the SB, for k below ``cmp_pkg::CANDIDATES`` (C). C is 6
 and may be set from 6 to 12 in ``cmp_pkg`` only, never at an instance. The
 coverage of a candidate is the number of still-uncovered words whose class
 against it is at most 2.
@@ -445,7 +453,9 @@ register included, and ``in_ready`` is predicted from the fixed write schedule.
 
 A lane holds one open SB. The open SB closes when its fourth line arrives, when
 a line of another SB arrives, when a line index repeats, or after
-``cfg_close_idle`` cycles without a line (0 disables the timer). A repeated
+``cfg_close_idle`` cycles without a line (0 disables the timer). The cycles are
+counted at the lane's input, so a line that reaches the lane after exactly
+``cfg_close_idle`` idle cycles opens a new SB. A repeated
 line opens a new SB of the same address. Closed SBs join the slot queue in
 order. The head of the queue is offered to the engine only after the last
 half-line of each present line has been written to the SRAM. A slot is free

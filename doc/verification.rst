@@ -383,7 +383,7 @@ with 36 bit errors and reported as failed, and the other eight passed.
   SystemVerilog scheduling the APB accesses hang, so the bench is tied to
   Verilator.
 - The idle timer is checked to within a few cycles of ``close_idle`` only,
-  because the specification does not fix the count to the cycle. An
+  although the specification fixes the count to the cycle (section 5.2). An
   off-by-one in the timer would pass.
 - The surviving mutants of the lane, the decoder and the counters rest on
   written arguments, not on proofs. The two lane survivors of the top rest on
