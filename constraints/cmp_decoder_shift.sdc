@@ -6,7 +6,9 @@
 # Clock clk
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 10000 [get_ports clk]
+set shift_period 10000
+
+create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -18,8 +20,12 @@ set_timing_derate -late  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan_en high
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, since held at 1 it stops the rising edge at every
+# clock gate and leaves the registers behind it untimed. It stays at 1
+# through every shift cycle, which the scan shift bench asserts, so its own
+# paths are bounded by one shift period and carry no hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Port electrical

@@ -321,7 +321,7 @@ on the routed database at the slow corner, and they source nothing. Each set and
      - shift
      - ``vicosa_cmp_shift.sdc``
      - ``clk`` and ``pclk`` 10 ns
-     - 1
+     - free, bounded
    * - ``cmp_lane``
      - func
      - ``cmp_lane_func.sdc``
@@ -331,7 +331,7 @@ on the routed database at the slow corner, and they source nothing. Each set and
      - shift
      - ``cmp_lane_shift.sdc``
      - ``clk`` 10 ns
-     - 1
+     - free, bounded
    * - ``cmp_decoder``
      - func
      - ``cmp_decoder_func.sdc``
@@ -341,9 +341,15 @@ on the routed database at the slow corner, and they source nothing. Each set and
      - shift
      - ``cmp_decoder_shift.sdc``
      - ``clk`` 10 ns
-     - 1
+     - free, bounded
 
-``scan_en`` is held by case analysis in both modes. Times are in ps and
+The ``func`` sets hold ``scan_en`` at 0 by case analysis. The ``shift`` sets
+leave it free, because held at 1 it stops the rising edge at every clock
+gate in OpenSTA and leaves the registers behind the gates without a check.
+Its own paths there are bounded by one shift period, its 4 ns outside
+included, and have no hold check. The chip therefore keeps ``scan_en`` at 1
+through every shift cycle, as the project's scan shift bench asserts, and
+changes it only while both clocks are stopped. Times are in ps and
 loads in fF. Every set has propagated clocks, and
 every port has the input driver and output load of its level. The port
 budgets, the asynchronous reset exceptions and the bounded crossings are

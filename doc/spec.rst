@@ -903,7 +903,11 @@ SRAM macro has a typical view only. It is timed with a 10% derate at both
 corners, and the figures that rest on it are estimates. ``cfg_*`` ports are
 quasi-static but timed as single-cycle paths. ``rst_n`` and ``presetn`` are
 asynchronous at the pins and the ``clk``-``pclk`` crossings are bounded by the
-destination period, each exception with its reason in the SDC.
+destination period, each exception with its reason in the SDC. In ``shift``
+mode ``scan_en`` is left free, since a clock gate whose ``SE`` is held at 1
+passes no rising edge in OpenSTA and its registers would go untimed. Its own
+paths are bounded by the shift period and have no hold check, because it
+stays at 1 through every shift cycle.
 
 11.2 Top ports
 --------------
@@ -1062,6 +1066,14 @@ routed again later, that run and the table are repeated. The minimums are
 expected near 0 ps, so hold is repaired inside the lane once, and the top adds
 no hold delay on the hops between the stages and the lanes. The decoder keeps
 its first budgets and its routed database.
+
+The top does not give the decoder the outside delay that its first minimums
+assume at FF. In the budget table of run 97 the decoder's ``in_*`` group sees
+26.1 ps outside against 50 ps, its ``out_*`` data group -16.1 ps against 0 ps
+and its ``rst_n`` 27.0 ps against 50 ps. The decoder's own hold figures
+therefore hold only with those minimums, and flat timing is the check of the
+paths through its pins: they pass hold at FF by 58.8, 22.0 and 61.4 ps. The
+decoder is not closed again against lower minimums.
 
 The revised budgets are written by ``scripts/rebudget.py`` from the flat pin
 figures of the first step into ``constraints/cmp_lane_budget.sdc``, which is

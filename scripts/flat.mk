@@ -31,7 +31,8 @@ FLAT_DECODER_SUMMARY ?= $(call flat_reports,cmp_decoder)/6_final_summary.txt
 # One sta session for each mode and corner
 # ----------------------------------------------------------------------------
 
-flat_sta = mkdir -p $(FLAT_DIR) && \
+# A session ends non-zero on a slack miss, which its last line names
+flat_sta = mkdir -p $(FLAT_DIR) && ( \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME) \
   TOP_SDC=constraints/vicosa_cmp_$(1).sdc \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -39,20 +40,28 @@ flat_sta = mkdir -p $(FLAT_DIR) && \
   DECODER_NETLIST=$(FLAT_DECODER_NETLIST) DECODER_SPEF=$(FLAT_DECODER_SPEF) \
   DECODER_SUMMARY=$(FLAT_DECODER_SUMMARY) \
   sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
-    > $(FLAT_DIR)/flat_$(1)_$(2).log 2>&1 \
-  || { tail -n 20 $(FLAT_DIR)/flat_$(1)_$(2).log; exit 1; }; \
-  tail -n 1 $(FLAT_DIR)/flat_$(1)_$(2).log
+    > $(FLAT_DIR)/flat_$(1)_$(2).log 2>&1; \
+  status=$$?; \
+  if [ $$status -ne 0 ]; then tail -n 20 $(FLAT_DIR)/flat_$(1)_$(2).log; \
+  else tail -n 1 $(FLAT_DIR)/flat_$(1)_$(2).log; fi; \
+  exit $$status )
 
-# The corners run one after the other to stay within the thread budget
+# The corners run one after the other to stay within the thread budget. FF
+# runs even when SS misses, so that both reports and pin tables are written,
+# and the misses of both are repeated last.
+flat_mode = status=0; \
+  $(call flat_sta,$(1),SS) || status=1; \
+  $(call flat_sta,$(1),FF) || status=1; \
+  [ $$status -eq 0 ] || grep -sh "^flat_timing: FAIL" $(FLAT_DIR)/flat_$(1)_SS.log $(FLAT_DIR)/flat_$(1)_FF.log; \
+  exit $$status
+
 .PHONY: flat-timing flat-timing-shift budget-table flat-test
 
 flat-timing:
-	@$(call flat_sta,func,SS)
-	@$(call flat_sta,func,FF)
+	@$(call flat_mode,func)
 
 flat-timing-shift:
-	@$(call flat_sta,shift,SS)
-	@$(call flat_sta,shift,FF)
+	@$(call flat_mode,shift)
 
 budget-table:
 	python3 scripts/budget_table.py --setup $(FLAT_DIR)/ports_func_SS.tsv \
@@ -60,3 +69,4 @@ budget-table:
 
 flat-test:
 	bash tests/cases/flat_bad_input.sh
+	bash tests/cases/scan_en_bad_input.sh

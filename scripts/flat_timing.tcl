@@ -5,6 +5,7 @@
 set start_time [clock seconds]
 
 proc fail {message} {
+  flush stdout
   puts stderr "flat_timing: FAIL $message"
   exit 1
 }
@@ -242,6 +243,7 @@ line [format "%-10s %s" sdc $sdc]
 
 title "1. Slack"
 line [format "%-6s %12s %14s %10s" Check "WNS (ps)" "TNS (ps)" Failing]
+set overall {}
 foreach {name side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
@@ -249,7 +251,93 @@ foreach {name side} {setup max hold min} {
   line [format "%-6s %12s %14s %10d" $name [ps $worst] [ps $total] $count]
   if {![string is double -strict $worst]} {
     lappend empty slack
+    continue
   }
+  dict set overall $name [list $worst $count]
+}
+
+# ----------------------------------------------------------------------------
+# Registers timed
+# ----------------------------------------------------------------------------
+
+# Endpoint counts do not show a register that no clock edge reaches. In
+# OpenSTA a clock gate whose SE or ENA is held at 1 passes no rising edge,
+# so a mode that held scan_en at 1 would leave every register behind a gate
+# without a check.
+proc owner {pin} {
+  if {[regexp $::partition_prefix [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+set owners [concat top [dict keys $partitions]]
+foreach owner $owners {
+  foreach field {registers clocked data setup hold} {
+    dict set timed_registers $owner $field 0
+  }
+}
+proc tally {owner field} {
+  dict set ::timed_registers $owner $field [expr {[dict get $::timed_registers $owner $field] + 1}]
+}
+
+set active_edge {}
+foreach {edge option} {rise -rise_clock fall -fall_clock} {
+  foreach pin [all_registers $option [all_clocks] -clock_pins] {
+    dict set active_edge $pin $edge
+  }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set owner [owner $pin]
+  tally $owner registers
+  if {[dict exists $active_edge $pin] &&
+      [finite [get_property $pin arrival_max_[dict get $active_edge $pin]]]} {
+    tally $owner clocked
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+foreach pin [all_registers -data_pins] {
+  set owner [owner $pin]
+  tally $owner data
+  if {[finite [get_property $pin slack_max]]} {
+    tally $owner setup
+  }
+  if {[finite [get_property $pin slack_min]]} {
+    tally $owner hold
+  }
+}
+
+title "2. Registers timed"
+line "Clocked counts the register clock pins that the active edge of a clock reaches. Data pins"
+line "are the registers' other inputs, with a setup or a hold check where a path ends there."
+line ""
+line [format "%-10s %10s %10s %10s %10s %10s" Owner Registers Clocked "Data pins" Setup Hold]
+foreach field {registers clocked data setup hold} {
+  dict set register_total $field 0
+}
+foreach owner $owners {
+  set row [dict get $timed_registers $owner]
+  line [format "%-10s %10d %10d %10d %10d %10d" $owner {*}[dict values $row]]
+  dict for {field count} $row {
+    dict incr register_total $field $count
+  }
+}
+line [format "%-10s %10d %10d %10d %10d %10d" total {*}[dict values $register_total]]
+if {[llength $unclocked]} {
+  line ""
+  line "No clock edge at [llength $unclocked] register clock pins, first:"
+  foreach name [lrange [lsort $unclocked] 0 9] {
+    line "  $name"
+  }
+}
+if {![dict get $register_total registers]} {
+  lappend empty registers
 }
 
 # ----------------------------------------------------------------------------
@@ -267,7 +355,7 @@ dict for {instance kind} $partitions {
 set all_boundary_pins [concat {*}[dict values $boundary_pins]]
 
 set check_name [expr {$check eq "max" ? "setup" : "hold"}]
-title "2. Paths across partition pins, $check_name"
+title "3. Paths across partition pins, $check_name"
 line "Worst path into and out of each instance:"
 line ""
 line [format "%-10s %-4s %10s  %-60s %s" Instance Way "Slack (ps)" Startpoint Endpoint]
@@ -293,6 +381,8 @@ set crossing [find_timing_paths -through $all_boundary_pins -path_delay $check \
                 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
 if {![llength $crossing]} {
   lappend empty crossing
+} else {
+  set crossing_worst [lindex [path_end_row [lindex $crossing 0]] 0]
 }
 line [format "%10s  %-60s %s" "Slack (ps)" Startpoint Endpoint]
 foreach path_end [lrange $crossing 0 19] {
@@ -352,7 +442,7 @@ foreach kind {LANE DECODER} {
   }
 }
 
-title "3. Paths inside each partition, $check_name"
+title "4. Paths inside each partition, $check_name"
 line "Own slack and clock arrival are the partition's final stage figures in func mode."
 line "Flat clock arrival is the mean over the instance's registers and includes the top's tree."
 foreach note $notes {
@@ -439,20 +529,56 @@ if {!$timed} {
   lappend empty ports
 }
 
-title "4. Partition pins"
+title "5. Partition pins"
 line "$timed timed pins written to $ports_path"
 
 # ----------------------------------------------------------------------------
-# Result
+# Verdict
 # ----------------------------------------------------------------------------
 
+# Each mode is judged on setup and hold over all endpoints, on the corner's
+# check through the partition pins and on a clock edge at every register.
+set verdict {}
+set misses {}
+proc judge {figure value miss} {
+  lappend ::verdict [list $figure $value [expr {$miss eq "" ? "pass" : "FAIL"}]]
+  if {$miss ne ""} {
+    lappend ::misses $miss
+  }
+}
+
+dict for {name figures} $overall {
+  lassign $figures worst count
+  judge "$name, all endpoints" "[ps $worst] ps, $count failing" \
+    [expr {$worst < 0 ? "$name [ps $worst] ps on $count endpoints" : ""}]
+}
+if {[info exists crossing_worst]} {
+  judge "$check_name, through partition pins" "[ps $crossing_worst] ps" \
+    [expr {$crossing_worst < 0 ? "$check_name [ps $crossing_worst] ps through partition pins" : ""}]
+}
+set registers [dict get $register_total registers]
+judge "register clock pins without a clock edge" "[llength $unclocked] of $registers" \
+  [expr {[llength $unclocked] ? "[llength $unclocked] of $registers register clock pins without a clock edge" : ""}]
+
+title "6. Verdict"
+line [format "%-42s %-24s %s" Figure Value Result]
+foreach row $verdict {
+  line [format "%-42s %-24s %s" {*}$row]
+}
+
 set elapsed [expr {[clock seconds] - $start_time}]
-title "5. Run"
+title "7. Run"
 line "Run time $elapsed s"
 close $report
 
 if {[llength $empty]} {
-  fail "empty report sections: [join $empty {, }] ($report_path)"
+  set misses [linsert $misses 0 "empty report sections: [join $empty {, }]"]
 }
-puts "flat_timing: $report_path written in $elapsed s"
+if {[llength $misses]} {
+  fail "$mode $corner: [join $misses {; }] ($report_path)"
+}
+puts [format "flat_timing: PASS %s %s: setup %s ps, hold %s ps, %s %s ps through partition pins,\
+  %d of %d register clock pins clocked, %d s (%s)" $mode $corner \
+  [ps [lindex [dict get $overall setup] 0]] [ps [lindex [dict get $overall hold] 0]] \
+  $check_name [ps $crossing_worst] [dict get $register_total clocked] $registers $elapsed $report_path]
 exit 0

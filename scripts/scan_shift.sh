@@ -5,15 +5,17 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-usage="usage: scripts/scan_shift.sh [-n netlist] [-s seed] [-o out_dir] [database ...]"
+usage="usage: scripts/scan_shift.sh [-n netlist] [-s seed] [-o out_dir] [-d edge] [database ...]"
 netlist=""
 seed=1
 out=build/own_checks/scan_shift
-while getopts "n:s:o:h" option; do
+drop=0
+while getopts "n:s:o:d:h" option; do
   case $option in
     n) netlist=$OPTARG ;;
     s) seed=$OPTARG ;;
     o) out=$OPTARG ;;
+    d) drop=$OPTARG ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -189,8 +191,10 @@ for database in "$@"; do
     continue
   fi
 
-  vvp -n "$out/$level.vvp" +seed="$seed" "${arguments[@]}" >"$out/$level.log" 2>&1
-  sed -n "s/^chain /$level chain /p" "$out/$level.log"
+  # -d drops scan_en for one shift edge, a bad input for the bench's check
+  # that scan_en stays at 1 through the shift
+  vvp -n "$out/$level.vvp" +seed="$seed" +scan_en_drop="$drop" "${arguments[@]}" >"$out/$level.log" 2>&1
+  sed -n -e "s/^chain /$level chain /p" -e "s/^scan_en /$level scan_en /p" "$out/$level.log"
   if grep -q "^scan_shift: passed" "$out/$level.log"; then
     echo "$level ok"
   else

@@ -89,6 +89,7 @@ for level in cmp_lane cmp_decoder vicosa_cmp; do
   step "physical-$level" make NUM_CORES="$cores" "physical-$level"
 done
 step flat-timing make flat-timing
+step flat-timing-shift make flat-timing-shift
 step budget-table make budget-table
 
 passed=$(grep -c ' passed ' "$tally")

@@ -255,17 +255,14 @@ report_elapsed slew
 # Hold in scan shift
 # ----------------------------------------------------------------------------
 
-# With scan_en held at 1, OpenSTA passes no edge through the clock gates and
-# leaves their registers untimed. scan_en is freed instead, and its own paths
-# to SE pins, which no mode times, are cut for this repair only. Each SDC is
-# read after the parasitics, because at_mean_arrival picks its reference
-# register from the arrivals it finds.
+# The shift constraints leave scan_en free, so the functional constant goes
+# first. Each SDC is read after the parasitics, because at_mean_arrival picks
+# its reference register from the arrivals it finds.
 set ::clock_tree_built 1
 eco_before_shift
+unset_case_analysis [get_ports scan_en]
 source constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 eco_shift_repairs
 
 # Timing here runs on the source's parasitics, and the full reroute below
@@ -282,6 +279,7 @@ report_elapsed shift_hold
 # Hold and setup in functional mode
 # ----------------------------------------------------------------------------
 
+# scan_en's shift bound and hold cut end with shift mode
 unset_path_exceptions -from [get_ports scan_en]
 source_func_sdc
 eco_after_shift

@@ -103,19 +103,19 @@ report_elapsed load
 # Repairs
 # ----------------------------------------------------------------------------
 
-# Shift mode: scan_en freed and its own paths cut, as in flow/common/eco.tcl
+# Shift mode, with the functional constant on scan_en removed first, as in
+# flow/common/eco.tcl
 set ::clock_tree_built 1
 eco_before_shift
+unset_case_analysis [get_ports scan_en]
 source constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 report_stage 6_0_post_shift_before
 eco_shift_repairs
 eco_repair_hold $hold_margin
 report_elapsed shift
 
-# Functional mode
+# Functional mode, without scan_en's shift bound and hold cut
 unset_path_exceptions -from [get_ports scan_en]
 source_func_sdc
 eco_after_shift

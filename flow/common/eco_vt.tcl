@@ -169,7 +169,9 @@ utl::info FLW 982 "Cells swapped in all: [expr {$swapped + $slew_count}]."
 
 report_stage 6_0_vt_func
 
-# Swaps speed up hold paths too, so shift mode is read again
+# Swaps speed up hold paths too, so shift mode is read again, with the
+# functional constant on scan_en removed first
+unset_case_analysis [get_ports scan_en]
 source constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
 report_stage 6_0_vt_shift

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# flat_bad_input.sh  Flat timing must stop on missing inputs
+# flat_bad_input.sh  Flat timing must stop on bad inputs and misses
 # ============================================================================
 set -uo pipefail
 
@@ -27,8 +27,8 @@ expect_failure() {
   shift 2
   env "$@" sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$work/$name.log" 2>&1
   local status=$?
-  if [ $status -eq 1 ] && grep -q "flat_timing: FAIL .*$pattern" "$work/$name.log"; then
-    echo "flat_bad_input: $name stopped as expected: $(grep 'flat_timing: FAIL' "$work/$name.log")"
+  if [ $status -eq 1 ] && tail -n 1 "$work/$name.log" | grep -q "^flat_timing: FAIL .*$pattern"; then
+    echo "flat_bad_input: $name stopped as expected: $(tail -n 1 "$work/$name.log")"
   else
     echo "flat_bad_input: $name FAILED, exit $status, log $work/$name.log"
     failures=$((failures + 1))
@@ -49,6 +49,54 @@ expect_failure missing_netlist "LANE_NETLIST .* is missing" LANE_NETLIST=$work/a
 expect_failure missing_liberty "Liberty .* is missing"      FLOW_HOME=$work/no_flow
 expect_failure unknown_corner  "FLAT_CORNER must be"        FLAT_CORNER=TT
 expect_failure missing_module  "link of vicosa_cmp failed"  TOP_NETLIST=$work/top_only.v
+
+# A small chip of a few registers a partition, timed with the top's own
+# constraints. It passes in both modes at both corners; a slow top net out of
+# u_lane2 misses setup, a late clock inside the lanes misses hold, and shift
+# constraints that hold scan_en at 1 leave the gated lane registers without
+# a clock edge.
+expect_pass() {
+  local name=$1
+  shift
+  env "$@" sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && tail -n 1 "$work/$name.log" | grep -q "^flat_timing: PASS"; then
+    echo "flat_bad_input: $name passed as expected: $(tail -n 1 "$work/$name.log")"
+  else
+    echo "flat_bad_input: $name FAILED, exit $status, log $work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+spef_failures=0
+python3 tests/cases/flat_spef.py tests/cases/flat_top.v "$work/chip_top.spef" || spef_failures=1
+python3 tests/cases/flat_spef.py tests/cases/flat_lane.v "$work/chip_lane.spef" || spef_failures=1
+python3 tests/cases/flat_spef.py tests/cases/flat_decoder.v "$work/chip_decoder.spef" || spef_failures=1
+python3 tests/cases/flat_spef.py tests/cases/flat_top.v "$work/chip_top_slow.spef" --load out2=70 || spef_failures=1
+python3 tests/cases/flat_spef.py tests/cases/flat_lane.v "$work/chip_lane_late.spef" --load clk=30 || spef_failures=1
+if [ $spef_failures -ne 0 ]; then
+  echo "flat_bad_input: chip parasitics FAILED"
+  failures=$((failures + 1))
+fi
+
+chip=(TOP_NETLIST=tests/cases/flat_top.v TOP_SPEF=$work/chip_top.spef
+      LANE_NETLIST=tests/cases/flat_lane.v LANE_SPEF=$work/chip_lane.spef
+      DECODER_NETLIST=tests/cases/flat_decoder.v DECODER_SPEF=$work/chip_decoder.spef)
+for mode in func shift; do
+  for corner in SS FF; do
+    expect_pass "chip_${mode}_$corner" "${chip[@]}" FLAT_MODE=$mode FLAT_CORNER=$corner \
+      TOP_SDC=constraints/vicosa_cmp_$mode.sdc FLAT_OUT=$work/chip_${mode}_$corner
+  done
+done
+expect_failure chip_setup_miss  "func SS: setup -[0-9.]* ps on [0-9]* endpoints; setup -[0-9.]* ps through partition pins" \
+  "${chip[@]}" TOP_SPEF=$work/chip_top_slow.spef FLAT_OUT=$work/chip_setup_miss
+expect_failure chip_hold_miss   "func FF: hold -[0-9.]* ps on [0-9]* endpoints; hold -[0-9.]* ps through partition pins" \
+  "${chip[@]}" LANE_SPEF=$work/chip_lane_late.spef FLAT_CORNER=FF FLAT_OUT=$work/chip_hold_miss
+expect_failure chip_shift_hold  "shift FF: hold -[0-9.]* ps on [0-9]* endpoints; hold -[0-9.]* ps through partition pins" \
+  "${chip[@]}" LANE_SPEF=$work/chip_lane_late.spef FLAT_MODE=shift FLAT_CORNER=FF \
+  TOP_SDC=constraints/vicosa_cmp_shift.sdc FLAT_OUT=$work/chip_shift_hold
+expect_failure chip_shift_held  "4 of 17 register clock pins without a clock edge" \
+  "${chip[@]}" FLAT_MODE=shift TOP_SDC=tests/cases/flat_shift_held.sdc FLAT_OUT=$work/chip_shift_held
 
 # The budget revision stops on pin files that it can't use
 expect_rebudget_failure() {

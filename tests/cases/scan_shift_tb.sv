@@ -144,13 +144,37 @@ module scan_shift_tb #(
   end
 
   // ==========================================================================
+  // scan_en
+  // ==========================================================================
+
+  // The shift constraints give scan_en's own paths a bound and no hold check,
+  // which holds only while scan_en stays at 1 through every shift cycle. Any
+  // change during the shift is an error. +scan_en_drop=N drops it for the
+  // cycle of shift edge N, a bad input for this check.
+  int   edges         = 0;
+  int   drop_edge     = 0;
+  int   enable_errors = 0;
+  int   enable_edge   = 0;
+  logic shifting      = 1'b0;
+
+  initial void'($value$plusargs("scan_en_drop=%d", drop_edge));
+
+  always @(scan_en or posedge clk) begin
+    if (shifting && scan_en !== 1'b1) begin
+      if (enable_errors == 0) begin
+        enable_edge = edges + 1;
+      end
+      enable_errors++;
+    end
+  end
+
+  // ==========================================================================
   // Shift
   // ==========================================================================
 
   // Every SDFH stage inverts, so a chain of odd length returns the pattern
   // inverted. The length is measured as the first edge at which scan_out
   // leaves X, since every flop starts at X.
-  int    edges  = 0;
   int    misses = 0;
   int    done;
   logic  ok;
@@ -162,11 +186,13 @@ module scan_shift_tb #(
       scan_in[chain] = pattern[chain][0];
     end
 
+    shifting = 1'b1;
     forever begin
       @(posedge clk);
       edges++;
       @(negedge clk);
 
+      scan_en = edges + 1 != drop_edge;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = edges < PATTERN_BITS ? pattern[chain][edges] : 1'b0;
 
@@ -194,6 +220,8 @@ module scan_shift_tb #(
       end
     end
 
+    shifting = 1'b0;
+
     // Report
     for (int chain = 0; chain < CHAINS; chain++) begin
       ok = arrival[chain] != 0 && errors[chain] == 0 &&
@@ -213,8 +241,15 @@ module scan_shift_tb #(
                chain, length_text, stitched_text, arrival[chain][0] ? "odd" : "even",
                PATTERN_BITS, errors[chain], ok ? "ok" : "FAIL");
     end
-    if (misses == 0) begin
+    if (enable_errors == 0) begin
+      $display("scan_en held at 1 through %0d shift edges", edges);
+    end else begin
+      $display("scan_en FAIL not held at 1 before shift edge %0d", enable_edge);
+    end
+    if (misses == 0 && enable_errors == 0) begin
       $display("scan_shift: passed");
+    end else if (misses == 0) begin
+      $display("scan_shift: scan_en not held at 1 during the shift");
     end else begin
       $display("scan_shift: %0d chains failed", misses);
     end

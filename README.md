@@ -69,14 +69,19 @@ built; that they repeat has not been shown by running them again.
   OPEN, with slack and electrical on the pending list. The `rb_data` pins lie up to
   240 um from their copies' capture registers, and every repair so far sized
   those port nets by a placement estimate that passes them (five attempts;
-  `signoff/pending`, row `vicosa_cmp:slack`). The ECO of run 94 read the lane
+  `signoff/pending`, row `vicosa_cmp:slack:setup/func/SS`). The ECO of run 94 read the lane
   views of run 81 and ran before the lane's revision, so its stage stamp does
   not match the present views, and `make` would run the top's ECO and its
   repairs again; run 97 was run by hand with `post-vicosa_cmp`'s command.
 - Flat timing of run 97 with the lane of run 95b and the decoder of run 61
   (`runs/flat_timing.rst`, section 10): setup -15.0 ps at SS on 3 endpoints
   inside the top, hold +3.9 ps at FF; no path through a partition pin misses
-  (setup +132.5 ps, hold +7.5 ps at FF), and shift mode passes. With the top
+  (setup +132.5 ps, hold +7.5 ps at FF). Shift mode passed there with
+  `scan_en` held at 1, which in OpenSTA stops the clock at every clock gate
+  and leaves the registers behind the gates without a check (6,026 of the
+  lane's 8,306 registers and 4,378 of the decoder's 4,903 on their
+  synthesized netlists). The shift constraints now leave `scan_en` free and
+  time them, and flat timing has not run with them yet. With the top
   of run 91 the lane of run 93 gave the same at the lane ports (section 8):
   every path through a lane port passes after the budget revision, where
   three lane data outputs missed by up to 0.7 ps before it. The budget
@@ -109,7 +114,7 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 95b, 61, 97 (81, 94) |
 | Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +10.0, top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 95b, 61, 97 |
 | Slew at every pin | at most 0.32 ns | lane none, decoder none, top 3 pins at SS, 2 at TT, 2 at FF on the `rb_data` nets (36, 8 and 2 in run 94, 247 at SS in run 80) | runs 95b, 61, 97 |
-| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -15.0 / +3.9, the setup misses inside the top; none through a partition pin (+132.5 / +7.5), shift mode passes (`runs/flat_timing.rst`, section 10) | runs 97, 95b, 61 |
+| Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -15.0 / +3.9, the setup misses inside the top; none through a partition pin (+132.5 / +7.5), shift mode passes with the gated registers untimed (`runs/flat_timing.rst`, section 10) | runs 97, 95b, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
@@ -177,7 +182,12 @@ rebuilds every level to GDS and runs `signoff run` on every level, then the
 project's own checks: `scripts/reset_sim.sh`, `scripts/scan_shift.sh` (all
 chains of every level), `check-floorplan-LEVEL`, `physical-LEVEL`
 (utilization, outline, channels, SLVT share, clock insertion and skew),
-`flat-timing` and `budget-table`. It ends non-zero if any of them fails. The
+`flat-timing`, `flat-timing-shift` and `budget-table`. It ends non-zero if
+any of them fails. Flat timing fails in either mode on negative setup or
+hold slack over all endpoints or through the partition pins, and on a
+register clock pin that no clock edge reaches; its report counts the
+registers timed in the mode. `make flat-test` (CI step `flat-bad-input`)
+shows each of these on a small chip in `tests/cases`. The
 lane (8 threads) and the decoder (4 threads, then its ECO) run side by side;
 once both have a routed base database the top is built on their views (8
 threads) while the lane's ECO and flavour swap run, and the top's ECO
