@@ -8,7 +8,7 @@
   "bench": {"top": "cmp_lane_tb", "files": ["model/cmp_model_pkg.sv", "tb/cmp_lane_tb.sv"], "inc": [], "data": [],
             "seconds": 20,
             "plusargs": ["+test=line_order", "+test=stream", "+test=stalls", "+test=raw", "+test=classes",
-                         "+test=reset"]},
+                         "+test=reset", "+test=raw_rate"]},
   "spec": "doc/spec.rst",
   "model": "model/cmp_model_pkg.sv",
   "macros": ["fakeregfile_128x64"],

@@ -47,12 +47,12 @@
       "+test=workload",
       "+test=stalls",
       "+test=random_lines",
-      "+test=raw_partial",
+      "+test=raw_partial+raw_pairs",
       "+test=same_address",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=registers",
+      "+test=registers+reset_busy",
       "+test=stalls +seed=2",
       "+test=core_reset +seed=2",
       "+test=first_cycle_reset"

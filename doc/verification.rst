@@ -14,12 +14,50 @@ are listed below.
 Bench                        Runs
 ===========================  ==================================================
 ``tb/vicosa_cmp_tb.sv``      workload, stalls (two seeds), random_lines,
-                             raw_partial, same_address, core_reset (two seeds),
-                             apb_reset, both_resets (random start values),
-                             registers, first_cycle_reset
-``tb/cmp_lane_tb.sv``        line_order, stream, stalls, raw, classes, reset
+                             raw_partial+raw_pairs, same_address, core_reset
+                             (two seeds), apb_reset, both_resets (random start
+                             values), registers+reset_busy, first_cycle_reset
+``tb/cmp_lane_tb.sv``        line_order, stream, stalls, raw, classes, reset,
+                             raw_rate
 ``tb/cmp_decoder_tb.sv``     raw_bases, stream, stalls, random, reset
 ===========================  ==================================================
+
+The sign-off tool allows a bench twelve runs, and the top bench has twelve. A
+run can therefore name several tests joined by ``+``, which run one after
+another, each from both resets. The tests of the raw rates of the
+specification, section 9, and of ``ctrl_busy`` through a core reset are
+listed below with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Test
+     - Check
+     - Figures
+   * - ``raw_rate`` (lane)
+     - SBs of lines 0 to 3 with ``force_raw`` set, then SBs of lines 0 to 2,
+       0 and 1, and 0 alone without it, each closed by the next SB's first
+       line. A line is offered whenever ``in_ready`` allows and the timer is
+       off. Over 4,000 cycles after 1,000 a raw SB of n lines must take at
+       most 2n cycles.
+     - 8, 6, 4 and 2 cycles
+   * - ``raw_pairs`` (top)
+     - Full compressible SBs with ``force_raw`` set, taken in turn by lanes 0
+       and 1, 2 and 3, 1 and 2, and 3 and 0, a line offered whenever
+       ``wr_ready`` allows. Each pair must give at least 995 ``cw`` beats per
+       1000 cycles after a warm-up of 200 (section 6.3), and one lane alone at
+       least 495 beats and lines.
+     - 1000 and 500 beats
+   * - ``reset_busy`` (top)
+     - CTRL with ``force_raw`` set and ``close_idle`` 100, then 24 releases of
+       ``rst_n`` alone, 82 ns low, at release phases 0.4 ns apart, with STATUS
+       read back to back from the assertion. From the first read that shows
+       ``core_in_reset``, ``ctrl_busy`` must read 1 until ``wr_ready`` shows
+       that the core has CTRL again, and 0 from then on (interface
+       specification, sections 7.2 and 7.3). The SB offered from the release
+       must be raw, and two lines 80 cycles apart must share one record.
+     - No miss in 24 releases
 
 CI runs the lock, design, bench, coverage and mutant checks of every level,
 one sign-off call per level, beside the lane placement and the early checks
@@ -30,9 +68,11 @@ run took 1166 s (19.4 minutes), most of it in the top's mutant check.
 2. Results
 ==========
 
-The results below come from the CI run of 2026-12-23 on a clean clone, which
-called ``signoff run signoff/LEVEL.toml -j 2 --only
-lock,design,bench,coverage,mutants`` for each level. The mutant columns give
+The decoder's results below come from the CI run of 2026-12-23 on a clean
+clone, which called ``signoff run signoff/LEVEL.toml -j 2 --only
+lock,design,bench,coverage,mutants`` for each level. The lane's and the top's
+come from ``signoff run signoff/LEVEL.toml --only bench,coverage,mutants`` on
+the present RTL and benches. The mutant columns give
 the caught share of the 30 mutants drawn over all modules and of the 20 drawn
 in control logic, against bars of 26 and 14. The coverage bar is 90% of lines
 and of branches.
@@ -40,16 +80,14 @@ and of branches.
 ================  ========  ==========  ==========  ========  ========
 Level             Runs      Lines       Branches    Mutants   Control
 ================  ========  ==========  ==========  ========  ========
-``cmp_lane``      6 of 6    506 of 506  174 of 174  30 of 30  19 of 20
+``cmp_lane``      7 of 7    511 of 511  176 of 176  30 of 30  19 of 20
 ``cmp_decoder``   5 of 5    107 of 107  43 of 43    27 of 30  20 of 20
-``vicosa_cmp``    12 of 12  941 of 943  350 of 352  27 of 30  20 of 20
+``vicosa_cmp``    12 of 12  946 of 948  354 of 356  27 of 30  20 of 20
 ================  ========  ==========  ==========  ========  ========
 
-The top row comes from separate calls of ``signoff run
-signoff/vicosa_cmp.toml -j 1`` with ``--only bench``, ``--only coverage`` and
-``--only mutants`` on the present RTL and bench, which include the read stall,
-the release windows and the return from scan shift. The mutant check took
-2,570 s on one core. The twelve top runs take 13.6 s of simulation together,
+The top's bench includes the read stall, the release windows, the return
+from scan shift, the raw rate of two lanes and ``ctrl_busy`` through a core
+reset. The twelve top runs take 18.5 s of simulation together,
 inside the 40 s that the sign-off tool allows a bench, and twelve is the most
 runs that it allows, so new sections extend existing runs. The bench figures
 of that run are 1000 written and 1000 read lines per 1000 cycles, a read
@@ -415,6 +453,12 @@ with 36 bit errors and reported as failed, and the other eight passed.
   every two cycles (section 9), so the rate cannot show at the ports, and the
   sign-off bench may not reach inside the top. An output stage that passed only
   two beats in three would pass every run.
+- The raw rates are measured on SBs written in line order, with ``out_ready``
+  and ``cw_ready`` held high. Partial SBs of other line sets and the rates
+  under stalls are not measured.
+- ``reset_busy`` resets the core only with CTRL settled and ``presetn`` high.
+  STATUS is not read back to back through a core reset that meets an open CTRL
+  transfer or an APB reset.
 - The join tracking takes a line that the idle timer joined as a certain member
   of its SB even when a later stall may have delayed it past the timer. Random
   traffic with the timer on and long ``cw`` stalls can then report a false

@@ -935,6 +935,83 @@ module cmp_lane_tb;
   endtask
 
   // ==========================================================================
+  // Test raw_rate
+  // ==========================================================================
+
+  localparam int RATE_WARMUP = 1000;
+  localparam int RATE_WINDOW = 4000;
+
+  string rate_misses = "";
+
+  // SBs of the first lines of an SB in order, at addresses 4 apart as the top steers one lane's SBs,
+  // each line offered as soon as the lane takes the one before. An SB closes with its fourth line
+  // or with the next SB's first line. Every record is raw, so the read port needs two cycles a line.
+  task automatic raw_stream(input string figure, input logic force_raw, input int lines);
+    longint      start;
+    int          first_record;
+    int          sb_count;
+    int          ticket;
+    int          from;
+    int          to;
+    real         sb_cycles;
+
+    set_config(force_raw, 0);
+    first_record = records_done;
+    sb_count     = (RATE_WARMUP + RATE_WINDOW) / (2 * lines) + 50;
+    for (int sb = 0; sb < sb_count; sb++) begin
+      logic [2047:0] words;
+      words = mixed_sb();
+      for (int index = 0; index < lines; index++) begin
+        ticket = queue_line(32'h0040_0000 + 32'(4 * sb), index, words[512*index +: 512], 0);
+      end
+    end
+    start = cycle;
+    idle(RATE_WARMUP + RATE_WINDOW);
+
+    // First and last record to end inside the window
+    from = -1;
+    to   = -1;
+    for (int n = first_record; n < records_done; n++) begin
+      if (last_cycles[n] >= start + RATE_WARMUP && last_cycles[n] < start + RATE_WARMUP + RATE_WINDOW) begin
+        if (from < 0) begin
+          from = n;
+        end
+        to = n;
+      end
+    end
+    if (from < 0 || to - from < RATE_WINDOW / (4 * lines)) begin
+      fail($sformatf("%s: %0d records ended in a window of %0d cycles", figure, (from < 0) ? 0 : to - from + 1,
+                     RATE_WINDOW));
+    end
+    sb_cycles = real'(last_cycles[to] - last_cycles[from]) / real'(to - from);
+    $display("FIGURE %s %0.2f", figure, sb_cycles);
+    if (sb_cycles > real'(2 * lines) + 0.01) begin
+      if (rate_misses != "") begin
+        rate_misses = {rate_misses, ";"};
+      end
+      rate_misses = {rate_misses, $sformatf(" %0.2f cycles per raw SB of %0d lines with force_raw %b, at most %0d",
+                                            sb_cycles, lines, force_raw, 2 * lines)};
+    end
+
+    // The last partial SB is closed by the timer
+    wait_sent(ticket);
+    cfg_close_idle <= 10'd16;
+    wait_drained(2000);
+  endtask
+
+  task automatic test_raw_rate();
+    raw_stream("lane_raw_full_sb_cycles", 1'b1, 4);
+    raw_stream("lane_raw_three_line_sb_cycles", 1'b0, 3);
+    raw_stream("lane_raw_two_line_sb_cycles", 1'b0, 2);
+    raw_stream("lane_raw_one_line_sb_cycles", 1'b0, 1);
+
+    // Every stream is measured before the verdict
+    if (rate_misses != "") begin
+      fail({"raw rate:", rate_misses});
+    end
+  endtask
+
+  // ==========================================================================
   // Test reset
   // ==========================================================================
 
@@ -997,6 +1074,7 @@ module cmp_lane_tb;
       "raw":        test_raw();
       "classes":    test_classes();
       "reset":      test_reset();
+      "raw_rate":   test_raw_rate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

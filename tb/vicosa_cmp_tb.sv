@@ -238,6 +238,8 @@ module vicosa_cmp_tb;
   localparam int     SHIFT_CYCLES      = 8192;
   localparam int     READ_STALL_CYCLES = 20;
   localparam int     RELEASE_EDGES     = 6;
+  localparam int     RATE_WARMUP       = 200;
+  localparam int     BUSY_ROUNDS       = 24;
 
   // Beats between an rb transfer and its dl transfer: 2 in the rb buffer, 7 in the decoder (its
   // 2-entry input buffer, three stages and its 2-entry output buffer) and 3 in the dl buffer. One
@@ -1170,8 +1172,13 @@ module vicosa_cmp_tb;
 
   // Both resets from a random start, then CTRL in force
   task automatic start_up();
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    rst_n             = 1'b0;
+    presetn           = 1'b0;
+    ctrl_force_raw    = 1'b0;
+    ctrl_close_idle   = CLOSE_IDLE_RESET;
+    core_force_raw    = 1'b0;
+    core_close_idle   = CLOSE_IDLE_RESET;
+    core_force_either = 1'b0;
     #(RESET_MIN_NS + PCLK_PERIOD_NS);
     @(posedge pclk);
     #3.0;
@@ -2710,11 +2717,281 @@ module vicosa_cmp_tb;
   endtask
 
   // ==========================================================================
+  // Raw SBs at the lane limit
+  // ==========================================================================
+
+  // Full compressible SBs under force_raw, each line offered as soon as wr_ready allows, the SBs
+  // taken in turn by the given lanes. Returns the cw beats and wr lines per 1000 cycles of a window
+  // after the warm-up.
+  task automatic raw_sb_stream(input int lanes_used [2], input int lane_count, output int beat_rate,
+                               output int line_rate);
+    logic [31:0] addresses [2];
+    int          sb_count;
+    for (int n = 0; n < lane_count; n++) begin
+      addresses[n] = random_sb_addr(lanes_used[n]);
+    end
+    sb_count = (lane_count == 2) ? 340 : 170;
+    for (int n = 0; n < sb_count; n++) begin
+      queue_full_sb(addresses[n % lane_count] + 32'(4 * (n / lane_count)), compressible_kind(), 0);
+    end
+    wait_clk(RATE_WARMUP);
+    window_cycles      = 0;
+    window_write_lines = 0;
+    window_cw_beats    = 0;
+    window_open        = 1'b1;
+    wait_clk(1000);
+    window_open = 1'b0;
+    beat_rate   = (1000 * window_cw_beats) / window_cycles;
+    line_rate   = (1000 * window_write_lines) / window_cycles;
+    wait_drain("raw SB stream");
+  endtask
+
+  task automatic test_raw_pairs();
+    int pairs [4][2] = '{'{0, 1}, '{2, 3}, '{1, 2}, '{3, 0}};
+    int beat_rate;
+    int line_rate;
+    int lowest;
+    int fixed_before;
+    start_up();
+    set_ctrl(1'b1, CLOSE_IDLE_RESET);
+    fixed_before = fixed_records[1];
+
+    // Two lanes, each at a raw SB every 8 cycles, fill cw
+    lowest = 1000;
+    foreach (pairs[n]) begin
+      raw_sb_stream(pairs[n], 2, beat_rate, line_rate);
+      $display("lanes %0d and %0d: %0d cw beats and %0d lines per 1000 cycles", pairs[n][0], pairs[n][1],
+               beat_rate, line_rate);
+      if (beat_rate < 995) begin
+        fail($sformatf("lanes %0d and %0d with raw full SBs: %0d cw beats per 1000 cycles, at least 995 expected",
+                       pairs[n][0], pairs[n][1], beat_rate));
+      end
+      lowest = (beat_rate < lowest) ? beat_rate : lowest;
+    end
+    $display("FIGURE raw_pair_cw_beats_per_kcycle %0d", lowest);
+
+    // One lane alone takes half a line a cycle
+    raw_sb_stream('{$urandom_range(0, 3), 0}, 1, beat_rate, line_rate);
+    $display("FIGURE raw_one_lane_cw_beats_per_kcycle %0d", beat_rate);
+    if (line_rate < 495 || beat_rate < 495) begin
+      fail($sformatf("one lane with raw full SBs: %0d lines and %0d cw beats per 1000 cycles, at least 495 expected",
+                     line_rate, beat_rate));
+    end
+    if (fixed_records[1] - fixed_before < 600) begin
+      fail($sformatf("%0d full records checked against force_raw 1", fixed_records[1] - fixed_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // ctrl_busy through a core reset
+  // ==========================================================================
+
+  // STATUS read with psel held from the previous read, so that setup phases fall on every second
+  // pclk edge. Called 1 ns after a pclk edge, returns 1 ns after the access edge with the time of
+  // the setup edge, whose state the data shows.
+  task automatic status_back_to_back(output logic [31:0] data, output realtime sampled);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = ADDR_STATUS;
+    sampled = $realtime + PCLK_PERIOD_NS - 1.0;
+    #(PCLK_PERIOD_NS);
+    penable = 1'b1;
+    #(PCLK_PERIOD_NS - 2.0);
+    if (!pready || pslverr) begin
+      fail($sformatf("STATUS read back to back: pready %b pslverr %b, an OKAY with no wait expected", pready,
+                     pslverr));
+    end
+    data = prdata;
+    #2.0;
+  endtask
+
+  // rst_n alone, low for its minimum and 2 ns more, with STATUS read back to back from the
+  // assertion. From the first read that shows the core in reset, ctrl_busy must read 1 until the
+  // core has received CTRL again, which wr_ready shows, and 0 from then on. A full SB offered from
+  // the release and a partial SB whose lines lie 80 cycles apart show the core's force_raw and
+  // close_idle.
+  task automatic busy_round(input int round, input real offset, output logic busy_in_reset,
+                            output logic busy_early, output logic busy_again);
+    string         what;
+    logic [31:0]   status;
+    string         notes;
+    realtime       sampled;
+    realtime       edge_time;
+    realtime       released;
+    realtime       ready_at;
+    real           phase;
+    logic          ready_seen;
+    logic          reset_seen;
+    logic          left_idle;
+    int            reads;
+    int            reset_reads;
+    int            settled_read;
+    logic [31:0]   sb_addr;
+    logic [2047:0] words;
+
+    what          = $sformatf("busy round %0d", round);
+    busy_in_reset = 1'b0;
+    busy_early    = 1'b0;
+    busy_again    = 1'b0;
+    ready_seen    = 1'b0;
+    released      = 0.0;
+    ready_at      = 0.0;
+    @(posedge pclk);
+    edge_time = $realtime;
+    #1.0;
+    fork
+      begin
+        #(offset);
+        rst_n = 1'b0;
+        #(RESET_MIN_NS + 2.0);
+        rst_n    = 1'b1;
+        released = $realtime;
+        do begin
+          @(posedge clk);
+        end while (!wr_ready && $realtime - released < 400.0);
+        ready_at   = $realtime;
+        ready_seen = wr_ready;
+      end
+
+      // Queued once the port has closed, so the SB is offered from the release
+      begin
+        #(offset + PCLK_PERIOD_NS);
+        queue_full_sb(random_sb_addr($urandom_range(0, 3)), KIND_BYTE, 0);
+      end
+
+      begin
+        if (round % 2 == 1) begin
+          #(PCLK_PERIOD_NS);
+        end
+        reads        = 0;
+        reset_reads  = 0;
+        settled_read = -1;
+        reset_seen   = 1'b0;
+        left_idle    = 1'b0;
+        while (reads < 40 && !(settled_read >= 0 && reads - settled_read > 3)) begin
+          status_back_to_back(status, sampled);
+          if (status[31:3] != '0 || status[1]) begin
+            fail($sformatf("%s: STATUS %h, only core_in_reset and ctrl_busy may be set", what, status));
+          end
+          if (status[0]) begin
+            reset_seen = 1'b1;
+            reset_reads++;
+            if (left_idle || settled_read >= 0) begin
+              fail($sformatf("%s: core_in_reset read 1 again at read %0d", what, reads));
+            end
+          end
+          if (reset_seen && status[2] && left_idle) begin
+            busy_again = 1'b1;
+          end
+          if (reset_seen && !status[2]) begin
+            if (status[0]) begin
+              busy_in_reset = 1'b1;
+            end else begin
+              left_idle = 1'b1;
+              if (!ready_seen || sampled < ready_at) begin
+                busy_early = 1'b1;
+              end else if (settled_read < 0) begin
+                settled_read = reads;
+              end
+            end
+          end
+          reads++;
+        end
+        psel    = 1'b0;
+        penable = 1'b0;
+        if (!reset_seen || settled_read < 0) begin
+          fail($sformatf("%s: %0d reads, %0d with core_in_reset, ctrl_busy never read 0 after CTRL arrived",
+                         what, reads, reset_reads));
+        end
+      end
+    join
+    if (!ready_seen) begin
+      fail($sformatf("%s: wr_ready still low 400 ns after the release", what));
+    end
+    notes = "";
+    if (busy_in_reset) begin
+      notes = {notes, ", ctrl_busy 0 in reset"};
+    end
+    if (busy_early) begin
+      notes = {notes, ", ctrl_busy 0 before CTRL arrived"};
+    end
+    if (busy_again) begin
+      notes = {notes, ", ctrl_busy 1 after 0"};
+    end
+    phase = (released - edge_time) - PCLK_PERIOD_NS * $floor((released - edge_time) / PCLK_PERIOD_NS);
+    $display("%s: released %0.2f ns after a pclk edge, %0d reads in reset, wr_ready after %0.1f ns, ctrl_busy 0 from read %0d%s",
+             what, phase, reset_reads, ready_at - released, settled_read, notes);
+
+    // The records show the core's CTRL: a raw full SB and a partial SB joined across 80 idle cycles
+    sb_addr = random_sb_addr($urandom_range(0, 3));
+    words   = make_sb(KIND_BYTE);
+    queue_line(sb_addr, 0, words[511:0], 0);
+    queue_line(sb_addr, 1, words[1023:512], 80);
+    wait_drain(what);
+    if (records_by_class[4] != 1 || records_by_class[5] != 1 || records_by_class[0] + records_by_class[1] +
+        records_by_class[2] + records_by_class[3] != 0) begin
+      fail($sformatf("%s: records of classes %p after the reset, one raw full and one raw partial expected", what,
+                     records_by_class));
+    end
+  endtask
+
+  task automatic test_reset_busy();
+    int   in_reset;
+    int   early;
+    int   again;
+    logic busy_in_reset;
+    logic busy_early;
+    logic busy_again;
+    start_up();
+    set_ctrl(1'b1, 10'd100);
+    in_reset = 0;
+    early    = 0;
+    again    = 0;
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      busy_round(round, 0.137 + 0.4 * round, busy_in_reset, busy_early, busy_again);
+      in_reset += int'(busy_in_reset);
+      early    += int'(busy_early);
+      again    += int'(busy_again);
+    end
+    expect_read(ADDR_CTRL, ctrl_value(1'b1, 10'd100), "CTRL after the busy rounds");
+    if (in_reset != 0) begin
+      fail($sformatf("ctrl_busy read 0 with the core in reset in %0d of %0d resets", in_reset, BUSY_ROUNDS));
+    end
+    if (early != 0) begin
+      fail($sformatf("ctrl_busy read 0 before the core had CTRL in %0d of %0d resets", early, BUSY_ROUNDS));
+    end
+    if (again != 0) begin
+      fail($sformatf("ctrl_busy read 0 out of reset and then 1 in %0d of %0d resets", again, BUSY_ROUNDS));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":          test_workload();
+      "stalls":            test_stalls();
+      "random_lines":      test_random_lines();
+      "raw_partial":       test_raw_partial();
+      "same_address":      test_same_address();
+      "core_reset":        test_core_reset();
+      "apb_reset":         test_apb_reset();
+      "both_resets":       test_both_resets();
+      "first_cycle_reset": test_first_cycle_reset();
+      "registers":         test_registers();
+      "raw_pairs":         test_raw_pairs();
+      "reset_busy":        test_reset_busy();
+      default:             fail($sformatf("unknown test %s", name));
+    endcase
+    drain_all({"end of ", name});
+  endtask
+
   initial begin
     int seed;
+    int first;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2728,20 +3005,15 @@ module vicosa_cmp_tb;
       records_by_class[n] = 0;
     end
 
-    case (test_name)
-      "workload":          test_workload();
-      "stalls":            test_stalls();
-      "random_lines":      test_random_lines();
-      "raw_partial":       test_raw_partial();
-      "same_address":      test_same_address();
-      "core_reset":        test_core_reset();
-      "apb_reset":         test_apb_reset();
-      "both_resets":       test_both_resets();
-      "first_cycle_reset": test_first_cycle_reset();
-      "registers":         test_registers();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain_all("end of run");
+    // Tests joined by '+' run one after another, each from its own start-up, because the sign-off
+    // tool allows a bench twelve runs
+    first = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == "+") begin
+        run_test(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
 
     $display("lines written %0d, lines read %0d (%0d timed), cycles %0d", lines_written, lines_read, timed_reads,
              cycle);

@@ -98,7 +98,7 @@ module lane_pack (
   assign spill         = (filled > 7'd64);
   assign count_after   = spill ? (filled - 7'd64) : filled;
   assign beat_now      = (open_count == 7'd0) ? (delta_raw ? delta_line : 2'd0) : open_beat;
-  assign beat_after    = spill ? (delta_raw ? delta_line : beat_now + 2'd1) : beat_now;
+  assign beat_after    = spill ? beat_now + 2'd1 : beat_now;
 
   // ==========================================================================
   // Accumulator write
@@ -161,8 +161,17 @@ module lane_pack (
   // Block completion
   // ==========================================================================
 
-  // A full block is released only when a byte lands in the next block or the
-  // record ends. A last row without deltas then still marks the right beat.
+  // A compressed block is released only when a byte lands in the next block
+  // or the record ends, so that a last row without deltas still marks the
+  // right beat. A raw block is released as soon as its 64 bytes are written:
+  // every raw row carries 32 bytes, so no empty row can follow it, and its
+  // beat leaves without waiting for the next line.
+  logic       raw_full;
+  logic       close_block;
+
+  assign raw_full    = delta_raw & (filled == 7'd64);
+  assign close_block = delta_last | raw_full;
+
   logic [1:0] block_ready;
   logic [6:0] block_bytes [2];
   logic [1:0] block_beat  [2];
@@ -185,7 +194,7 @@ module lane_pack (
         if (spill) begin
           block_ready[open_block] <= 1'b1;
         end
-        if (delta_last) begin
+        if (close_block) begin
           block_ready[open_block ^ spill] <= 1'b1;
           open_block <= ~(open_block ^ spill);
           open_count <= 7'd0;
@@ -206,10 +215,10 @@ module lane_pack (
         block_last[open_block]  <= 1'b0;
         block_raw[open_block]   <= delta_raw;
       end
-      if (delta_last) begin
+      if (close_block) begin
         block_bytes[open_block ^ spill] <= count_after;
         block_beat[open_block ^ spill]  <= beat_after;
-        block_last[open_block ^ spill]  <= 1'b1;
+        block_last[open_block ^ spill]  <= delta_last;
         block_raw[open_block ^ spill]   <= delta_raw;
       end
     end

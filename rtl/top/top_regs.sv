@@ -114,7 +114,9 @@ module top_regs (
   assign count_address = (paddr >= ADDRESS_COUNT0) && (paddr <= ADDRESS_COUNT5) && (paddr[1:0] == 2'b00);
   assign count_index   = 3'((paddr - ADDRESS_COUNT0) >> 2);
   assign count_value   = snapshot[count_index];
-  assign ctrl_busy     = ctrl_pending || (send_state != SEND_IDLE);
+  // The resend after a core reset is queued from the reset on: the reset and
+  // the edge after it, before ctrl_pending is set, count as busy
+  assign ctrl_busy     = ctrl_pending || (send_state != SEND_IDLE) || core_reset_apb || core_left_reset;
 
   always_comb begin
     respond       = 1'b0;
