@@ -60,8 +60,8 @@ set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
 result endpoints [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
 
-# The shift SDC is read last, only for its names, since its case analysis
-# stops the clock at every gate
+# The shift SDC is read last and only for its names, since it replaces the
+# functional clock with the shift clock
 read_sdc constraints/${level}_shift.sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}

@@ -5,13 +5,12 @@
 # The ECO reads 6_final of the base variant and writes its own 6_final views
 # under FLOW_VARIANT eco. The report and GDS steps are the flow's own. It
 # repairs against each level's first budgets; the lane's revised budgets are
-# applied by a later stage (rev, below). The lane's setup repair aims 40 ps
-# above zero, since its full reroute took about 30 ps (run 60); the other
-# levels' aim 10 ps.
+# applied by a later stage (rev, below). The setup repair aims 40 ps above
+# zero, since the full reroute took about 30 ps (runs 60 and 100).
 eco_budget = $(if $(filter cmp_lane,$(1)),$(wildcard constraints/$(1)_budget.sdc))
 eco_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco ECO_SOURCE=$(call results,$(1)) \
              RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-             $(if $(filter cmp_lane,$(1)),ECO_SETUP_MARGIN=40)
+             ECO_SETUP_MARGIN=40
 eco_inputs = $(call stamp,$(1),final) flow/common/eco.tcl flow/common/stage_report.tcl \
              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
              constraints/port_drivers.sdc

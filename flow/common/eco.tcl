@@ -288,10 +288,10 @@ set_propagated_clock [all_clocks]
 eco_repair_func_hold $hold_margin
 
 # Setup repair keeps every buffer, so no hold buffer from above is undone.
-# The reroute below cost the decoder 9 ps of setup (+15.5 ps before it,
-# +6.6 ps at sign-off, run 39), so the repair aims 10 ps above zero there.
-# It cost the lane about 30 ps (+10.0 ps before it, -20.0 ps at sign-off,
-# run 60), so the lane's ECO_SETUP_MARGIN is 40 ps.
+# The reroute below cost the lane about 30 ps (+10.0 ps before it, -20.0 ps
+# at sign-off, run 60) and the decoder 32 ps on an input path padded for
+# shift hold (+15.5 ps before it, -16.8 ps at sign-off, run 100), so the
+# partitions' ECO_SETUP_MARGIN is 40 ps.
 #
 # A level can leave setup alone (ECO_SKIP_SETUP=1, the top): there the
 # repair re-estimated the nets that it touched from placement and took the
@@ -310,6 +310,22 @@ eco_repair_func_hold $hold_margin
 eco_final_repairs $hold_margin
 report_stage 6_0_eco_func
 report_elapsed func_repair
+
+# The setup repair's resizing also speeds up the shift paths, whose hold was
+# repaired first, so shift hold is repaired once more
+if {!([info exists ::env(ECO_SKIP_SETUP)] && $::env(ECO_SKIP_SETUP) eq "1")} {
+  eco_before_shift
+  unset_case_analysis [get_ports scan_en]
+  source constraints/$::env(DESIGN_NAME)_shift.sdc
+  set_propagated_clock [all_clocks]
+  eco_repair_hold $hold_margin
+  report_stage 6_0_eco_shift_again
+  unset_path_exceptions -from [get_ports scan_en]
+  source_func_sdc
+  eco_after_shift
+  set_propagated_clock [all_clocks]
+  report_elapsed shift_hold_again
+}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells

@@ -95,7 +95,11 @@ The RTL was first frozen at commit 89c8b55, and the outlines with it. The
 top's RTL changed after that for the strip stages (frozen at 49006ba) and for
 the strip-region copies (frozen at aa6a698), and the lane's once for the read
 pointer copies (frozen at 4a88569), each for a reason from a sign-off report
-(specification, section 15). Later RTL changes need a reason from a sign-off
+(specification, section 15). Both changed again at d8f702a for two failing
+tests: the lane releases a raw 64-byte block as soon as it is written (its
+raw SBs took 2n+1 cycles for n lines against the 2n of specification,
+section 9), and STATUS.ctrl_busy covers a core reset until the CTRL value
+sent after it is received. Later RTL changes need a reason from a sign-off
 report, a review row or a failing test.
 
 ## Targets and measured results
