@@ -117,6 +117,13 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 96   vicosa_cmp   ECO           -19.2     -46         +1.0    .         .       101,134   port-path wire limit, repairs only
 97a  vicosa_cmp   ECO           +6.2      0           +1.5    .         .       100,781   repairs on run 94 routed, stopped
 97   vicosa_cmp   ECO           -16.7     -26         +3.9    .         0       100,823   repairs on run 94 routed, 3 h 19, 30.0 GB
+98   cmp_decoder  final         +15.7     0           +3.6    0         0       37,537    same figures as run 57
+99   cmp_lane     final         -1.5      -3          +4.5    0         0       56,076    raw block release, 108 min
+100  cmp_decoder  ECO           -16.8     -17         +0.8    .         0       42,646    gated registers timed in shift
+101  cmp_decoder  ECO           -15.3     -284        +11.1   .         0       42,650    setup aim 40, SIGNOFF FAIL
+102  cmp_lane     ECO           +19.3     0           +9.2    .         0       58,987    shift hold again, 1 h 54, 22.8 GB
+103  cmp_lane     flavour swap  +19.3     0           +9.2    .         0       58,987    no path under 5 ps, no swap
+104  vicosa_cmp   global route  -44.9     -466        -10.1   0         .       89,987    base views of runs 98 and 99
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -136,7 +143,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates (runs 98 to 104, ``runs/rebuild_raw_release.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

@@ -1,17 +1,18 @@
 name,figure,value
 cmp_decoder,bench_decoder_latency_cycles,5
-cmp_decoder,cell_area_um2,5177.24
+cmp_decoder,cell_area_um2,5193.16
 cmp_decoder,core_area_um2,8744.85
 cmp_decoder,die_area_um2,9166.85
-cmp_decoder,excepted_endpoints,0
-cmp_decoder,exceptions,2
-cmp_decoder,hold_slack_ns,0.009974
+cmp_decoder,excepted_endpoints,9804
+cmp_decoder,exceptions,3
+cmp_decoder,hold_slack_ns,0.011137
+cmp_decoder,max_delays_ns,10
 cmp_decoder,period_ns,0.888
-cmp_decoder,power_mw,35.4868
-cmp_decoder,setup_slack_ns,0.00663
+cmp_decoder,power_mw,35.7153
+cmp_decoder,setup_slack_ns,-0.015283
 cmp_decoder,synth_cells,33398
-cmp_decoder,timed_endpoints,20654
-cmp_decoder,wire_length_um,265290
+cmp_decoder,timed_endpoints,25556
+cmp_decoder,wire_length_um,270517
 cmp_lane,bench_lane_sb_cycles,16
 cmp_lane,cell_area_um2,8409.71
 cmp_lane,core_area_um2,16288.4

@@ -1,0 +1,169 @@
+=========================================================
+Rebuild with the raw block release and the shift timing
+=========================================================
+
+Runs 98 to 104 of the run table. Every level was built again in an empty
+build folder from the RTL of d8f702a, in which the lane releases a raw
+64-byte block as soon as it is written and ``STATUS.ctrl_busy`` covers a
+core reset, and with the shift constraints of 623314e, which leave
+``scan_en`` free so that the registers behind clock gates are timed in
+shift mode. The decoder ran ``make NUM_CORES=4 final-cmp_decoder
+eco-cmp_decoder`` and the lane ``make NUM_CORES=8 final-cmp_lane``, then
+``make NUM_CORES=6 eco-cmp_lane`` and ``make NUM_CORES=4 vt-cmp_lane``,
+side by side. The top ran ``make NUM_CORES=8 grt-vicosa_cmp`` on the base
+views of runs 98 and 99.
+
+1. Causes and tests
+===================
+
+A raw line fills its 64-byte block exactly with its second row, and the
+lane's packer released a full block only when a byte landed in the next one
+or the record ended. Each raw beat therefore waited for the first row of
+the next line, and the schedule's four beat credits came back through a
+loop of nine cycles instead of eight. The packer now closes a raw block
+when its 64 bytes are written. A raw row always carries 32 bytes, so a raw
+block can't spill, and the raw arm of the beat count on a spill went with
+the change.
+
+``ctrl_busy`` was ``ctrl_pending`` or a transfer under way. The resend after
+a core reset set ``ctrl_pending`` only at the ``pclk`` edge after the
+synchronized reset fell, so a STATUS read sampled at that edge, and every
+read during the reset, saw 0. The core reset and that edge now count as
+busy.
+
+The new tests fail on the RTL before d8f702a and pass on it
+(``signoff run --only bench``):
+
+=======================================  ==============  ===========
+Figure                                   Before          After
+=======================================  ==============  ===========
+Lane cycles per raw SB of 4, 3, 2, 1     9, 7, 4.5, 2    8, 6, 4, 2
+``cw`` beats per 1000 cycles, two lanes  888 to 889      1000
+``cw`` beats per 1000 cycles, one lane   444             500
+Core resets with ``ctrl_busy`` 0 read    24 of 24        0 of 24
+in reset
+Reads of 0 then 1 after the release      13 of 24        0 of 24
+=======================================  ==============  ===========
+
+With ``scan_en`` held at 1, OpenSTA disables the rising CLK to GCLK arc of
+every ``ICGx1`` ("constant SE=1"), so the registers behind the gates had no
+setup or hold check in shift mode. On the synthesized netlists the clock
+reached 2,280 of the lane's 8,306 register clock pins and 525 of the
+decoder's 4,903 in shift mode before the change, and all of them after it.
+
+2. Decoder (runs 98, 100 and 101)
+=================================
+
+The base flow (run 98, 71 minutes) gave the same figures as runs 45 and 57:
+37,537 cells, setup +15.7 ps at SS, hold +3.6 ps at FF, no overflow and no
+router violation. Its ECO now repairs shift hold with the gated registers
+timed and adds 212 more cells than run 61 did, most of them hold buffers on
+input paths, since every shift-mode input has a 0 ps minimum.
+
+=====================  ===============  ===============  ===============
+Figure                 Run 61           Run 100          Run 101
+=====================  ===============  ===============  ===============
+Setup aim              10 ps            10 ps            40 ps
+Cells                  42,434           42,646           42,650
+Setup before reroute   +15.5 ps         +15.5 ps         +36.5 ps
+Setup, flow report     +5.6 ps          -14.8 ps         -12.4 ps
+Setup at sign-off      +6.6 ps          -16.8 ps (1)     -15.3 ps (69)
+Shift hold at FF       passes           +0.8 ps          +11.1 ps
+Time                   74 min           78 min           82 min
+=====================  ===============  ===============  ===============
+
+Run 100's miss is ``in_data[9]``, an input path that the shift hold repair
+padded with three buffers on top of the base flow's two::
+
+    533.0  785.7 ^ input external delay
+     26.9  831.8 ^ hold11438/Y (BUFx2_ASAP7_75t_L)
+     27.4  859.2 ^ hold7791/Y (BUFx2_ASAP7_75t_L)
+     43.1  902.3 ^ hold11439/Y (BUFx2_ASAP7_75t_L)
+     55.0  957.3 ^ input712/Y (BUFx2_ASAP7_75t_L)
+     52.1 1009.4 ^ hold11440/Y (BUFx2_ASAP7_75t_L)
+     48.2 1057.6 ^ hold7792/Y (BUFx2_ASAP7_75t_L)
+                -14.8   slack (VIOLATED)
+
+The full reroute took 32 ps off it. Run 101 raised the setup aim to the
+lane's 40 ps and repairs shift hold once more after the setup repair. The
+repair reached +36.5 ps, and the reroute took 52 ps off the ``out_ready``
+paths, whose 70-load net from ``u_output/place3766`` went from 57.0 to
+83.7 ps with the same load. Both runs lose most where the repair changed a
+net and timed it by placement estimate. The whole sign-off run of run 101
+(with ``--record``) fails on slack alone, which stands on the pending list
+with both figures. The shift re-repair found nothing to do on the decoder,
+and shift hold at FF rose from +0.8 to +11.1 ps. The views of run 101 that
+the top's ECO reads were written (``make view-cmp_decoder``).
+
+3. Lane (runs 99, 102 and 103)
+==============================
+
+The lane's base flow (run 99, 108 minutes, 21.5 GB in detailed routing)
+ends at setup -1.5 ps at SS (TNS -3.1 ps) and hold +4.5 ps at FF, with
+56,076 cells, no overflow and no router violation; the pointer copies' run
+56 ended at -13.4 ps on 56,645 cells. Its ECO (run 102, 6 threads, 1 h 54
+min, 22.8 GB) repaired shift hold on 1,447 endpoints with 2,865 buffers,
+reached setup +40.0 ps before the reroute and found nothing more to repair
+in shift after the setup repair. After the full reroute the flow report
+reads setup +19.3 ps at SS and hold +9.2 ps at FF on 58,987 cells, with no
+router violation, against -12.0 ps on 59,534 cells in run 72. The flavour
+swap (run 103) found no setup path under 5 ps and swapped no cell.
+
+The figures of the run table, where those of runs 102 and 103 come from the
+flow report:
+
+=====================  ===============  ===============
+Figure                 Runs 72 and 81   Runs 102 and 103
+=====================  ===============  ===============
+Cells                  59,534           58,987
+Setup at SS            -12.0 ps         +19.3 ps
+Hold                   +2.3 ps          +9.2 ps
+Cells swapped to SLVT  13               0
+=====================  ===============  ===============
+
+The whole ``signoff run signoff/cmp_lane.toml -D variant=vt`` on the flavour
+swap (without ``--record``, since the final result is the marker stage's)
+passes 27 groups, drc, lvs, routing, ir and gatesim among them. Setup is
++19.3 ps at SS, and hold in shift mode, with the gated registers timed, is
++12.2 ps at FF. Slack fails on the revised output budgets alone, which the
+revision stage repairs::
+
+    fail output_hold/func/FF: -0.006672 ns (at least 0), u_compress/u_egress/g_entry[1].stored[234]$_DFF_P_/QN to out_data[234]; 113 of 601 endpoints miss, by 0.1932 ns in all
+
+The record group fails because ``runs/signoff.csv`` still holds the figures
+of run 95b: the timed endpoints rose from 35,370 to 43,836 with the gated
+registers timed in shift, and the shift mode's ``scan_en`` bound and hold
+cut are new exceptions.
+
+4. Top (run 104)
+================
+
+The top's RTL synthesizes to 63,082 cells with the ``ctrl_busy`` change. On
+the base views of runs 98 and 99 it was floorplanned, placed, given its
+clock tree and globally routed with its repair hooks in 1 h 49 min from the
+views to the end of global route (8 threads). The flow reports:
+
+=============  ===========  ==========  =========  ========  ========
+Stage          Setup (SS)   TNS         Hold       Overflow  Cells
+=============  ===========  ==========  =========  ========  ========
+Detail place   -1.1 ps      -1.1 ps     .          .         71,170
+Clock tree     -79.2 ps     -371.9 ps   -9.2 ps    .         88,055
+Global route   -44.9 ps     -466.2 ps   -10.1 ps   0         89,987
+=============  ===========  ==========  =========  ========  ========
+
+Run 68, the same stage of the RTL before, gave -32.9 ps, -33 ps and
+-19.2 ps on 90,360 cells. The worst setup path at global route is
+``cw_ready`` into ``u_merge/u_buffer/head_flags``, the class whose cones
+the top's ECO lays by their pins (run 94). Where the hold misses lie was not
+read. The detailed route (3 h 35 min at 8 threads in run 69) did not fit in
+the time left and has not run.
+
+5. Not run
+==========
+
+The lane's revision and marker stages, the top's detailed route, ECO and
+repairs on its routed result, the lane's and the top's whole sign-off runs,
+flat timing in both modes, the budget table and the hand-off have not run on
+this RTL. Without the top's routed result no flat timing exists for the new
+shift constraints, and the registers timed in each mode have been counted on
+the synthesized partitions only.

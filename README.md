@@ -18,13 +18,22 @@ and `cw` buffer green, read input orange, read output red, APB purple, strip
 stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
-layout figures below come from the runs named in each row (`runs/runs.rst`).
+RTL of d8f702a and the shift constraints of 623314e are being built again
+from an empty build folder (runs 98 to 104, `runs/rebuild_raw_release.rst`).
+The decoder has its ECO result and whole sign-off run (below). The lane has
+its base flow, ECO and flavour swap (runs 99, 102 and 103: setup +19.3 ps at
+SS and hold +9.2 ps at FF in the flow report, no router violation), and the
+top is globally routed on the partitions' base views (run 104). The lane's
+revision and marker stages, the top's detailed route, ECO and repairs, and
+the lane's and the top's whole sign-off runs have not run on this RTL.
+The lane and top figures below come from the layouts of the RTL and shift
+constraints before those commits, and every layout figure from the runs
+named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
 of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
-those of f12085b, and runs 95b and 97 with the stage scripts of 0a41984. The ECO script has changed since runs 72, 61 and 81 only in
-steps that those levels do not take, and their stage stamps were written
-again from `make`'s own hashes without running them, so `make` takes them as
-built; that they repeat has not been shown by running them again.
+those of f12085b, runs 95b and 97 with the stage scripts of 0a41984, and
+runs 98 to 104 with those of 3d0c179, whose stamps `make` wrote as it ran
+them.
 
 - The lane is signed off against its revised port budgets: its whole
   `signoff run` ends in SIGNOFF PASS on its final result (run 95b, with
@@ -39,15 +48,22 @@ built; that they repeat has not been shown by running them again.
   stage (`make fix-cmp_lane`, variant `fix`, run 95b), which moved the
   output buffer under that short 5.4 um north and routed every net again
   from the revision's guides, with no violation (sections 16 and 18).
-- The decoder's whole `signoff run` on its ECO result ends in SIGNOFF PASS
-  (run 61). Its ECO, run again in a folder of its own, gave the same
-  netlist, DEF and SPEF (run 79), and so did the lane's (run 78, against run
-  72).
+- The decoder's whole `signoff run` on its ECO result of the present shift
+  constraints (run 101, with `--record`) fails on setup alone: -15.3 ps at
+  SS on 69 `out_ready` paths, with hold passing in both modes (+11.1 ps at
+  FF in shift). Its ECO now pads more input paths for shift hold, and the
+  full reroute after it took 32 and 52 ps off paths that the repair had
+  timed by placement estimate in two attempts (runs 100 and 101,
+  `signoff/pending`, row `cmp_decoder:slack:setup/func/SS`). With the shift
+  constraints before 623314e its ECO passed (run 61, setup +6.6 ps), and
+  run again in a folder of its own gave the same netlist, DEF and SPEF (run
+  79), as did the lane's (run 78, against run 72).
 - The top's RTL has register stages in the strip by each lane and, since
   commit aa6a698, control and reset copies for each strip region (review rows
   R23, R30 and R32). It passes its bench (16 of 16), coverage and mutant
-  checks and synthesizes to 63,102 cells (the sign-off command's count).
-  Routed on the base views of the partitions (run 69), then repaired by its
+  checks and, with the `ctrl_busy` change, synthesizes to 63,082 cells in
+  the flow (run 104; 63,107 before it). The RTL before that change was
+  routed on the base views of the partitions (run 69), then repaired by its
   ECO on their final views and routed again with no violation; its whole
   `signoff run` of run 80 passed 26 groups, with ir at 1.14% on VDD and
   1.31% on VSS, and its last one is that of run 97 (below).
@@ -69,10 +85,8 @@ built; that they repeat has not been shown by running them again.
   OPEN, with slack and electrical on the pending list. The `rb_data` pins lie up to
   240 um from their copies' capture registers, and every repair so far sized
   those port nets by a placement estimate that passes them (five attempts;
-  `signoff/pending`, row `vicosa_cmp:slack:setup/func/SS`). The ECO of run 94 read the lane
-  views of run 81 and ran before the lane's revision, so its stage stamp does
-  not match the present views, and `make` would run the top's ECO and its
-  repairs again; run 97 was run by hand with `post-vicosa_cmp`'s command.
+  `signoff/pending`, row `vicosa_cmp:slack:setup/func/SS`). Run 97 was
+  run by hand with `post-vicosa_cmp`'s command.
 - Flat timing of run 97 with the lane of run 95b and the decoder of run 61
   (`runs/flat_timing.rst`, section 10): setup -15.0 ps at SS on 3 endpoints
   inside the top, hold +3.9 ps at FF; no path through a partition pin misses
@@ -114,9 +128,11 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Read lines returned | at least 990 per 1000 cycles | 1000 | top bench, `test=workload` |
 | Read latency, pin to pin | at most 8 cycles | 7 | top bench, `test=workload` and `first_cycle_reset` |
 | Lane cycles per full super-block | 16 | 16 | lane bench, `test=stream` |
+| Lane cycles per raw SB of n lines | 2n | 8, 6, 4 and 2 for 4, 3, 2 and 1 lines | lane bench, `test=raw_rate` (RTL of d8f702a) |
+| `cw` beats per 1000 cycles, two lanes offering raw SBs | 1000 | 1000 | top bench, `test=raw_partial+raw_pairs` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder +6.6, top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 95b, 61, 97 (81, 94) |
-| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +10.0, top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 95b, 61, 97 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder -15.3 on 69 `out_ready` endpoints (+6.6 in run 61), top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 95b, 101, 97 (81, 61, 94) |
+| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +11.1 (gated registers timed in shift), top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 95b, 101, 97 |
 | Slew at every pin | at most 0.32 ns | lane none, decoder none, top 3 pins at SS, 2 at TT, 2 at FF on the `rb_data` nets (36, 8 and 2 in run 94, 247 at SS in run 80) | runs 95b, 61, 97 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -15.0 / +3.9, the setup misses inside the top; none through a partition pin (+132.5 / +7.5), shift mode passes with the gated registers untimed (`runs/flat_timing.rst`, section 10) | runs 97, 95b, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
@@ -127,7 +143,7 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
 | Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW); the ir group passes on run 97 | runs 81, 61, 80 (97) |
-| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.5 mW, top 199.2 mW with its partitions | runs 95b, 61, 97 |
+| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.7 mW, top 199.2 mW with its partitions | runs 95b, 101, 97 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
 | Router violations, DRC and LVS | none | lane 0 (drc passes on 37 of its 182 windows, lvs passes; the revision's one M2 short of run 93 is mended), decoder 0, top 0 from its router; the top's drc passes on 318 of its 1,587 windows and its lvs passes (run 97); the routing group passes (run 97) | runs 95b, 61, 97 |
@@ -233,7 +249,6 @@ levels' final layouts and runs no flow stage: each level's GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
 file, when an input is missing. It was run on the results of runs 80, 81
-and 61 and wrote 27 files. On the present results (runs 97, 95b and 61) it
-stops on the top's missing stamps (`post` and `eco_gds`): run 97 and the
-top's assembled GDS were made by hand with the stages' own commands, since
-`make` would first run the top's ECO again (above).
+and 61 and wrote 27 files. In the rebuild it stops, naming 17 missing
+files, on the lane's and the top's final results and the lane's final
+views, which have not been built yet.
