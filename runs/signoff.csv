@@ -13,19 +13,24 @@ cmp_decoder,setup_slack_ns,-0.015283
 cmp_decoder,synth_cells,33398
 cmp_decoder,timed_endpoints,25556
 cmp_decoder,wire_length_um,270517
+cmp_lane,bench_lane_raw_full_sb_cycles,8
+cmp_lane,bench_lane_raw_one_line_sb_cycles,2
+cmp_lane,bench_lane_raw_three_line_sb_cycles,6
+cmp_lane,bench_lane_raw_two_line_sb_cycles,4
 cmp_lane,bench_lane_sb_cycles,16
-cmp_lane,cell_area_um2,8409.71
+cmp_lane,cell_area_um2,8341.63
 cmp_lane,core_area_um2,16288.4
 cmp_lane,die_area_um2,16844.4
-cmp_lane,excepted_endpoints,0
-cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,0.006255
+cmp_lane,excepted_endpoints,16932
+cmp_lane,exceptions,3
+cmp_lane,hold_slack_ns,0.007595
+cmp_lane,max_delays_ns,10
 cmp_lane,period_ns,0.888
-cmp_lane,power_mw,29.1039
-cmp_lane,setup_slack_ns,0.015636
-cmp_lane,synth_cells,53194
-cmp_lane,timed_endpoints,35370
-cmp_lane,wire_length_um,402802
+cmp_lane,power_mw,29.0171
+cmp_lane,setup_slack_ns,0.0125
+cmp_lane,synth_cells,52765
+cmp_lane,timed_endpoints,43836
+cmp_lane,wire_length_um,395507
 vicosa_cmp,bench_random_line_rate,998
 vicosa_cmp,bench_read_latency_cycles,7
 vicosa_cmp,bench_read_lines_per_kcycle,1000

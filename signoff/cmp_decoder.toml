@@ -5,10 +5,15 @@
 include = "signoff/cmp_decoder.limits.toml"
 design  = "designs/cmp_decoder.json"
 
+# The routed result signed off: the second ECO round on the ECO result
+# (make eco2-cmp_decoder); -D variant=eco reads the first ECO round
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/1_2_yosys.v"
-odb   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/eco/6_final.odb"
-gds   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/eco/6_final.gds"
+odb   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/$variant/6_final.odb"
+gds   = "build/flow/cmp_decoder/results/asap7/cmp_decoder/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

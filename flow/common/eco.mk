@@ -152,3 +152,42 @@ fix-cmp_lane: rev-cmp_lane
 	  $(call orfs,cmp_lane) $(call fix_vars,cmp_lane) do-gds && \
 	  echo $$hash > $(call stamp,cmp_lane,fix); \
 	fi
+
+# ----------------------------------------------------------------------------
+# A second ECO round on the decoder's routed ECO result
+# ----------------------------------------------------------------------------
+
+# The decoder's ECO times the nets that its repairs change by placement
+# estimate, and its full reroute then took 32 and 52 ps off such paths
+# (runs 100 and 101). The same ECO script runs once more on the routed ECO
+# result (variant eco2): every net it leaves alone is timed on that result's
+# extracted parasitics, so the repairs go where routed timing misses, and
+# the reroute follows the first ECO's guides on every unchanged net. The
+# setup aim is 20 ps. The hold aim is 10 ps (HOLD_SLACK_MARGIN 5 plus the
+# script's 5): the first round's 15 ps kept room for the drift of its
+# reroute on estimated nets, and at 15 ps this round would pad again every
+# shift path that the reroute left between 11 and 15 ps (run 101: +11.1 ps
+# at sign-off).
+eco2_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco2 \
+              ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/eco \
+              RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+              ECO_SETUP_MARGIN=20 HOLD_SLACK_MARGIN=5
+eco2_inputs = $(call stamp,$(1),eco) flow/common/eco.tcl flow/common/stage_report.tcl \
+              flow/$(1)/constraint.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+              constraints/port_drivers.sdc
+
+.PHONY: eco2-cmp_decoder
+eco2-cmp_decoder: eco-cmp_decoder
+	@hash=$$({ sha256sum $(call eco2_inputs,cmp_decoder); echo '$(DONT_USE) $(call eco2_vars,cmp_decoder)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(call stamp,cmp_decoder,eco2) ] && [ "$$(cat $(call stamp,cmp_decoder,eco2))" = "$$hash" ]; then \
+	  echo "eco2-cmp_decoder: inputs unchanged"; \
+	else \
+	  rm -f $(call stamp,cmp_decoder,eco2) && \
+	  mkdir -p build/flow/cmp_decoder/logs/asap7/cmp_decoder/eco2 && \
+	  /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
+	    -o build/flow/cmp_decoder/logs/asap7/cmp_decoder/eco2/6_0_eco.time \
+	    $(call orfs,cmp_decoder) $(call eco2_vars,cmp_decoder) run && \
+	  $(call orfs,cmp_decoder) $(call eco2_vars,cmp_decoder) do-6_report && \
+	  $(call orfs,cmp_decoder) $(call eco2_vars,cmp_decoder) do-gds && \
+	  echo $$hash > $(call stamp,cmp_decoder,eco2); \
+	fi
