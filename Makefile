@@ -28,10 +28,10 @@ stamp   = build/flow/$(1)/stamps/$(2)
 # with, signed off and handed off: the lane's flavour swap of its ECO result
 # (make vt-cmp_lane), or with revised port budgets in the tree the hold ECO
 # on that (make rev-cmp_lane) with the router's last markers mended (make
-# fix-cmp_lane); the decoder's second ECO round on its ECO result (make
-# eco2-cmp_decoder). The variant is also the name of the stage's stamp.
+# fix-cmp_lane); the decoder's ECO result. The variant is also the name of
+# the stage's stamp.
 final_variant_cmp_lane    := $(if $(wildcard constraints/cmp_lane_budget.sdc),fix,vt)
-final_variant_cmp_decoder := eco2
+final_variant_cmp_decoder := eco
 
 # ----------------------------------------------------------------------------
 # Stage inputs

@@ -2,7 +2,7 @@
 Rebuild with the raw block release and the shift timing
 =========================================================
 
-Runs 98 to 104 of the run table. Every level was built again in an empty
+Runs 98 to 108 of the run table. Every level was built again in an empty
 build folder from the RTL of d8f702a, in which the lane releases a raw
 64-byte block as soon as it is written and ``STATUS.ctrl_busy`` covers a
 core reset, and with the shift constraints of 623314e, which leave
@@ -11,7 +11,10 @@ shift mode. The decoder ran ``make NUM_CORES=4 final-cmp_decoder
 eco-cmp_decoder`` and the lane ``make NUM_CORES=8 final-cmp_lane``, then
 ``make NUM_CORES=6 eco-cmp_lane`` and ``make NUM_CORES=4 vt-cmp_lane``,
 side by side. The top ran ``make NUM_CORES=8 grt-vicosa_cmp`` on the base
-views of runs 98 and 99.
+views of runs 98 and 99. In a second session the lane ran ``make
+NUM_CORES=6 rev-cmp_lane fix-cmp_lane`` and the top ``make NUM_CORES=8
+final-vicosa_cmp`` side by side, then the decoder ``make NUM_CORES=4
+eco2-cmp_decoder``.
 
 1. Causes and tests
 ===================
@@ -51,8 +54,8 @@ setup or hold check in shift mode. On the synthesized netlists the clock
 reached 2,280 of the lane's 8,306 register clock pins and 525 of the
 decoder's 4,903 in shift mode before the change, and all of them after it.
 
-2. Decoder (runs 98, 100 and 101)
-=================================
+2. Decoder (runs 98, 100, 101 and 108)
+======================================
 
 The base flow (run 98, 71 minutes) gave the same figures as runs 45 and 57:
 37,537 cells, setup +15.7 ps at SS, hold +3.6 ps at FF, no overflow and no
@@ -95,8 +98,45 @@ with both figures. The shift re-repair found nothing to do on the decoder,
 and shift hold at FF rose from +0.8 to +11.1 ps. The views of run 101 that
 the top's ECO reads were written (``make view-cmp_decoder``).
 
-3. Lane (runs 99, 102 and 103)
-==============================
+Run 108 ran the same ECO script once more on run 101's routed result
+(``make eco2-cmp_decoder``, variant ``eco2``, 1 h 15 min, 12.6 GB): every
+net that the repairs leave alone is timed there on the extracted parasitics
+of the routed result, and the reroute follows run 101's guides on unchanged
+nets. It aimed 20 ps for setup and 10 ps for hold, so that shift paths
+between 11 and 15 ps were not padded again. The flow's extraction read
+-12.5 ps on ``out_data[380]`` (sign-off: -15.3 ps). The repair made 6
+resizes (5 of them flavour swaps) and 2 pin swaps, added no hold buffer and
+4 slew buffers, and read +25.9 ps. After the full reroute (no violation
+left after 8 iterations):
+
+=====================  ===============  ===============
+Figure                 Run 101          Run 108
+=====================  ===============  ===============
+Cells                  42,650           42,654
+Setup, flow report     -12.4 ps         -21.2 ps
+Setup at sign-off      -15.3 ps (69)    -23.8 ps (65)
+TNS at sign-off        -284.4 ps        -754.5 ps
+Hold at sign-off       +11.1 ps         +11.9 ps
+=====================  ===============  ===============
+
+The worst path is the same, through the same cells and masters:
+``out_ready``, ``input722``, ``u_output/_3368_``, the 70-load buffer
+``u_output/place3766`` (45 fF) and ``u_output/_3823_``, whose arc, with the
+wire from ``place3766`` to it, took 101.2 ps on run 101's extraction and
+108.7 ps after run 108's reroute. So the repair's +25.9 ps on that path
+came from the parasitics it read for nets it touched, not from a faster
+path; which nets was not located. A single-corner probe on run 101's
+extraction showed the net keeps its extracted parasitics when the buffer or
+one load is resized by ``replace_cell`` alone, and that ``BUFx16f`` in
+place of ``BUFx10`` gains 9.3 ps there. The whole sign-off run of run 108 (``-D
+variant=eco2``, without ``--record``) ends in SIGNOFF OPEN: 27 groups pass,
+drc and lvs among them, and slack misses on the pending row's item alone. This is the third
+attempt on the present shift constraints, and the decoder's final result
+stays the ECO result of run 101, its best. The miss stands on the pending
+list with all three figures and their cause.
+
+3. Lane (runs 99, 102, 103, 105 and 106)
+========================================
 
 The lane's base flow (run 99, 108 minutes, 21.5 GB in detailed routing)
 ends at setup -1.5 ps at SS (TNS -3.1 ps) and hold +4.5 ps at FF, with
@@ -135,8 +175,42 @@ of run 95b: the timed endpoints rose from 35,370 to 43,836 with the gated
 registers timed in shift, and the shift mode's ``scan_en`` bound and hold
 cut are new exceptions.
 
-4. Top (run 104)
-================
+The revision (run 105, ``make NUM_CORES=6 rev-cmp_lane``, 2 h 53 min,
+21.9 GB) repaired hold against the revised budgets on the flavour swap: 54
+buffers in shift mode, then 1,162 and 27 in functional mode with the port
+paths at 10 ps, and one slew buffer, 1,244 cells in all, most of it in
+detailed routing (58,213 nets, no violation left after 18 iterations). The
+marker stage (run 106, ``make NUM_CORES=6 fix-cmp_lane``) found no marker
+and wrote the revision through unchanged in 12 s. The flow report of the
+final result reads the first budgets, which the revision no longer meets
+(-136.8 ps on ``out_data[164]``, padded by two hold buffers against the
+revised output minimum); sign-off reads the revised ones. The views that
+the top's ECO reads were written from it (``make view-cmp_lane``), and the
+whole ``signoff run signoff/cmp_lane.toml --record`` (2 threads, 45
+minutes) ends in SIGNOFF PASS with 28 groups passing:
+
+=====================  ===============  ===============
+Figure                 Run 95b          Run 106
+=====================  ===============  ===============
+Cells (sign-off)       53,194 synth     52,765 synth
+Setup at SS            +15.6 ps         +12.5 ps
+Hold at FF             +6.3 ps          +7.6 ps
+Shift hold at FF       .                +13.4 ps
+Output setup at SS     .                +57.8 ps
+Output hold at FF      .                +7.6 ps
+Timed endpoints        35,370           43,836
+Power at the workload  29.1 mW          29.0 mW
+Static IR drop         .                0.37%
+=====================  ===============  ===============
+
+The worst setup path is ``u_compress/u_select/coverage[5][0]`` to
+``best_base[0][109]``, inside the lane; the worst hold, ``in_data[409]``
+into ``u_ingress/port_data[409]`` and ``g_entry[0].stored[586]`` to
+``out_tags[27]``. The drc group passes with no violation; its report also
+counts 13,875 markers of the kit's stock deck, on which it does not fail.
+
+4. Top (runs 104 and 107)
+=========================
 
 The top's RTL synthesizes to 63,082 cells with the ``ctrl_busy`` change. On
 the base views of runs 98 and 99 it was floorplanned, placed, given its
@@ -155,15 +229,26 @@ Run 68, the same stage of the RTL before, gave -32.9 ps, -33 ps and
 -19.2 ps on 90,360 cells. The worst setup path at global route is
 ``cw_ready`` into ``u_merge/u_buffer/head_flags``, the class whose cones
 the top's ECO lays by their pins (run 94). Where the hold misses lie was not
-read. The detailed route (3 h 35 min at 8 threads in run 69) did not fit in
-the time left and has not run.
+read at global route.
+
+Its detailed route (run 107, ``make NUM_CORES=8 final-vicosa_cmp``) took
+3 h 32 min at 28.0 GB and left no violation after 5 iterations (49,028
+after the first). The flow report of the routed base reads setup -26.8 ps
+at SS (TNS -120.6 ps), still on ``cw_ready`` into ``head_flags``, and hold
+-12.9 ps at FF (-14.3 ps in the report's path) on a scan path in
+``u_lane_in3/u_buffer`` (``g_copy[6].head_group_n[399]`` to the scan input
+of ``g_copy[7].read_at[0]``), on 89,987 cells; the clock reaches the top's
+registers at 589.3 ps on average at SS (550.1 to 629.7). Run 69, the routed
+base of the RTL before, gave -44.2 ps and hold -17.8 ps. The ECO re-times
+the top on the partitions' final views and repairs hold and the port cones.
 
 5. Not run
 ==========
 
-The lane's revision and marker stages, the top's detailed route, ECO and
-repairs on its routed result, the lane's and the top's whole sign-off runs,
-flat timing in both modes, the budget table and the hand-off have not run on
-this RTL. Without the top's routed result no flat timing exists for the new
+The top's ECO on the partitions' final views (about 3 h), its repairs on
+its routed result (about 3 h 20 min), its whole sign-off run, flat timing in
+both modes, the budget table and the hand-off have not run on this RTL. The
+views they need are written: the lane's from run 106 and the decoder's from
+run 101. Without the top's final result no flat timing exists for the new
 shift constraints, and the registers timed in each mode have been counted on
 the synthesized partitions only.

@@ -124,6 +124,10 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 102  cmp_lane     ECO           +19.3     0           +9.2    .         0       58,987    shift hold again, 1 h 54, 22.8 GB
 103  cmp_lane     flavour swap  +19.3     0           +9.2    .         0       58,987    no path under 5 ps, no swap
 104  vicosa_cmp   global route  -44.9     -466        -10.1   0         .       89,987    base views of runs 98 and 99
+105  cmp_lane     ECO           +12.5     0           +7.6    .         0       60,231    revision, 1,244 buffers, 2 h 53
+106  cmp_lane     ECO           +12.5     0           +7.6    .         0       60,231    no marker, SIGNOFF PASS
+107  vicosa_cmp   final         -26.8     -121        -12.9   .         0       89,987    routed base, 3 h 32, 28.0 GB
+108  cmp_decoder  ECO           -23.8     -755        +11.9   .         0       42,654    second round on 101, FAIL
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -143,7 +147,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates (runs 98 to 104, ``runs/rebuild_raw_release.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates (runs 98 to 108, ``runs/rebuild_raw_release.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

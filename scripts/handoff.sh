@@ -22,7 +22,7 @@ OUT=${HANDOFF_OUT:-build/handoff}
 
 top=vicosa_cmp
 partitions="cmp_lane cmp_decoder"
-declare -A variant=([cmp_lane]=${LANE_VARIANT:-fix} [cmp_decoder]=${DECODER_VARIANT:-eco2})
+declare -A variant=([cmp_lane]=${LANE_VARIANT:-fix} [cmp_decoder]=${DECODER_VARIANT:-eco})
 top_views=$TOP_WORK/views
 top_stamps=$TOP_WORK/stamps
 top_results=$TOP_WORK/$top/results/asap7/$top/post
@@ -48,7 +48,7 @@ require() {
 # ----------------------------------------------------------------------------
 
 # Every partition is handed off from its final result (the lane's marker
-# repair after its budget revision, the decoder's second ECO round), the top from
+# repair after its budget revision, the decoder's ECO result), the top from
 # the repairs on its routed ECO result (post). A stage's stamp is removed
 # when it starts and written when it ends, so it stands only for a finished
 # run, and the view record names the database that the views came from.

@@ -44,7 +44,7 @@ step() {
 # memory (GB): lane route 21.4, lane ECO 21.8, decoder ECO 19.5, top route
 # 20.2; the decoder's ECO runs while the lane routes, ahead of the top.
 decoder_chain() {
-  step layout-decoder make NUM_CORES=4 final-cmp_decoder eco-cmp_decoder eco2-cmp_decoder &&
+  step layout-decoder make NUM_CORES=4 final-cmp_decoder eco-cmp_decoder &&
     step signoff-cmp_decoder signoff run signoff/cmp_decoder.toml -j 4
 }
 

@@ -5,10 +5,11 @@
 include = "signoff/cmp_decoder.limits.toml"
 design  = "designs/cmp_decoder.json"
 
-# The routed result signed off: the second ECO round on the ECO result
-# (make eco2-cmp_decoder); -D variant=eco reads the first ECO round
+# The routed result signed off: the ECO result (make eco-cmp_decoder);
+# -D variant=eco2 reads the second ECO round on it (make eco2-cmp_decoder),
+# which is not part of the build (see flow/common/eco.mk)
 [vars]
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/flow/cmp_decoder/results/asap7/cmp_decoder/base/1_2_yosys.v"

@@ -8,11 +8,11 @@ patience = 4
 
 # The partitions' final results: the lane's hold ECO against its revised
 # budgets (on the flavour swap of its ECO result) with the router's last
-# markers mended, the decoder's second ECO round on its ECO result
+# markers mended, the decoder's ECO result
 [vars]
 top_variant     = "post"
 lane_variant    = "fix"
-decoder_variant = "eco2"
+decoder_variant = "eco"
 
 [files]
 synth = "build/topflow/vicosa_cmp/results/asap7/vicosa_cmp/base/1_2_yosys.v"

@@ -157,17 +157,17 @@ fix-cmp_lane: rev-cmp_lane
 # A second ECO round on the decoder's routed ECO result
 # ----------------------------------------------------------------------------
 
-# The decoder's ECO times the nets that its repairs change by placement
-# estimate, and its full reroute then took 32 and 52 ps off such paths
-# (runs 100 and 101). The same ECO script runs once more on the routed ECO
-# result (variant eco2): every net it leaves alone is timed on that result's
-# extracted parasitics, so the repairs go where routed timing misses, and
-# the reroute follows the first ECO's guides on every unchanged net. The
-# setup aim is 20 ps. The hold aim is 10 ps (HOLD_SLACK_MARGIN 5 plus the
-# script's 5): the first round's 15 ps kept room for the drift of its
-# reroute on estimated nets, and at 15 ps this round would pad again every
-# shift path that the reroute left between 11 and 15 ps (run 101: +11.1 ps
-# at sign-off).
+# Not part of the build: no chain calls it, and the decoder's final result
+# stays its ECO result (variant eco). The same ECO script runs once more on
+# the routed ECO result (variant eco2), so that every net the repairs leave
+# alone is timed on that result's extracted parasitics and the reroute
+# follows the first round's guides on unchanged nets. The setup aim is
+# 20 ps. The hold aim is 10 ps (HOLD_SLACK_MARGIN 5 plus the script's 5),
+# so that the shift paths that the first reroute left between 11 and 15 ps
+# are not padded again. On the ECO result of run 101 the round read -12.5 ps
+# on out_data[380], made 6 resizes and 2 pin swaps and read +25.9 ps; after
+# its full reroute the flow report read -21.2 ps on the same path, with the
+# same cells, against -12.4 ps for run 101 (run 108).
 eco2_vars   = $(call late_vars,$(1)) FLOW_VARIANT=eco2 \
               ECO_SOURCE=build/flow/$(1)/results/asap7/$(1)/eco \
               RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

@@ -19,42 +19,54 @@ stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 RTL of d8f702a and the shift constraints of 623314e are being built again
-from an empty build folder (runs 98 to 104, `runs/rebuild_raw_release.rst`).
-The decoder has its ECO result and whole sign-off run (below). The lane has
-its base flow, ECO and flavour swap (runs 99, 102 and 103: setup +19.3 ps at
-SS and hold +9.2 ps at FF in the flow report, no router violation), and the
-top is globally routed on the partitions' base views (run 104). The lane's
-revision and marker stages, the top's detailed route, ECO and repairs, and
-the lane's and the top's whole sign-off runs have not run on this RTL.
-The lane and top figures below come from the layouts of the RTL and shift
-constraints before those commits, and every layout figure from the runs
-named in each row (`runs/runs.rst`).
+from an empty build folder (runs 98 to 108, `runs/rebuild_raw_release.rst`).
+The lane and the decoder have their final results and whole sign-off runs
+(below): the lane passes, the decoder fails on setup alone. The top is
+routed on the partitions' base views (run 107: setup -26.8 ps at SS and hold
+-12.9 ps at FF in the flow report, no router violation); its ECO on the
+final views, its repairs on the routed result and its whole sign-off run
+have not run on this RTL. The top and flat-timing figures below come from
+the layouts of the RTL and shift constraints before those commits, and
+every layout figure from the runs named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
 of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
-those of f12085b, runs 95b and 97 with the stage scripts of 0a41984, and
-runs 98 to 104 with those of 3d0c179, whose stamps `make` wrote as it ran
-them.
+those of f12085b, runs 95b and 97 with the stage scripts of 0a41984,
+runs 98 to 107 with those of 3d0c179, and run 108 with the stage of
+9f9d90e, whose stamps `make` wrote as it ran them.
 
 - The lane is signed off against its revised port budgets: its whole
-  `signoff run` ends in SIGNOFF PASS on its final result (run 95b, with
-  `--record`): setup +15.6 ps at SS, hold +6.3 ps at FF, drc passing on 37
-  of its 182 windows. The budgets were revised once from the flat timing of
+  `signoff run` ends in SIGNOFF PASS on its final result of the present RTL
+  (run 106, with `--record`): setup +12.5 ps at SS, hold +7.6 ps at FF in
+  functional mode and +13.4 ps in shift mode with the gated registers timed,
+  28 groups passing, drc and lvs among them (run 95b, on the RTL before,
+  gave +15.6 and +6.3 ps). The budgets were revised once from the flat timing of
   run 80 (`runs/budget_acceptance.rst`, section 10) and are in the tree,
   written by `scripts/rebudget.py`. The final result comes from three stages
   on the lane's ECO result: the flavour swap (`make vt-cmp_lane`, run 81,
   which passed against the first budgets), the revision (`make rev-cmp_lane`,
-  run 93: port paths repaired to 10 ps, setup left alone, all nets routed
-  again), whose route kept one M2 short in the south pin row, and the marker
-  stage (`make fix-cmp_lane`, variant `fix`, run 95b), which moved the
-  output buffer under that short 5.4 um north and routed every net again
-  from the revision's guides, with no violation (sections 16 and 18).
+  run 105: port paths repaired to 10 ps with 1,244 cells, setup left
+  alone, all nets routed again with no violation), and the marker stage
+  (`make fix-cmp_lane`, variant `fix`), which mends the revision's last
+  router markers. On the present layout it found none and wrote the
+  revision through (run 106); on the RTL before, the revision's route kept
+  one M2 short in the south pin row, and the stage moved the output buffer
+  under it 5.4 um north and routed every net again from the revision's
+  guides, with no violation (run 95b, `runs/budget_acceptance.rst`,
+  sections 16 and 18). The stage stays in the chain.
 - The decoder's whole `signoff run` on its ECO result of the present shift
   constraints (run 101, with `--record`) fails on setup alone: -15.3 ps at
   SS on 69 `out_ready` paths, with hold passing in both modes (+11.1 ps at
-  FF in shift). Its ECO now pads more input paths for shift hold, and the
-  full reroute after it took 32 and 52 ps off paths that the repair had
-  timed by placement estimate in two attempts (runs 100 and 101,
-  `signoff/pending`, row `cmp_decoder:slack:setup/func/SS`). With the shift
+  FF in shift). Three attempts missed: the ECO at a 10 ps and a 40 ps setup
+  aim (runs 100 and 101), whose full reroute took 32 and 52 ps off paths
+  that the repair had timed by placement estimate, and a second ECO round
+  on run 101's routed result with the untouched nets on extracted
+  parasitics (`make eco2-cmp_decoder`, run 108, at 9f9d90e and not part of
+  the build), which read +25.9 ps after its repair and -23.8 ps at sign-off
+  after its reroute, on the same path with the same cells. The path runs
+  through a 70-load net, and its next gate's arc with that wire takes
+  101 to 109 ps; run 101 stays
+  the decoder's final result (`signoff/pending`, row
+  `cmp_decoder:slack:setup/func/SS`). With the shift
   constraints before 623314e its ECO passed (run 61, setup +6.6 ps), and
   run again in a folder of its own gave the same netlist, DEF and SPEF (run
   79), as did the lane's (run 78, against run 72).
@@ -131,22 +143,22 @@ bench figures come from `signoff run --only bench`, whole-run figures from
 | Lane cycles per raw SB of n lines | 2n | 8, 6, 4 and 2 for 4, 3, 2 and 1 lines | lane bench, `test=raw_rate` (RTL of d8f702a) |
 | `cw` beats per 1000 cycles, two lanes offering raw SBs | 1000 | 1000 | top bench, `test=raw_partial+raw_pairs` |
 | Random single-line writes | at least 900 per 1000 cycles | 998 | top bench, `test=random_lines` |
-| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +15.6 (revised budgets; +11.5 in run 81 against the first), decoder -15.3 on 69 `out_ready` endpoints (+6.6 in run 61), top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 95b, 101, 97 (81, 61, 94) |
-| Hold in every mode and corner | 0 ps | lane +6.3 (revised budgets), decoder +11.1 (gated registers timed in shift), top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 95b, 101, 97 |
-| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 3 pins at SS, 2 at TT, 2 at FF on the `rb_data` nets (36, 8 and 2 in run 94, 247 at SS in run 80) | runs 95b, 61, 97 |
+| Setup at SS, 888 ps, extracted (5% OCV, 27 ps) | 0 ps | lane +12.5 (revised budgets; +15.6 in run 95b on the RTL before, +11.5 in run 81 against the first), decoder -15.3 on 69 `out_ready` endpoints (-23.8 in run 108, +6.6 in run 61), top -15.0 on 3 `rb_data` endpoints (after the repairs on its routed result; -24.8 on 11 after its fourth ECO) | runs 106, 101, 97 (95b, 81, 108, 61, 94) |
+| Hold in every mode and corner | 0 ps | lane +7.6 (revised budgets; +13.4 in shift with the gated registers timed), decoder +11.1 (gated registers timed in shift), top passes (-1.6 at FF on 3 strip register paths in run 94) | runs 106, 101, 97 |
+| Slew at every pin | at most 0.32 ns | lane none, decoder none, top 3 pins at SS, 2 at TT, 2 at FF on the `rb_data` nets (36, 8 and 2 in run 94, 247 at SS in run 80) | runs 106, 101, 97 |
 | Flat setup at SS / hold at FF, every level's netlist and SPEF | 0 ps | -15.0 / +3.9, the setup misses inside the top; none through a partition pin (+132.5 / +7.5), shift mode passes with the gated registers untimed (`runs/flat_timing.rst`, section 10) | runs 97, 95b, 61 |
 | Lane utilization | 54% | 53.7% placed, 57.7% after the ECO | runs 6, 60 |
 | Decoder utilization | 52% | 50.6% placed, 59.2% after the ECO | runs 8, 61 |
 | SLVT share of cells | at most 28% | lane 13.8%, decoder 11.3%, top 12.1% placed | runs 60, 61, 62 (`make physical-LEVEL`) |
-| Clock insertion at SS | about 200 ps (top 540 ps) | lane 264.8, decoder 235.6, top registers 586.5 (flow reports) | runs 95b, 61, 97 |
+| Clock insertion at SS | about 200 ps (top 540 ps) | lane 262.4, decoder 235.6, top registers 586.5 (flow reports) | runs 106, 61, 97 |
 | Port registers from the mean arrival | at most 44 ps | lane 24.3, decoder 15.0, top 27.5 (37.4 in run 91, 84.3 in run 86); the clocks group passes on run 97 | runs 81, 61, 94 (97) |
 | Channels between partitions | at most 12 um | 8.0 to 8.3 um | run 35 |
 | Die area | lane 16,845, decoder 9,167, top 157,342 um2 | 16,844, 9,167, 157,341 | runs 72, 61, 35 |
-| Static IR drop, each level | at most 1.5% | lane 0.40%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW); the ir group passes on run 97 | runs 81, 61, 80 (97) |
-| Power at the workload (TT) | no limit | lane 29.1 mW, decoder 35.7 mW, top 199.2 mW with its partitions | runs 95b, 101, 97 |
+| Static IR drop, each level | at most 1.5% | lane 0.37%, decoder 0.57%, top VDD 1.14% and VSS 1.31% (each lane at 28.1 mW); the ir group passes on run 97 | runs 106, 61, 80 (97) |
+| Power at the workload (TT) | no limit | lane 29.0 mW, decoder 35.7 mW, top 199.2 mW with its partitions | runs 106, 101, 97 |
 | Line and branch coverage | at least 90% | lane 100%, decoder 100%, top 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, decoder 27 and 20, top 27 and 20 | `signoff --only mutants` |
-| Router violations, DRC and LVS | none | lane 0 (drc passes on 37 of its 182 windows, lvs passes; the revision's one M2 short of run 93 is mended), decoder 0, top 0 from its router; the top's drc passes on 318 of its 1,587 windows and its lvs passes (run 97); the routing group passes (run 97) | runs 95b, 61, 97 |
+| Router violations, DRC and LVS | none | lane 0 (drc and lvs pass; the revision's route left no marker), decoder 0, top 0 from its router; the top's drc passes on 318 of its 1,587 windows and its lvs passes (run 97); the routing group passes (run 97) | runs 106, 101, 97 |
 
 The planned sizes were corrected to the trial synthesis (specification,
 section 14). The table below gives the first estimate, the corrected plan and
@@ -221,12 +233,15 @@ minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its ECO 74 minutes
 (19.0 GB); the top 21 minutes from synthesis to placement, its detailed route
 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 10 min (34.1 GB, run 86, 10
 threads, beside the lane's ECO). The lane's flavour swap took about 10 minutes
-(run 81), its revision stage (`rev-cmp_lane`, 6 threads) 3 h 3 min at
-22.8 GB (run 93, most of it in detailed routing) and its marker stage
-(`fix-cmp_lane`, 6 threads) 1 h 55 min at 20.4 GB (run 95b); the top's
+(run 81), its revision stage (`rev-cmp_lane`, 6 threads) 2 h 53 min at
+21.9 GB (run 105, most of it in detailed routing) and its marker stage
+(`fix-cmp_lane`, 6 threads) 12 s with no marker to mend (run 106) and
+1 h 55 min at 20.4 GB with one (run 95b); the top's detailed route 3 h 32
+min at 28.0 GB (run 107, 8 threads, beside the lane's revision); the top's
 repairs on its routed result (`post-vicosa_cmp`, 8 threads) 3 h 19 min at
 30.0 GB (run 97). The whole sign-off runs took 13 minutes (decoder), 27 (lane, run 81,
-3 cores; 21 minutes for run 93, 4 cores) and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
+3 cores; 21 minutes for run 93, 4 cores; 45 minutes for run 106, 2 cores)
+and 84 (top, run 80, 8 cores). From the top's route and ECO alone,
 `make signoff` cannot end within 6 hours on this machine; it has not been run
 from a clean checkout.
 
@@ -236,7 +251,9 @@ every level, `vt-LEVEL` for flavour swaps on an ECO result, `rev-cmp_lane`
 for the lane's revised budgets on its flavour swap, `fix-cmp_lane` for the
 router's last markers on that (the lane's final result), `post-vicosa_cmp`
 for the top's repairs on its routed ECO result (the top's final result),
-`gds-vicosa_cmp` for the top's assembled GDS, and
+`gds-vicosa_cmp` for the top's assembled GDS, `eco2-cmp_decoder` for a
+second ECO round on the decoder's ECO result (not part of the build; run
+108 missed with it), and
 `views-base-vicosa_cmp` and `views-vicosa_cmp` for the partition views (LEF
 and Liberty at SS, TT and FF) of the routed base and the ECO databases. Each
 stage runs again only when the content of its inputs changes. `build/` holds
@@ -249,6 +266,5 @@ levels' final layouts and runs no flow stage: each level's GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and a standalone SDC of each mode, as listed
 in the Vicosa-CMP integration datasheet, section 8. It stops, naming the
 file, when an input is missing. It was run on the results of runs 80, 81
-and 61 and wrote 27 files. In the rebuild it stops, naming 17 missing
-files, on the lane's and the top's final results and the lane's final
-views, which have not been built yet.
+and 61 and wrote 27 files. In the rebuild it stops, naming 7 missing
+files, all of the top's final result, which has not been built yet.
