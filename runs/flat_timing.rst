@@ -427,3 +427,41 @@ more. The three setup misses are the sign-off command's own, the
 ``rb_data`` captures inside the top (row ``vicosa_cmp:slack``); hold passes
 in both modes at both corners, where run 94 missed by 1.9 ps at FF on three
 strip register paths.
+
+11. Run 107: the routed top base with the partitions' final results
+===================================================================
+
+For information only, ahead of the top's ECO: ``make FLAT_DIR=build/flat_run107
+FLAT_THREADS=6 flat-timing flat-timing-shift`` read the top's routed base of
+run 107 (built on the partitions' base views, with no repair against their
+final views), the lane's marker stage of run 106 and the decoder's ECO
+result of run 101, on the RTL of d8f702a and the shift constraints of
+623314e. Each of the four sessions ends in FAIL, as the flat check must on
+these misses. It is the first flat run in which shift mode times the
+registers behind the clock gates: the clock reaches all 64,636 register
+clock pins in both modes, and shift mode checks setup at 195,140 register
+data pins and hold at 130,514 (functional mode: 130,520 and 130,512).
+
+=====================  ============  ============  ============  ============
+Check                  Func SS       Func FF       Shift SS      Shift FF
+=====================  ============  ============  ============  ============
+Setup, all endpoints   -22.6 (2)     +102.9        +3,864.6      +4,511.5
+Hold, all endpoints    -6.4 (7)      -19.9 (268)   -65.5 (8)     -35.6 (270)
+Setup through pins     +108.2        .             +5,628.6      .
+Hold through pins      .             -19.9         .             -19.9
+=====================  ============  ============  ============  ============
+
+Figures in ps, with the failing endpoints in brackets. The hold misses
+through partition pins are lane outputs into the top's strip registers
+(``u_lane2``'s ``g_entry[0].stored[474]`` into ``u_lane_out2``'s
+``g_copy[7]`` ring entry at -19.9 ps; the worst of ``u_lane1`` is -6.6 ps,
+of ``u_lane0`` +6.9 ps and of ``u_lane3`` +2.8 ps), the hops that the top
+leaves to the lanes' revised hold budgets and whose clock arrivals its ECO
+balances on the final views; run 97's ECO and repairs brought the same hops
+to +7.5 ps. Where the other hold misses lie (the shift mode's -65.5 ps at
+SS among them) was not read. Inside the partitions, flat setup at SS
+reads the lanes' own +12.5 ps and the decoder's +43.6 ps; every path into
+the decoder passes by 216.1 ps or more at SS, so the decoder's sign-off
+miss on ``out_ready`` (-15.3 ps, row ``cmp_decoder:slack``) lies against
+its first input budget (533 ps outside), which the top's routed base does
+not take up.

@@ -107,7 +107,10 @@ runs 98 to 107 with those of 3d0c179, and run 108 with the stage of
   and leaves the registers behind the gates without a check (6,026 of the
   lane's 8,306 registers and 4,378 of the decoder's 4,903 on their
   synthesized netlists). The shift constraints now leave `scan_en` free and
-  time them, and flat timing has not run with them yet. With the top
+  time them; a flat run for information on the top's routed base of run 107
+  (section 11), ahead of its ECO, reaches all 64,636 register clock pins in
+  both modes and fails on the misses that the ECO repairs (hold -19.9 ps at
+  FF through the lanes' outputs, -35.6 ps in shift). With the top
   of run 91 the lane of run 93 gave the same at the lane ports (section 8):
   every path through a lane port passes after the budget revision, where
   three lane data outputs missed by up to 0.7 ps before it. The budget
