@@ -436,7 +436,7 @@ FLAT_THREADS=6 flat-timing flat-timing-shift`` read the top's routed base of
 run 107 (built on the partitions' base views, with no repair against their
 final views), the lane's marker stage of run 106 and the decoder's ECO
 result of run 101, on the RTL of d8f702a and the shift constraints of
-623314e. Each of the four sessions ends in FAIL, as the flat check must on
+623314e. Each of the four sta runs ends in FAIL, as the flat check must on
 these misses. It is the first flat run in which shift mode times the
 registers behind the clock gates: the clock reaches all 64,636 register
 clock pins in both modes, and shift mode checks setup at 195,140 register

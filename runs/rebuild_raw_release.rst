@@ -11,7 +11,7 @@ shift mode. The decoder ran ``make NUM_CORES=4 final-cmp_decoder
 eco-cmp_decoder`` and the lane ``make NUM_CORES=8 final-cmp_lane``, then
 ``make NUM_CORES=6 eco-cmp_lane`` and ``make NUM_CORES=4 vt-cmp_lane``,
 side by side. The top ran ``make NUM_CORES=8 grt-vicosa_cmp`` on the base
-views of runs 98 and 99. In a second session the lane ran ``make
+views of runs 98 and 99. After those, the lane ran ``make
 NUM_CORES=6 rev-cmp_lane fix-cmp_lane`` and the top ``make NUM_CORES=8
 final-vicosa_cmp`` side by side, then the decoder ``make NUM_CORES=4
 eco2-cmp_decoder``.
