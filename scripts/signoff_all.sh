@@ -75,7 +75,8 @@ step layout-top make NUM_CORES=8 final-vicosa_cmp
 
 wait $lane
 wait $decoder
-step layout-top-eco make NUM_CORES=8 eco-vicosa_cmp post-vicosa_cmp gds-vicosa_cmp
+# the partitions are done here, so the top has 12 of the 15 threads
+step layout-top-eco make NUM_CORES=12 eco-vicosa_cmp post-vicosa_cmp gds-vicosa_cmp
 step signoff-vicosa_cmp signoff run signoff/vicosa_cmp.toml -j 8
 
 # ----------------------------------------------------------------------------
