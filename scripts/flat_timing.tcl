@@ -256,6 +256,26 @@ foreach {name side} {setup max hold min} {
   dict set overall $name [list $worst $count]
 }
 
+# The worst endpoints of both checks at this corner, wherever they lie, so
+# that a miss outside the partition pins' paths is located too
+foreach {name side} {setup max hold min} {
+  line ""
+  line "Worst 10 endpoints, $name:"
+  line ""
+  line [format "%10s  %-60s %s" "Slack (ps)" Startpoint Endpoint]
+  set worst_ends [find_timing_paths -path_delay $side -group_path_count 10 \
+                    -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst_ends]} {
+    lappend empty worst/$name
+    line "no path"
+    continue
+  }
+  foreach path_end [lrange $worst_ends 0 9] {
+    lassign [path_end_row $path_end] slack start end
+    line [format "%10s  %-60s %s" [ps $slack] $start $end]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Registers timed
 # ----------------------------------------------------------------------------
