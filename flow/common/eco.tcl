@@ -143,6 +143,14 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+# ECO_SIGNAL_WIRE_LAYER estimates the signal nets that the ECO changes with
+# one layer's resistance and capacitance instead of the platform's average
+# (32.3 mohm/um, 0.173 fF/um); every untouched net keeps its extracted
+# parasitics
+if {[info exists ::env(ECO_SIGNAL_WIRE_LAYER)] && $::env(ECO_SIGNAL_WIRE_LAYER) ne ""} {
+  set_wire_rc -signal -layer $::env(ECO_SIGNAL_WIRE_LAYER)
+  utl::info FLW 997 "Signal wire estimates on $::env(ECO_SIGNAL_WIRE_LAYER)."
+}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -325,6 +333,11 @@ if {!([info exists ::env(ECO_SKIP_SETUP)] && $::env(ECO_SKIP_SETUP) eq "1")} {
   eco_after_shift
   set_propagated_clock [all_clocks]
   report_elapsed shift_hold_again
+}
+
+# A trial of the repairs (ECO_TRIAL=1) ends here and writes nothing
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"} {
+  exit
 }
 
 # ----------------------------------------------------------------------------

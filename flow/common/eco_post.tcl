@@ -46,10 +46,15 @@ proc eco_after_shift {} {}
 proc eco_shift_repairs {} {}
 proc eco_after_hold {margin} {}
 proc eco_final_repairs {margin} {}
+proc eco_post_edits {spef} {return $spef}
+set ::eco_moved {}
 if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
   source flow/vicosa_cmp/lane_hops.tcl
   source flow/vicosa_cmp/eco_modes.tcl
   source flow/vicosa_cmp/eco_repairs.tcl
+  if {[info exists ::env(ECO_POST_EDITS)] && [llength $::env(ECO_POST_EDITS)]} {
+    source flow/vicosa_cmp/post_edits.tcl
+  }
 }
 proc eco_repair_hold {margin} {
   if {$::env(DESIGN_NAME) eq "vicosa_cmp"} {
@@ -99,6 +104,22 @@ foreach corner $::env(CORNERS) {
 }
 report_elapsed load
 
+# Edits of a level that has them (the top's, flow/vicosa_cmp/post_edits.tcl),
+# on the extracted parasitics; the nets of moved cells then take estimates
+# (ECO_POST_EDITS, none in the build)
+set edited_spef [eco_post_edits $spef_file]
+if {[info exists ::env(ECO_POST_EDITS)] && [llength $::env(ECO_POST_EDITS)]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $edited_spef
+  }
+  report_elapsed edits
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
+    utl::info FLW 995 [format "After the edits: %s %.1f ps" \
+      [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
@@ -122,11 +143,22 @@ eco_after_shift
 set_propagated_clock [all_clocks]
 report_stage 6_0_post_func_before
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
+# ECO_POST_SETUP_ARGS adds options (none in the build); on the top's routed
+# ECO result of run 109 the full move set
+# took head_flags from -54.9 to -66.8 ps by its own reading (run 110)
+set setup_args {}
+if {[info exists ::env(ECO_POST_SETUP_ARGS)]} {
+  set setup_args $::env(ECO_POST_SETUP_ARGS)
+}
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin {*}$setup_args
 eco_repair_hold $hold_margin
 eco_final_repairs $hold_margin
 report_stage 6_0_post_func
 report_elapsed func
+# A trial of the repairs (ECO_POST_TRIAL=1) ends here and writes nothing
+if {[info exists ::env(ECO_POST_TRIAL)] && $::env(ECO_POST_TRIAL) eq "1"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing of what changed
@@ -139,7 +171,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [lsearch -exact $::eco_moved $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {

@@ -200,7 +200,22 @@ proc eco_port_cone {fanout iterm} {
   return $cone
 }
 
-proc eco_move_port_cones {block} {
+# Endpoints of input-port paths under the threshold on the parasitics now
+# read, as sta pins. Read on the source's extracted parasitics before any
+# move, they are the ones that the routed layout misses.
+proc eco_short_port_endpoints {} {
+  set pins {}
+  foreach path_end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $::eco_cone_slack -sort_by_slack] {
+    lappend pins [$path_end pin]
+  }
+  return $pins
+}
+
+# Lays the cones of the input-port endpoints under the threshold now, and of
+# the endpoints named in extra (sta pins) whatever they read now
+proc eco_move_port_cones {block {extra {}}} {
   set dbu [$block getDbUnitsPerMicron]
   # A port's own buffer stays at the pin
   set port_buffers [dict create]
@@ -215,6 +230,11 @@ proc eco_move_port_cones {block} {
   set paths [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
                -group_path_count 10000 -endpoint_path_count 1 \
                -slack_max $::eco_cone_slack -sort_by_slack]
+  if {[llength $extra]} {
+    set paths [concat $paths [sta::find_timing_paths -from [all_inputs -no_clocks] -to $extra \
+                                -path_delay max -group_path_count [llength $extra] \
+                                -endpoint_path_count 1 -sort_by_slack]]
+  }
   set fanouts [dict create]
   set laid 0
   foreach path_end $paths {
@@ -255,7 +275,7 @@ proc eco_move_port_cones {block} {
     }
     incr laid $moved
   }
-  utl::info FLW 992 "Input-port endpoints under $::eco_cone_slack ps: [llength $paths], cells laid: $laid."
+  utl::info FLW 992 "Input-port endpoints under $::eco_cone_slack ps or named: [llength $paths], cells laid: $laid."
   return $laid
 }
 
@@ -292,6 +312,14 @@ proc eco_placement_edits {spef} {
     read_spef -corner $corner $spef
   }
   set source $spef
+  # The endpoints that the routed source misses are chosen before the port
+  # buffers move: once the nets of the moved buffers read placement
+  # estimates, the routed base of run 107 showed no input-port endpoint
+  # under 0 ps (worst +13.7 ps) where it missed by up to 26.8 ps, no cone was
+  # laid, and the ECO's routed result (run 109) missed by 75.2 ps from
+  # cw_ready into head_flags
+  set short [eco_short_port_endpoints]
+  utl::info FLW 996 "Input-port endpoints under $::eco_cone_slack ps on the source's parasitics: [llength $short]."
   eco_move_port_buffers $block
   for {set round 0} {$round < $::eco_cone_rounds} {incr round} {
     if {[llength $::eco_moved] > 0} {
@@ -301,7 +329,8 @@ proc eco_placement_edits {spef} {
         read_spef -corner $corner $spef
       }
     }
-    if {[eco_move_port_cones $block] == 0} {
+    set extra [expr {$round == 0 ? $short : {}}]
+    if {[eco_move_port_cones $block $extra] == 0} {
       break
     }
   }

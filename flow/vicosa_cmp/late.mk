@@ -132,6 +132,7 @@ top_post_vars   = $(top_late_vars) FLOW_VARIANT=post ECO_SOURCE=$(TOP_WORK)/$(TO
                   DETAILED_ROUTE_END_ITERATION=24
 top_post_inputs = $(TOP_STAMPS)/eco $(call view_files,$(TOP_VIEWS)) \
                   flow/common/eco_post.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
+                  flow/$(TOP)/post_edits.tcl flow/$(TOP)/eco_place.tcl flow/$(TOP)/eco_clock.tcl \
                   flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_repairs.tcl \
                   flow/$(TOP)/clock_report.tcl flow/$(TOP)/view_latency.tcl \
                   flow/$(TOP)/constraint.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
