@@ -458,10 +458,54 @@ through partition pins are lane outputs into the top's strip registers
 of ``u_lane0`` +6.9 ps and of ``u_lane3`` +2.8 ps), the hops that the top
 leaves to the lanes' revised hold budgets and whose clock arrivals its ECO
 balances on the final views; run 97's ECO and repairs brought the same hops
-to +7.5 ps. Where the other hold misses lie (the shift mode's -65.5 ps at
-SS among them) was not read. Inside the partitions, flat setup at SS
+to +7.5 ps. The report's list of the worst endpoints (added at 4fa317b
+and run again on the same inputs in ``build/flat_run107b``, shift mode)
+places the other shift-mode hold misses. At SS, -65.5 ps is ``rst_n``
+into ``u_reset/u_core_sync/meta_q``, and the rest are ``rb_data`` captures
+in ``u_read/u_input`` (-6.4 to -0.1 ps). At FF, ``rst_n`` is at -35.6 ps,
+the lane output hop above at -19.9 ps and ``wr_data`` into
+``u_ingress/port_data`` at -17.2 ps. Shift mode gives the reset inputs an
+input delay of 0 like every other port, and the ECO's shift-mode hold
+repair mends them (``flow/vicosa_cmp/eco_modes.tcl``). Inside the partitions, flat setup at SS
 reads the lanes' own +12.5 ps and the decoder's +43.6 ps; every path into
 the decoder passes by 216.1 ps or more at SS, so the decoder's sign-off
 miss on ``out_ready`` (-15.3 ps, row ``cmp_decoder:slack``) lies against
 its first input budget (533 ps outside), which the top's routed base does
 not take up.
+
+12. Run 109: the top's ECO on the partitions' final views
+=========================================================
+
+``make FLAT_DIR=build/flat_run109 FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=...
+flat-timing flat-timing-shift`` (2 threads) read:
+
+- the top's ECO result of run 109, without the repairs on its routed result
+  (the top netlist and SPEF named in full);
+- the lane's marker stage of run 106;
+- the decoder's ECO result of run 101.
+
+=====================  ============  ============  ============  ============
+Check                  Func SS       Func FF       Shift SS      Shift FF
+=====================  ============  ============  ============  ============
+Setup, all endpoints   -54.2 (23)    +57.2         +3,857.2      +4,501.3
+Hold, all endpoints    +7.8          +0.4          +7.8          +0.4
+Setup through pins     +121.6        .             +5,654.0      .
+Hold through pins      .             +0.4          .             +0.4
+=====================  ============  ============  ============  ============
+
+Figures in ps, with the failing endpoints in brackets. Only functional
+setup at SS fails, and all of its 23 endpoints lie inside the top. They
+belong to two classes:
+
+- ``cw_ready`` into ``u_merge/u_buffer/head_flags`` (-54.2 ps) and into
+  the merge buffer's first and eighth copies (head gate enable -32.7 ps,
+  ``take_entry`` and ``take_push`` -28.6 to -24.2 ps);
+- the ``rb_data`` captures of ``u_read/u_input``'s eighth copy (-43.8 ps
+  on ``rb_data[456]``).
+
+The ECO's hold repair mended every shift-mode hold miss of section 11. The
+clock edits brought the lane output hops from -19.9 to +0.4 ps at FF
+(``u_lane2``'s ``stored[474]`` into ``u_lane_out2``). The clock reaches
+all 64,636 register clock pins in both modes. Inside the partitions, flat
+setup at SS reads the lanes' +12.5 ps and the decoder's +43.6 ps. Every path
+through a partition pin passes, the decoder's inputs by 243.7 ps at SS.

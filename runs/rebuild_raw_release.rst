@@ -2,7 +2,7 @@
 Rebuild with the raw block release and the shift timing
 =========================================================
 
-Runs 98 to 108 of the run table. Every level was built again in an empty
+Runs 98 to 115 of the run table. Every level was built again in an empty
 build folder from the RTL of d8f702a, in which the lane releases a raw
 64-byte block as soon as it is written and ``STATUS.ctrl_busy`` covers a
 core reset, and with the shift constraints of 623314e, which leave
@@ -14,7 +14,9 @@ side by side. The top ran ``make NUM_CORES=8 grt-vicosa_cmp`` on the base
 views of runs 98 and 99. After those, the lane ran ``make
 NUM_CORES=6 rev-cmp_lane fix-cmp_lane`` and the top ``make NUM_CORES=8
 final-vicosa_cmp`` side by side, then the decoder ``make NUM_CORES=4
-eco2-cmp_decoder``.
+eco2-cmp_decoder``. The top's ECO on the partitions' final views then ran
+alone (``make NUM_CORES=12 eco-vicosa_cmp``, run 109), followed by trials of
+its next stage and of the ECO's own edits (runs 110 to 115).
 
 1. Causes and tests
 ===================
@@ -242,13 +244,140 @@ registers at 589.3 ps on average at SS (550.1 to 629.7). Run 69, the routed
 base of the RTL before, gave -44.2 ps and hold -17.8 ps. The ECO re-times
 the top on the partitions' final views and repairs hold and the port cones.
 
-5. Not run
+5. The top's ECO on the final views (run 109)
+=============================================
+
+``make NUM_CORES=12 eco-vicosa_cmp`` read the routed base of run 107 with the
+lane's views of run 106 and the decoder's of run 101, at 12 threads with
+no other run beside it. It took 2 h 50 min at a peak of 36.3 GB, 2 h 28 min
+of it in the detailed router (55,152 violations after iteration 0, 8,811,
+6,492, and 0 after iteration 7). Run 107's route took 3 h 23 min at 8
+threads for the same number of passes.
+
+Its steps, from the stage log:
+
+- The 633 input port buffers farther than 20 um from their pins moved to
+  their pins, and the nets of the 1,266 cells moved took placement
+  estimates. On those, no input-port endpoint read under 0 ps (the worst,
+  the enable of a ``u_read/u_input`` head gate, +13.7 ps), so no cone was
+  laid, where run 94 laid the ``cw_ready`` cones that closed that class.
+- Clock edits: one feed buffer for ``u_lane0`` (-14.1 ps at FF), no late
+  capture register, 80 ring-gate pad buffers taken out.
+- Shift mode: 1,405 slew buffers and 2,367 hold buffers in all, then
+  setup +4,123.5 ps and hold +23.4 ps at SS, +15.0 ps at FF.
+- Functional setup repair at a 30 ps aim: it started at -26.2 ps and ended
+  at -53.9 ps at SS, both on ``cw_ready`` into
+  ``u_merge/u_buffer/head_flags``. It resized 119 cells, inserted 16
+  buffers, cloned 1 and swapped pins on 10. One of the new buffers
+  (``rebuffer31873``) sits on that path between ``wire7434`` and
+  ``rebuffer7647`` and adds 43 ps there.
+- 10,692 cells added in all (100,679).
+
+The flow's final report on the routed result: setup -75.2 ps at SS (TNS
+-1,186.4 ps), hold +20.9 ps at SS and +2.5 ps at FF. The worst path is
+still ``cw_ready`` into ``head_flags`` (-75.2 ps), followed by the
+``rb_data[456]`` and ``[460]`` captures in the eighth copy of
+``u_read/u_input`` (-64.8 and -57.2 ps) and ``cw_ready`` into the first copy's
+head gate (-53.7 ps). On ``rb_data[456]``, one 16x buffer drives 29.6 fF of
+wire to the port's input buffer, 157.7 ps, and that BUFx2 then takes
+136.5 ps with the wire's slew at its input.
+
+Flat timing of run 109 with the lane of run 106 and the decoder of run 101
+is section 12 of ``runs/flat_timing.rst``: only functional setup at SS
+fails (-54.2 ps on 23 endpoints, the same two classes), and hold passes in
+both modes at both corners.
+
+6. Repairs on the routed ECO result (runs 110 to 113)
+=====================================================
+
+``make NUM_CORES=12 post-vicosa_cmp`` (run 110) read run 109 and extracted
+it. Its shift-mode repairs added 78 slew buffers and 11 hold buffers. Its
+functional setup repair started at -54.9 ps at SS and ended at -66.8 ps, on
+``head_flags`` both times (39 resized, 2 buffers, 6 pin swaps). The stage
+was stopped at the start of its detailed route, since the route would have
+started from a worse reading than its source.
+
+Three trials of edits ahead of those repairs followed, on the same source
+with the repairs only (``ECO_POST_TRIAL=1``, 4 threads each, side by side;
+``flow/vicosa_cmp/post_edits.tcl``):
+
+===  ======================================  ===========  ============
+Run  Edits, by the extracted parasitics      Before the   After the
+                                             repairs      setup repair
+===  ======================================  ===========  ============
+111  late capture registers                  -34.2 ps     -46.3 ps
+112  cones of the 23 short endpoints laid    -246.3 ps    -65.1 ps
+113  as 112, setup repair sizing only        -246.3 ps    -111.5 ps
+===  ======================================  ===========  ============
+
+Slack is the worst at SS on the stage's own reading: extracted parasitics
+on untouched nets, placement estimates on the rest.
+
+- Run 111. The port-register bound left room for one buffer on
+  ``head_flags`` (-8.3 ps from the mean at SS, -12.8 ps at FF, as the
+  sign-off helper measures it) and one on each short ``rb_data`` capture
+  register. The ``take_entry`` registers of the merge buffer's eighth copy
+  had none (+30 ps from the mean). ``head_flags`` went from -54.9 to
+  -36.1 ps.
+- Run 112. 123 cells laid. Every endpoint then read +0.1 ps or more on
+  estimates. The shift-mode slew repair then added 115 buffers in 100 nets
+  (78 in 89 nets in run 110), and setup fell to -246.3 ps on
+  ``g_copy[0].take_entry[2]``. Which of the new buffers lie on the laid
+  nets was not read.
+- Run 113. As run 112, with buffering and cloning left out of the setup
+  repair.
+
+The trials show two things:
+
+- Laid after the ECO's repairs, the cones fail: the repairs that follow
+  take the laid paths far below where they started. In run 94 the same
+  edit, made inside the ECO ahead of its repairs, closed the ``cw_ready``
+  class.
+- On a routed result, this design's setup repair reads each net that it
+  changes by placement estimate. In runs 110 and 111 it ended worse than
+  it started.
+
+None of the edits is in the stage, which runs as in run 97.
+
+7. The ECO's cone choice on the routed source (runs 114 and 115)
+================================================================
+
+The ECO now chooses the input-port endpoints whose cones it lays on the
+source's extracted parasitics, before it moves any port buffer, and lays
+those in its first round whatever they read after the moves
+(``flow/vicosa_cmp/eco_place.tcl``). Two trials ran the ECO's repairs on the
+routed base of run 107 and stopped ahead of its placement (``ECO_TRIAL=1``,
+8 and 6 threads, side by side).
+
+- Run 114. The source read 2 input-port endpoints under 0 ps: ``cw_ready``
+  into ``head_flags`` and into the seventh copy's head gate. Their cones
+  were laid, 13 and 8 cells (+21.7 and +22.4 ps on estimates after the
+  moves). Later rounds found no endpoint under 0 ps. After the slew and
+  hold repairs the setup repair started at -119.7 ps and ended at
+  -30.4 ps (TNS -102.6 ps, 27 endpoints). Its worst path was ``cw_ready``
+  into the first copy's head gate, at x = 66 um, 262 um from the pin. At
+  the same point run 109 read -53.9 ps with no cone laid. Hold stayed
+  +23.4 ps at SS and +15.0 ps at FF.
+- Run 115. As run 114, with every estimated signal net on M2's resistance
+  and capacitance (46.2 mohm/um, 0.185 fF/um) instead of the platform's
+  average (``ECO_SIGNAL_WIRE_LAYER=M2``). The slew repair then added 1,615
+  buffers in 1,084 nets (1,439 in 993 in run 114). Setup ended at -95.4 ps
+  (TNS -1,624.8 ps), its worst path on ``u_reset/group_reset[7]``. The
+  estimates of the two runs differ, so their figures do not compare
+  directly.
+
+Neither trial was routed, so how their estimates compare with the
+routed result was not measured. Run 94's estimates before its reroute
+read -0.8 ps, and its routed result passed the ``cw_ready`` class. Run
+109's read -53.9 ps, and its routed result read -75.2 ps. The cone choice
+of run 114 is in the ECO. The M2 estimate is not: ``ECO_SIGNAL_WIRE_LAYER``
+is left unset in the build.
+
+8. Not run
 ==========
 
-The top's ECO on the partitions' final views (about 3 h), its repairs on
-its routed result (about 3 h 20 min), its whole sign-off run, flat timing in
-both modes, the budget table and the hand-off have not run on this RTL. The
-views they need are written: the lane's from run 106 and the decoder's from
-run 101. Without the top's final result no flat timing exists for the new
-shift constraints, and the registers timed in each mode have been counted on
-the synthesized partitions only.
+The top's ECO with that change, its repairs on its routed result, its whole
+sign-off run, flat timing of its final result in both modes, the budget
+table and the hand-off have not run on this RTL. Each of them takes the
+ECO's result as its input. The views they need are written: the lane's
+from run 106 and the decoder's from run 101.

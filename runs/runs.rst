@@ -128,6 +128,13 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 106  cmp_lane     ECO           +12.5     0           +7.6    .         0       60,231    no marker, SIGNOFF PASS
 107  vicosa_cmp   final         -26.8     -121        -12.9   .         0       89,987    routed base, 3 h 32, 28.0 GB
 108  cmp_decoder  ECO           -23.8     -755        +11.9   .         0       42,654    second round on 101, FAIL
+109  vicosa_cmp   ECO           -75.2     -1,186      +2.5    .         0       100,679   final views, no cone laid, 2 h 50
+110  vicosa_cmp   ECO           -66.8     -488        +5.1    .         .       100,772   repairs on 109 read worse, stopped
+111  vicosa_cmp   ECO           -46.3     -285        +5.1    .         .       100,787   late capture on 109, repairs only
+112  vicosa_cmp   ECO           -65.1     -423        +5.1    .         .       100,849   cones laid on 109, repairs only
+113  vicosa_cmp   ECO           -111.5    -1,010      +5.1    .         .       100,813   112 sized only, repairs only
+114  vicosa_cmp   ECO           -30.4     -103        +15.0   .         .       100,724   cones by routed base, repairs only
+115  vicosa_cmp   ECO           -95.4     -1,625      +15.0   .         .       101,018   114 on M2 estimates, repairs only
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -147,7 +154,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates (runs 98 to 108, ``runs/rebuild_raw_release.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates, with the top's ECO on the partitions' final views and the trials after it (runs 98 to 115, ``runs/rebuild_raw_release.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

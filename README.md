@@ -23,16 +23,23 @@ from an empty build folder (runs 98 to 108, `runs/rebuild_raw_release.rst`).
 The lane and the decoder have their final results and whole sign-off runs
 (below): the lane passes, the decoder fails on setup alone. The top is
 routed on the partitions' base views (run 107: setup -26.8 ps at SS and hold
--12.9 ps at FF in the flow report, no router violation); its ECO on the
-final views, its repairs on the routed result and its whole sign-off run
-have not run on this RTL. The top and flat-timing figures below come from
-the layouts of the RTL and shift constraints before those commits, and
-every layout figure from the runs named in each row (`runs/runs.rst`).
+-12.9 ps at FF in the flow report, no router violation), and its ECO on
+the final views is routed with no violation (run 109). That ECO laid no
+port cone and reads -75.2 ps at SS in the flow report (flat timing -54.2 ps
+on 23 endpoints inside the top, hold passing in both modes), so its repairs
+on the routed result, its whole sign-off run and the hand-off have not run;
+the ECO now chooses its cones on the routed source (run 114, repairs
+only: -30.4 ps on estimates where run 109 read -53.9 ps). The top and
+sign-off figures below come from the layouts of the RTL and shift
+constraints before those commits, and every layout figure from the runs
+named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
 of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
 those of f12085b, runs 95b and 97 with the stage scripts of 0a41984,
-runs 98 to 107 with those of 3d0c179, and run 108 with the stage of
-9f9d90e, whose stamps `make` wrote as it ran them.
+runs 98 to 107 with those of 3d0c179, run 108 with the stage of
+9f9d90e, and run 109 with the ECO of 4fa317b, whose stamps `make` wrote
+as it ran them; runs 110 to 115 are trials of later scripts
+(`runs/rebuild_raw_release.rst`, sections 6 and 7).
 
 - The lane is signed off against its revised port budgets: its whole
   `signoff run` ends in SIGNOFF PASS on its final result of the present RTL
@@ -110,7 +117,10 @@ runs 98 to 107 with those of 3d0c179, and run 108 with the stage of
   time them; a flat run for information on the top's routed base of run 107
   (section 11), ahead of its ECO, reaches all 64,636 register clock pins in
   both modes and fails on the misses that the ECO repairs (hold -19.9 ps at
-  FF through the lanes' outputs, -35.6 ps in shift). With the top
+  FF through the lanes' outputs, -35.6 ps in shift). On the top's ECO of
+  run 109 (section 12) hold passes in both modes at both corners (+0.4 ps at
+  FF through the lanes' outputs) and only functional setup at SS fails,
+  -54.2 ps on 23 endpoints of the `cw_ready` and `rb_data` classes. With the top
   of run 91 the lane of run 93 gave the same at the lane ports (section 8):
   every path through a lane port passes after the budget revision, where
   three lane data outputs missed by up to 0.7 ps before it. The budget
@@ -227,15 +237,17 @@ lane (8 threads) and the decoder (4 threads, then its ECO) run side by side;
 once both have a routed base database the top is built on their views (8
 threads) while the lane's ECO and flavour swap run, and the top's ECO
 (`eco-vicosa_cmp`, then `gds-vicosa_cmp` for its assembled GDS) re-times it on
-the views of the partitions' final results; the top's repairs on its routed
-result (`post-vicosa_cmp`) follow it. It has not yet run from a clean
+the views of the partitions' final results with 12 threads once the
+partitions are done; the top's repairs on its routed result
+(`post-vicosa_cmp`) follow it. It has not yet run from a clean
 checkout in one go. Measured stage times with these thread counts, on a shared
 machine (runs 45 to 52, `scripts/stage_memory.py`, GB of 2^30 bytes): the
 lane's base flow 118 minutes (21.7 GB in detailed routing) and its ECO 87
 minutes (22.7 GB); the decoder 82 minutes (11.5 GB) and its ECO 74 minutes
 (19.0 GB); the top 21 minutes from synthesis to placement, its detailed route
 3 h 35 min (28.1 GB, run 69) and its ECO 3 h 10 min (34.1 GB, run 86, 10
-threads, beside the lane's ECO). The lane's flavour swap took about 10 minutes
+threads, beside the lane's ECO; 2 h 50 min at 36.3 GB for run 109, 12 threads,
+alone). The lane's flavour swap took about 10 minutes
 (run 81), its revision stage (`rev-cmp_lane`, 6 threads) 2 h 53 min at
 21.9 GB (run 105, most of it in detailed routing) and its marker stage
 (`fix-cmp_lane`, 6 threads) 12 s with no marker to mend (run 106) and
