@@ -2,7 +2,7 @@
 Rebuild with the raw block release and the shift timing
 =========================================================
 
-Runs 98 to 115 of the run table. Every level was built again in an empty
+Runs 98 to 118 of the run table. Every level was built again in an empty
 build folder from the RTL of d8f702a, in which the lane releases a raw
 64-byte block as soon as it is written and ``STATUS.ctrl_busy`` covers a
 core reset, and with the shift constraints of 623314e, which leave
@@ -16,7 +16,7 @@ NUM_CORES=6 rev-cmp_lane fix-cmp_lane`` and the top ``make NUM_CORES=8
 final-vicosa_cmp`` side by side, then the decoder ``make NUM_CORES=4
 eco2-cmp_decoder``. The top's ECO on the partitions' final views then ran
 alone (``make NUM_CORES=12 eco-vicosa_cmp``, run 109), followed by trials of
-its next stage and of the ECO's own edits (runs 110 to 115).
+its next stage and of the ECO's own edits (runs 110 to 118).
 
 1. Causes and tests
 ===================
@@ -339,8 +339,8 @@ The trials show two things:
 
 None of the edits is in the stage, which runs as in run 97.
 
-7. The ECO's cone choice on the routed source (runs 114 and 115)
-================================================================
+7. The ECO's choices on the routed source (runs 114 to 118)
+===========================================================
 
 The ECO now chooses the input-port endpoints whose cones it lays on the
 source's extracted parasitics, before it moves any port buffer, and lays
@@ -366,17 +366,46 @@ routed base of run 107 and stopped ahead of its placement (``ECO_TRIAL=1``,
   estimates of the two runs differ, so their figures do not compare
   directly.
 
-Neither trial was routed, so how their estimates compare with the
+Three more trials, side by side, moved the line of that choice and the
+port buffer moves. ``ECO_CONE_SOURCE_SLACK`` sets the line (ps) for the
+choice on the source. With ``ECO_PORT_MOVE_SLEW`` set, an input port
+buffer moves to its pin only in two cases: the source reads more than that
+slew (ps) at its input, or its port starts a chosen endpoint.
+
+===  ===========  ==========  ===============  ============  ==========
+Run  Line (ps)    Endpoints   Buffers moved    Cells laid    Setup (ps)
+===  ===========  ==========  ===============  ============  ==========
+114  0            2           633              21            -30.4
+116  40           66          633              296           -24.6
+117  0            2           72               21            -30.4
+118  40           66          101              296           -24.6
+===  ===========  ==========  ===============  ============  ==========
+
+Setup is the ECO's reading at SS after its repairs (TNS -102.6 ps on 27
+endpoints in runs 114 and 117, -80.0 ps on 14 in runs 116 and 118). With
+the slew line of 272 ps (85% of the limit), 561 and 532 port buffers stayed
+where the routed base has them. The nets left to placement estimates
+then fell from 1,299 to 177 (runs 114 and 117) and from 1,751 to 687 (runs
+116 and 118). At 40 ps the chosen endpoints take in the head gates of the
+``u_read/u_input`` copies from ``rb_valid`` and every copy of the merge
+buffer that ``cw_ready`` reaches. Run 116 and 118's worst path is the
+first copy's ``take_entry[0]``; that of 114 and 117 is its head gate.
+
+None of the trials was routed, so how their estimates compare with the
 routed result was not measured. Run 94's estimates before its reroute
 read -0.8 ps, and its routed result passed the ``cw_ready`` class. Run
-109's read -53.9 ps, and its routed result read -75.2 ps. The cone choice
-of run 114 is in the ECO. The M2 estimate is not: ``ECO_SIGNAL_WIRE_LAYER``
-is left unset in the build.
+109's read -53.9 ps, and its routed result read -75.2 ps. Two reasons
+favour run 118's settings. Its estimates read best. And the port buffers
+that stay put keep the routed base's parasitics on the ``rb_data`` nets;
+those nets pass there, and the moves of runs 94 and 109 made them miss.
+The top's ECO now runs with them (``ECO_CONE_SOURCE_SLACK=40
+ECO_PORT_MOVE_SLEW=272`` in ``flow/vicosa_cmp/late.mk``). The M2 estimate
+is not used: ``ECO_SIGNAL_WIRE_LAYER`` is left unset in the build.
 
 8. Not run
 ==========
 
-The top's ECO with that change, its repairs on its routed result, its whole
+The top's ECO with those settings, its repairs on its routed result, its whole
 sign-off run, flat timing of its final result in both modes, the budget
 table and the hand-off have not run on this RTL. Each of them takes the
 ECO's result as its input. The views they need are written: the lane's

@@ -135,6 +135,9 @@ Run  Level        Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     
 113  vicosa_cmp   ECO           -111.5    -1,010      +5.1    .         .       100,813   112 sized only, repairs only
 114  vicosa_cmp   ECO           -30.4     -103        +15.0   .         .       100,724   cones by routed base, repairs only
 115  vicosa_cmp   ECO           -95.4     -1,625      +15.0   .         .       101,018   114 on M2 estimates, repairs only
+116  vicosa_cmp   ECO           -24.6     -80         +15.0   .         .       100,774   cones under +40 ps, repairs only
+117  vicosa_cmp   ECO           -30.4     -103        +15.0   .         .       100,459   114, 72 port buffers moved
+118  vicosa_cmp   ECO           -24.6     -80         +15.0   .         .       100,515   116, 101 port buffers moved
 ===  ===========  ============  ========  ==========  ======  ========  ======  ========  =================================
 
 Records of the runs that changed the design or the flow are kept beside this
@@ -154,7 +157,7 @@ budget revision and the top's ECO (runs 73 to 75,
 top's ECO result, the budget revision and the lane's ECO against it, the partitions' ECOs run again and
 the lane's flavour swap, the top's ECO with its clock edits and the repairs
 for its next ECO, that ECO in full, and the second budget revision with the
-lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates, with the top's ECO on the partitions' final views and the trials after it (runs 98 to 115, ``runs/rebuild_raw_release.rst``).
+lane's ECO against it, and the revision as a stage of its own with the top's ECOs beside it, and the stages after them that mend the lane's last router marker and repair the top on its routed parasitics (runs 76 to 97, ``runs/budget_acceptance.rst``), and the rebuild of the RTL with the raw block release and of the shift constraints that time the registers behind clock gates, with the top's ECO on the partitions' final views and the trials after it (runs 98 to 118, ``runs/rebuild_raw_release.rst``).
 Numbers 28 and 29 went to the first ECO runs of the partitions, which ended
 unfinished and left no figures. ``runs/signoff.csv`` holds the main figures
 of the last whole sign-off run of each level, written by

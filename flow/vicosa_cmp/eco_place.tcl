@@ -92,9 +92,19 @@ proc eco_is_combinational {inst} {
 }
 
 # 1. Input port buffers
+# With ECO_PORT_MOVE_SLEW (ps; the top's ECO sets 272, 85% of the limit) a
+# buffer moves only if the slew at its input reads above that on the
+# source's parasitics, or its port starts a path that the source reads short
+# (::eco_short_ports). Moved with the rest, rb_data's buffers and the repair
+# buffers that stood in for them left long nets on placement estimates that
+# the routed results missed by up to 64.8 ps (runs 94 and 109); with the
+# line, 101 of the 633 move on the routed base of run 107 (run 118)
+set ::eco_short_ports [dict create]
 proc eco_move_port_buffers {block} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
+  set kept 0
+  set slew_line [expr {[info exists ::env(ECO_PORT_MOVE_SLEW)] ? $::env(ECO_PORT_MOVE_SLEW) : ""}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
@@ -113,10 +123,18 @@ proc eco_move_port_buffers {block} {
     if {abs($x - $px) + abs($y - $py) <= $::eco_port_buffer_reach} {
       continue
     }
+    if {$slew_line ne "" && ![dict exists $::eco_short_ports [$bterm getName]]} {
+      set load [lindex $loads 0]
+      set pin [sta::find_pin [$inst getName]/[[$load getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $slew_line} {
+        incr kept
+        continue
+      }
+    }
     eco_move_centre $block $inst $px $py
     incr moved
   }
-  utl::info FLW 990 "Input port buffers moved to their pins: $moved."
+  utl::info FLW 990 "Input port buffers moved to their pins: $moved; left where they are by their slew: $kept."
 }
 
 # 2. Cones of input-port paths short of setup. For each endpoint, the worst
@@ -203,12 +221,19 @@ proc eco_port_cone {fanout iterm} {
 # Endpoints of input-port paths under the threshold on the parasitics now
 # read, as sta pins. Read on the source's extracted parasitics before any
 # move, they are the ones that the routed layout misses.
-proc eco_short_port_endpoints {} {
+proc eco_short_port_endpoints {{slack_max ""}} {
+  if {$slack_max eq ""} {
+    set slack_max $::eco_cone_slack
+  }
   set pins {}
   foreach path_end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
                       -group_path_count 10000 -endpoint_path_count 1 \
-                      -slack_max $::eco_cone_slack -sort_by_slack] {
+                      -slack_max $slack_max -sort_by_slack] {
     lappend pins [$path_end pin]
+    set port [lindex [[$path_end path] pins] end]
+    if {[$port is_top_level_port]} {
+      dict set ::eco_short_ports [get_full_name $port] 1
+    }
   }
   return $pins
 }
@@ -318,8 +343,13 @@ proc eco_placement_edits {spef} {
   # under 0 ps (worst +13.7 ps) where it missed by up to 26.8 ps, no cone was
   # laid, and the ECO's routed result (run 109) missed by 75.2 ps from
   # cw_ready into head_flags
-  set short [eco_short_port_endpoints]
-  utl::info FLW 996 "Input-port endpoints under $::eco_cone_slack ps on the source's parasitics: [llength $short]."
+  # ECO_CONE_SOURCE_SLACK (ps; the top's ECO sets 40) raises the line for
+  # this choice alone: at 0 ps the routed base of run 107 named 2 endpoints
+  # and the repairs read -30.4 ps; at 40 ps, 66 endpoints and -24.6 ps
+  # (runs 114 and 116, repairs only)
+  set source_slack [expr {[info exists ::env(ECO_CONE_SOURCE_SLACK)] ? $::env(ECO_CONE_SOURCE_SLACK) : $::eco_cone_slack}]
+  set short [eco_short_port_endpoints $source_slack]
+  utl::info FLW 996 "Input-port endpoints under $source_slack ps on the source's parasitics: [llength $short]."
   eco_move_port_buffers $block
   for {set round 0} {$round < $::eco_cone_rounds} {incr round} {
     if {[llength $::eco_moved] > 0} {

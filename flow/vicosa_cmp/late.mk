@@ -87,8 +87,13 @@ final-$(TOP): route-$(TOP)
 # before the reroute (run 83, repairs only). The full reroute of run 86 took
 # 19.5 ps of that (-9.4 ps at sign-off, on u_lane_out3/lane_ready into its
 # ring gates' enables), so the repair aims 30 ps above zero.
+# The cones laid are chosen on the routed source under +40 ps, and an input
+# port buffer moves to its pin only if the source reads more than 272 ps of
+# slew at its input (85% of the limit) or its port starts such a cone
+# (flow/vicosa_cmp/eco_place.tcl; runs 114 to 118, repairs only)
 top_eco_vars   = $(top_late_vars) FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS) TOP_VIEW_DIR=$(TOP_VIEWS) \
-                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=30
+                 RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SETUP_MARGIN=30 \
+                 ECO_CONE_SOURCE_SLACK=40 ECO_PORT_MOVE_SLEW=272
 top_eco_inputs = $(TOP_STAMPS)/final $(call view_files,$(TOP_VIEWS)) \
                  flow/common/eco.tcl flow/common/stage_report.tcl flow/$(TOP)/final_report.tcl \
                  flow/$(TOP)/lane_hops.tcl flow/$(TOP)/eco_modes.tcl flow/$(TOP)/eco_clock.tcl \

@@ -19,7 +19,7 @@ stages and repair cells grey).
 
 The design is **not signed off**, and release 1.0 has not been made. The
 RTL of d8f702a and the shift constraints of 623314e are being built again
-from an empty build folder (runs 98 to 108, `runs/rebuild_raw_release.rst`).
+from an empty build folder (runs 98 to 118, `runs/rebuild_raw_release.rst`).
 The lane and the decoder have their final results and whole sign-off runs
 (below): the lane passes, the decoder fails on setup alone. The top is
 routed on the partitions' base views (run 107: setup -26.8 ps at SS and hold
@@ -28,8 +28,9 @@ the final views is routed with no violation (run 109). That ECO laid no
 port cone and reads -75.2 ps at SS in the flow report (flat timing -54.2 ps
 on 23 endpoints inside the top, hold passing in both modes), so its repairs
 on the routed result, its whole sign-off run and the hand-off have not run;
-the ECO now chooses its cones on the routed source (run 114, repairs
-only: -30.4 ps on estimates where run 109 read -53.9 ps). The top and
+the ECO now chooses its cones on the routed source and moves only the port
+buffers that the routed source shows need it (run 118, repairs only:
+-24.6 ps on estimates where run 109 read -53.9 ps). The top and
 sign-off figures below come from the layouts of the RTL and shift
 constraints before those commits, and every layout figure from the runs
 named in each row (`runs/runs.rst`).
@@ -38,7 +39,7 @@ of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
 those of f12085b, runs 95b and 97 with the stage scripts of 0a41984,
 runs 98 to 107 with those of 3d0c179, run 108 with the stage of
 9f9d90e, and run 109 with the ECO of 4fa317b, whose stamps `make` wrote
-as it ran them; runs 110 to 115 are trials of later scripts
+as it ran them; runs 110 to 118 are trials of later scripts
 (`runs/rebuild_raw_release.rst`, sections 6 and 7).
 
 - The lane is signed off against its revised port budgets: its whole
