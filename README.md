@@ -30,10 +30,10 @@ on 23 endpoints inside the top, hold passing in both modes), so its repairs
 on the routed result, its whole sign-off run and the hand-off have not run;
 the ECO now chooses its cones on the routed source and moves only the port
 buffers that the routed source shows need it (run 118, repairs only:
--24.6 ps on estimates where run 109 read -53.9 ps). The top and
-sign-off figures below come from the layouts of the RTL and shift
-constraints before those commits, and every layout figure from the runs
-named in each row (`runs/runs.rst`).
+-24.6 ps on estimates where run 109 read -53.9 ps). The top's figures
+in the table below, flat timing's among them, come from the layouts of the
+RTL and shift constraints before those commits (run 97), and every layout
+figure from the runs named in each row (`runs/runs.rst`).
 Run 81 was made with the flow of commit 861a665, run 86 with the ECO scripts
 of b6d7909, runs 91 and 92 with those of a5550a1, runs 93 and 94 with
 those of f12085b, runs 95b and 97 with the stage scripts of 0a41984,
